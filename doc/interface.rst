@@ -3,9 +3,9 @@
 .. Ports, registers and behaviour seen from outside
 .. ------------------------------------------------------------------
 
-======================================
+=======================================
 Craterellus-TIC Interface Specification
-======================================
+=======================================
 
 1 Overview
 ==========
@@ -317,13 +317,13 @@ the accumulator's range, with a step of 0 for a lane outside P. A value that
 a write loaded outside the range is therefore limited at the next apply
 unless it is held.
 
-=======  ========  ================  ===========  =================
-Field    Lane bits Range             Reset value  Accumulator range
-=======  ========  ================  ===========  =================
-gain     14        4096 .. 12287     8192         32768 .. 98303
-offset   12        -2048 .. 2047     0            -16384 .. 16383
-mu       10        -512 .. 511       0            -4096 .. 4095
-=======  ========  ================  ===========  =================
+=======  =========  ================  ===========  =================
+Field    Lane bits  Range             Reset value  Accumulator range
+=======  =========  ================  ===========  =================
+gain     14         4096 .. 12287     8192         32768 .. 98303
+offset   12         -2048 .. 2047     0            -16384 .. 16383
+mu       10         -512 .. 511       0            -4096 .. 4095
+=======  =========  ================  ===========  =================
 
 5.4 Overrides
 -------------
@@ -367,33 +367,33 @@ value, register by register. ``STATUS.WINDOWS`` tells the two apart.
 The registers are listed below with their reset values. Fields not named
 read 0 and are ignored on write.
 
-=========  ===============  ====  ===============================================  =============
-Offset     Name             Type  Fields                                           Reset
-=========  ===============  ====  ===============================================  =============
-0x000      ID               RO    [31:0] 0x43540001                                0x43540001
-0x004      CTRL             RW    [0] EN, [12:8] K                                 EN 0, K 12
-0x008      STATUS           RO    [0] READY, [1] RUN, [6:4] PHASE, [31:16] WINDOWS 0
-0x00C      SOLVE_CYCLES     RO    [15:0] cycles of the last solve                  0
-0x010      STEP_GAIN        RW    [15:0]                                           8
-0x014      STEP_OFFSET      RW    [15:0]                                           8
-0x018      STEP_MU          RW    [15:0]                                           8
-0x01C      XMIN             RW    [31:0]                                           64
-0x100+40l  GAIN             RW    [31] HOLD, [13:0] gain                           8192
-0x104+40l  OFFSET           RW    [31] HOLD, [11:0] offset                         0
-0x108+40l  MU               RW    [31] HOLD, [9:0] mu                              0
-0x10C+40l  LANE_STATUS      RO    [0] QUALIFIED                                    0
-0x110+40l  ACOUNT_LO        RO    ACOUNT[31:0]                                     0
-0x114+40l  ACOUNT_HI        RO    ACOUNT[32]                                       0
-0x118+40l  ASUM_LO          RO    ASUM[31:0]                                       0
-0x11C+40l  ASUM_HI          RO    ASUM[41:32], sign-extended                       0
-0x120+40l  MSUM_LO          RO    MSUM[31:0]                                       0
-0x124+40l  MSUM_HI          RO    MSUM[40:32]                                      0
-0x128+40l  XCOUNT_LO        RO    XCOUNT[31:0]                                     0
-0x12C+40l  XCOUNT_HI        RO    XCOUNT[32]                                       0
-0x130+40l  XSUM_LO          RO    XSUM[31:0]                                       0
-0x134+40l  XSUM_HI          RO    XSUM[39:32]                                      0
-0x138+40l  XMEAN            RO    [14:0]                                           0
-=========  ===============  ====  ===============================================  =============
+=========  ===============  ====  =================================================  =============
+Offset     Name             Type  Fields                                             Reset
+=========  ===============  ====  =================================================  =============
+0x000      ID               RO    [31:0] 0x43540001                                  0x43540001
+0x004      CTRL             RW    [0] EN, [12:8] K                                   EN 0, K 12
+0x008      STATUS           RO    [0] READY, [1] RUN, [6:4] PHASE, [31:16] WINDOWS   0
+0x00C      SOLVE_CYCLES     RO    [15:0] cycles of the last solve                    0
+0x010      STEP_GAIN        RW    [15:0]                                             8
+0x014      STEP_OFFSET      RW    [15:0]                                             8
+0x018      STEP_MU          RW    [15:0]                                             8
+0x01C      XMIN             RW    [31:0]                                             64
+0x100+40l  GAIN             RW    [31] HOLD, [13:0] gain                             8192
+0x104+40l  OFFSET           RW    [31] HOLD, [11:0] offset                           0
+0x108+40l  MU               RW    [31] HOLD, [9:0] mu                                0
+0x10C+40l  LANE_STATUS      RO    [0] QUALIFIED                                      0
+0x110+40l  ACOUNT_LO        RO    ACOUNT[31:0]                                       0
+0x114+40l  ACOUNT_HI        RO    ACOUNT[32]                                         0
+0x118+40l  ASUM_LO          RO    ASUM[31:0]                                         0
+0x11C+40l  ASUM_HI          RO    ASUM[41:32], sign-extended                         0
+0x120+40l  MSUM_LO          RO    MSUM[31:0]                                         0
+0x124+40l  MSUM_HI          RO    MSUM[40:32]                                        0
+0x128+40l  XCOUNT_LO        RO    XCOUNT[31:0]                                       0
+0x12C+40l  XCOUNT_HI        RO    XCOUNT[32]                                         0
+0x130+40l  XSUM_LO          RO    XSUM[31:0]                                         0
+0x134+40l  XSUM_HI          RO    XSUM[39:32]                                        0
+0x138+40l  XMEAN            RO    [14:0]                                             0
+=========  ===============  ====  =================================================  =============
 
 Lane offsets are hexadecimal (lane l at 0x100 + 0x40 l). Offset 0x13C of
 each lane and every address from 0x300 up are not mapped.
@@ -411,9 +411,9 @@ the sums, XMEAN, SOLVE_CYCLES and WINDOWS) change only at apply.
 The outcome wherever two requests meet on one address or resource is given
 below.
 
-=====================================================  ====================================================
+=======================================================  ====================================================
 Case                                                   Outcome
-=====================================================  ====================================================
+=======================================================  ====================================================
 One bin hit in consecutive cycles                      each hit counts
 The two bins of one word hit at any distance           each bin counts its own hits
 AHB write to a coefficient in the cycle of an apply    the write wins, the lane's step is dropped
@@ -424,4 +424,4 @@ AHB access while the sample domain is in reset         ERROR, no effect
 ``hresetn`` during an access                           the access may or may not take effect
 ``rst_n`` during a window                              the window is discarded, then a clear pass
 Result read during an apply                            old or new value, register by register
-=====================================================  ====================================================
+=======================================================  ====================================================

@@ -1,0 +1,114 @@
+.. ------------------------------------------------------------------
+.. design_review.rst
+.. Failing cases found in the plan and their fixes
+.. ------------------------------------------------------------------
+
+==============================
+Craterellus-TIC Design Review
+==============================
+
+The plan was checked by working concrete cases through it, and every case that
+held is listed in the following table with its severity, its fix and the
+testbench run (test=NAME) or flow run that covers it. No requirement was eased
+by any fix.
+
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| ID    | Failing case                                 | Severity | Fix                                      | Covered by             |
++=======+==============================================+==========+==========================================+========================+
+| DR-1  | Bin 0x40 and then bin 0x41, the other half   | serious  | Whole 64-bit words are forwarded by word | test=forwarding,       |
+|       | of the same word, are hit three cycles       |          | address from every stage up to the       | test=workload          |
+|       | apart. The second read meets the first write |          | completed write, at distances 1 to 3.    |                        |
+|       | at one edge, the macro returns X, and X is   |          |                                          |                        |
+|       | written into bin 0x41.                       |          |                                          |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-2  | Offsets start at 8, 0, 0, 0, 0, 0, 0, 0 LSB. | serious  | The eight steps of each quantity sum to  | test=zero_sum          |
+|       | Every solve steps lane 0 down and the other  |          | zero.                                    |                        |
+|       | seven up until all meet at 4 LSB, so         |          |                                          |                        |
+|       | calibration raises the output DC from 1 to 4 |          |                                          |                        |
+|       | LSB. At convergence the common mu drifts to  |          |                                          |                        |
+|       | the end of its range.                        |          |                                          |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-3  | Lane 0 slot 0 at offset -1 needs lane 7 slot | minor    | Wraps run both ways, the window spans    | test=model_ramp,       |
+|       | 1 of the previous cycle, which the plan did  |          | cycles t-1 to t+1, and the identical     | test=model_tone        |
+|       | not keep, so it took sample 16t+15 in place  |          | lane selects by its tied lane_id.        |                        |
+|       | of 16t-1.                                    |          |                                          |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-4  | With the gate enable registers reset to 0,   | serious  | The enable registers reset to 1, and     | test=resets            |
+|       | every gate stays shut through reset, so      |          | every gate stays open through reset and  |                        |
+|       | gated registers keep their power-up values   |          | the clear pass.                          |                        |
+|       | and the first gated edge can write a random  |          |                                          |                        |
+|       | word.                                        |          |                                          |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-5  | The clear of a lane's last swept words lands | serious  | Each gate stays open until its last      | test=gates_clear       |
+|       | after its gate has closed, so bins 254 and   |          | clear is written, a clear pass follows   |                        |
+|       | 255 keep the old counts and grow every       |          | every rst_n, a window cut by reset is    |                        |
+|       | window. Memories also start at X, and scan   |          | discarded, and macro enables are held    |                        |
+|       | shift with the gates forced on writes random |          | low while scan_en is high.               |                        |
+|       | words.                                       |          |                                          |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-6  | A write in the first hclk cycle after        | serious  | hresetn is the synchronous reset of the  | test=ahb_reset         |
+|       | hresetn rises is lost, because a             |          | hclk domain, timed as an input. Only its |                        |
+|       | resynchronized reset still holds the slave.  |          | copy into the sample domain is           |                        |
+|       |                                              |          | synchronized.                            |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-7  | A tone at fs/8 gives six lanes no crossings. | serious  | A lane below XMIN (nonzero by default)   | test=crossing_min      |
+|       | The divider returns all ones and mu steps to |          | keeps its mu and leaves the ensemble,    |                        |
+|       | the end of its range in every window.        |          | and shows it in LANE_STATUS. No delay    |                        |
+|       |                                              |          | step is made with fewer than two         |                        |
+|       |                                              |          | qualified lanes.                         |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-8  | 24,000 cells at 0.14 um2 in a 44 x 124 um    | serious  | Lanes of about 48.5 x 119.5 um, with the | utilization script on  |
+|       | lane give 61.6% utilization, 62.4% with tap  |          | outline derived again from both targets  | the placed lane        |
+|       | cells, above the 58% target.                 |          | after the first synthesis.               |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-9  | A 38 um band leaves 0.4 um beside a 33.6 um  | serious  | A 47 um band on a die of about 424 x 170 | floorplan check in CI, |
+|       | macro with 2 um halos, about 144 um2 of rows |          | um, 1 um macro halos, 3 um pin channels, | top sign-off run       |
+|       | per column, and the buses across the middle  |          | the solver spread over lanes 2 to 5, and |                        |
+|       | fill 80% of M6.                              |          | top utilization counted over its         |                        |
+|       |                                              |          | placeable area.                          |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-10 | Top registers clocked near 275 ps against    | serious  | Every sample-domain sink at the top is   | per-lane clock report  |
+|       | lanes near 430 ps miss hold by about 106 ps  |          | balanced to the lanes' measured          | on the routed top, top |
+|       | on the 1,152 exchange nets into the lanes,   |          | insertion.                               | sign-off run           |
+|       | and by about 160 ps on the coefficients,     |          |                                          |                        |
+|       | which would need 4,000 to 5,500 hold         |          |                                          |                        |
+|       | buffers.                                     |          |                                          |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-11 | clk_dp reaches 146 um into the lane and      | serious  | The lane builds clk_dp first and clk_acc | per-lane clock report  |
+|       | clk_acc only 40 um. Trees built apart differ |          | behind a placed delay, matched within    | on the routed top      |
+|       | by 60 to 87 ps, so a lane and its macros     |          | about 10 ps, and both are reported per   |                        |
+|       | span 100 to 140 ps against the 100 ps limit. |          | lane.                                    |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| DR-12 | The trunk is about 510 um, not 375 um. A 2.2 | minor    | Insertion budget based on 510 um, a 3.2  | floorplan check in CI, |
+|       | um port strip with a 2 um halo has no row    |          | um strip with a 1 um halo, 4 um blocked  | per-lane clock report  |
+|       | for the port buffers. Channels came to 6.6   |          | channels, and power runs on a macro      | on the routed top, top |
+|       | um without a blockage. The kit's macro       |          | Liberty copy without power tables.       | sign-off run           |
+|       | Liberty adds about 6 mW per macro.           |          |                                          |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R2-1  | The ddc_data bank on the common target of    | none     | No change. The port budgets count from   | top sign-off run,      |
+|       | about 460 ps launches at 483 ps with the     | (case    | the mean clock arrival at the port       | timing after the clock |
+|       | derate, and with the 400 ps output delay and | does not | registers, the convention the sign-off   | tree (not yet run)     |
+|       | 27 ps uncertainty needs 910 ps of the 888.9  | hold)    | checks, so the insertion cancels and     |                        |
+|       | ps period. All 192 outputs fail once the     |          | 461.9 ps remain for the output path. An  |                        |
+|       | tree is built.                               |          | early branch would fail the port skew    |                        |
+|       |                                              |          | check. ddc_data and prv stay separate    |                        |
+|       |                                              |          | registers.                               |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R2-2  | With control held on hclk, hresetn alone in  | serious  | The settings live in the sample domain,  | test=ahb_reset,        |
+|       | mid-sweep stops the window while lanes 4 to  |          | so hresetn alone leaves the window to    | test=gates_clear       |
+|       | 7 still hold their counts. The next window   |          | run and complete. A window ends only by  |                        |
+|       | doubles them, and the gains of matched lanes |          | its full sweep or by rst_n, and a clear  |                        |
+|       | step apart.                                  |          | pass follows rst_n.                      |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R2-3  | With settings held on hclk, rst_n alone      | serious  | Every register except ID lives in the    | test=resets            |
+|       | returns the sample domain to its defaults    |          | sample domain, so rst_n alone returns    |                        |
+|       | while the registers still read back the      |          | every readable setting to its reset      |                        |
+|       | written K, steps and overrides.              |          | value.                                   |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+| R2-4  | K is changed from 20 to 10 in mid-window.    | serious  | K, the steps and XMIN are latched at     | test=registers         |
+|       | The window either runs until its counter     |          | window start. An override with HOLD set  |                        |
+|       | wraps or ends early with means scaled for    |          | is a hold that wins over apply until it  |                        |
+|       | the wrong count, and an override written     |          | is released.                             |                        |
+|       | after the solver has read the old value may  |          |                                          |                        |
+|       | be lost at apply.                            |          |                                          |                        |
++-------+----------------------------------------------+----------+------------------------------------------+------------------------+
