@@ -411,9 +411,9 @@ the sums, XMEAN, SOLVE_CYCLES and WINDOWS) change only at apply.
 The outcome wherever two requests meet on one address or resource is given
 below.
 
-=======================================================  ====================================================
+=====================================================  ============================================
 Case                                                   Outcome
-=======================================================  ====================================================
+=====================================================  ============================================
 One bin hit in consecutive cycles                      each hit counts
 The two bins of one word hit at any distance           each bin counts its own hits
 AHB write to a coefficient in the cycle of an apply    the write wins, the lane's step is dropped
@@ -424,4 +424,4 @@ AHB access while the sample domain is in reset         ERROR, no effect
 ``hresetn`` during an access                           the access may or may not take effect
 ``rst_n`` during a window                              the window is discarded, then a clear pass
 Result read during an apply                            old or new value, register by register
-=======================================================  ====================================================
+=====================================================  ============================================
