@@ -295,7 +295,7 @@ equals 2^(K+1).
 ---------
 
 Each quantity (gain, offset, delay) is stepped by the same rule. P is the set
-of participating lanes and |P| its size.
+of participating lanes and N its size.
 
 * Gain: lanes without ``HOLD`` on gain, with value v = MSUM and direction
   sign -1.
@@ -304,11 +304,11 @@ of participating lanes and |P| its size.
   sign -1. A lane is qualified when its XCOUNT is at least max(XMIN, 1),
   whether or not it is held.
 
-If |P| < 2, no lane steps that quantity. Otherwise, for each lane l in P::
+If N < 2, no lane steps that quantity. Otherwise, for each lane l in P::
 
-    s(l) = direction * sign(|P| v(l) - sum over P of v)
+    s(l) = direction * sign(N v(l) - sum over P of v)
     S    = sum over P of s
-    acc(l) = acc(l) + STEP * (|P| s(l) - S)
+    acc(l) = acc(l) + STEP * (N s(l) - S)
 
 so the steps of each quantity sum to zero. Each coefficient is kept in an
 accumulator with 3 more fraction bits, and the lane receives acc >> 3. At
