@@ -1,0 +1,125 @@
+// ------------------------------------------------------------------
+// crt_read_bus.sv
+// Sweep read bus from the memories to the solver
+// ------------------------------------------------------------------
+
+module crt_read_bus #(
+  parameter int READ_DELAY = 3
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            sweep_valid,
+  input  logic [2:0]      sweep_lane,
+  input  logic [6:0]      sweep_word,
+  input  logic [8*64-1:0] am0_rdata,
+  input  logic [8*64-1:0] am1_rdata,
+  input  logic [8*64-1:0] cm0_rdata,
+  input  logic [8*64-1:0] cm1_rdata,
+  output logic            rd_valid,
+  output logic [2:0]      rd_lane,
+  output logic [6:0]      rd_word,
+  output logic [63:0]     rd_am0,
+  output logic [63:0]     rd_am1,
+  output logic [63:0]     rd_cm0,
+  output logic [63:0]     rd_cm1
+);
+
+  // ------------------------------------------------------------------
+  // Tag delay
+  // ------------------------------------------------------------------
+  // READ_DELAY is the number of cycles from a sweep word leaving the
+  // sequencer to its data at the macro outputs: the lane's hist port
+  // register, its raddr register and the macro read.
+  logic [7:0] select_q [READ_DELAY];
+  logic [2:0] lane_q   [READ_DELAY];
+  logic [6:0] word_q   [READ_DELAY];
+  logic [7:0] select_next;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++)
+      select_next[lane] = sweep_valid && (sweep_lane == 3'(lane));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < READ_DELAY; stage++)
+        select_q[stage] <= '0;
+    end else begin
+      select_q[0] <= select_next;
+      for (int stage = 1; stage < READ_DELAY; stage++)
+        select_q[stage] <= select_q[stage-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lane_q[0] <= sweep_lane;
+    word_q[0] <= sweep_word;
+    for (int stage = 1; stage < READ_DELAY; stage++) begin
+      lane_q[stage] <= lane_q[stage-1];
+      word_q[stage] <= word_q[stage-1];
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Tap and half buses
+  // ------------------------------------------------------------------
+  logic [7:0]   select;
+  logic [255:0] west_word;
+  logic [255:0] east_word;
+  logic [255:0] west_q;
+  logic [255:0] east_q;
+  logic         half_valid_q;
+  logic [2:0]   half_lane_q;
+  logic [6:0]   half_word_q;
+
+  assign select = select_q[READ_DELAY-1];
+
+  always_comb begin
+    west_word = '0;
+    east_word = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      west_word |= {256{select[lane]}} & {cm1_rdata[64*lane +: 64],
+                                          cm0_rdata[64*lane +: 64],
+                                          am1_rdata[64*lane +: 64],
+                                          am0_rdata[64*lane +: 64]};
+      east_word |= {256{select[lane+4]}} & {cm1_rdata[64*(lane+4) +: 64],
+                                            cm0_rdata[64*(lane+4) +: 64],
+                                            am1_rdata[64*(lane+4) +: 64],
+                                            am0_rdata[64*(lane+4) +: 64]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      half_valid_q <= 1'b0;
+    else
+      half_valid_q <= |select;
+  end
+
+  always_ff @(posedge clk) begin
+    west_q      <= west_word;
+    east_q      <= east_word;
+    half_lane_q <= lane_q[READ_DELAY-1];
+    half_word_q <= word_q[READ_DELAY-1];
+  end
+
+  // ------------------------------------------------------------------
+  // Solver registers
+  // ------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rd_valid <= 1'b0;
+    else
+      rd_valid <= half_valid_q;
+  end
+
+  always_ff @(posedge clk) begin
+    rd_lane <= half_lane_q;
+    rd_word <= half_word_q;
+    rd_am0  <= west_q[63:0]    | east_q[63:0];
+    rd_am1  <= west_q[127:64]  | east_q[127:64];
+    rd_cm0  <= west_q[191:128] | east_q[191:128];
+    rd_cm1  <= west_q[255:192] | east_q[255:192];
+  end
+
+endmodule
