@@ -148,8 +148,11 @@ A reset of the sample domain alone does the following.
   (128 cycles). ``STATUS.READY`` is 0 until the clear pass has ended, and no
   window starts before it.
 * An AHB access that needs the sample domain while it is in reset ends with
-  an ERROR response and has no effect. The first access after the reset has
-  ended is served normally.
+  an ERROR response and has no effect. The sample domain leaves reset 3
+  ``clk_smp`` cycles after ``rst_n`` rises, and the AHB side sees this
+  within 3 ``hclk`` cycles more (16 ns in all). An access whose address
+  phase starts later is served normally, and one that starts earlier may
+  still get ERROR.
 * The corrected stream carries undefined values for 17 cycles after
   release, then corrected samples with the reset coefficients.
 
