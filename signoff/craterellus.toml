@@ -30,3 +30,12 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------
+# Faults for the project's own checks
+# ------------------------------------------------------------------
+
+[[fault]]
+patch   = "tests/faults/gain_without_reset.patch"
+command = "bash scripts/xcheck.sh"
+says    = "unknown lane setting"

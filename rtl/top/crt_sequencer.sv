@@ -127,8 +127,12 @@ module crt_sequencer (
       APPLY:
         state_next = SETTLE;
       SETTLE:
-        if (count == SETTLE_LAST)
-          state_next = cfg_en ? WAKE : IDLE;
+        if (count == SETTLE_LAST) begin
+          if (cfg_en)
+            state_next = WAKE;
+          else
+            state_next = IDLE;
+        end
       default:
         state_next = LANE_RESET;
     endcase
