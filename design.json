@@ -59,8 +59,10 @@
   "bench": {
     "top": "craterellus_tb",
     "files": [
+      "tb/craterellus_tb_if.sv",
       "tb/craterellus_tb_pkg.sv",
-      "tb/ahb_master.sv",
+      "tb/ahb_master_pkg.sv",
+      "tb/craterellus_test_pkg.sv",
       "tb/craterellus_tb.sv"
     ],
     "inc": [],

@@ -49,8 +49,10 @@
       "rtl/top/crt_solver_sums.sv",
       "rtl/macros/fakeregfile_128x64.sv",
       "rtl/macros/fakeregfile_64x64.sv",
+      "tb/craterellus_tb_if.sv",
       "tb/craterellus_tb_pkg.sv",
-      "tb/ahb_master.sv",
+      "tb/ahb_master_pkg.sv",
+      "tb/craterellus_test_pkg.sv",
       "tb/craterellus_tb.sv"
     ],
     "inc": [],
