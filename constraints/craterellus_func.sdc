@@ -78,6 +78,9 @@ set_input_delay  {*}$bus_clock    -min    0 $bus_inputs
 set_output_delay {*}$bus_clock    -max 2000 $bus_outputs
 set_output_delay {*}$bus_clock    -min    0 $bus_outputs
 
+# rst_n: asynchronous, so its arrival only starts the bound below
+set_input_delay  {*}$sample_clock          0 [get_ports rst_n]
+
 # ==================================================================
 # Exceptions
 # ==================================================================
@@ -87,6 +90,12 @@ set_output_delay {*}$bus_clock    -min    0 $bus_outputs
 # no hold check
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# hresetn also reaches its two-flop synchronizer in the sample domain.
+# That bound counts from the port after the bus input delay of 2,000
+# ps, so it is one sample period longer than the input delay. Hold is
+# cut with the other hclk to clk_smp paths below.
+set_max_delay 2888.9 -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk_smp]
 
 # clk_smp and hclk are asynchronous. Every crossing is a request and
 # acknowledge handshake whose strobe passes a two-flop synchronizer

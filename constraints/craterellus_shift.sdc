@@ -81,6 +81,9 @@ set_input_delay  {*}$scan_clock -min    0 $scan_inputs
 set_output_delay {*}$scan_clock -max 2000 $scan_outputs
 set_output_delay {*}$scan_clock -min    0 $scan_outputs
 
+# rst_n: asynchronous, so its arrival only starts the bound below
+set_input_delay  {*}$scan_clock        0 [get_ports rst_n]
+
 # ==================================================================
 # Exceptions
 # ==================================================================

@@ -22,6 +22,9 @@ file mkdir $report_dir
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 
+# A macro's one typical view is read again for the second corner
+suppress_message STA 1140
+
 # Setup is judged at SS and hold at FF, with every flavour loaded
 define_corners ss ff
 foreach tag $flavour_tags {
@@ -30,6 +33,11 @@ foreach tag $flavour_tags {
   }
   foreach file [liberty_files $tag FF] {
     read_liberty -corner ff $file
+  }
+}
+foreach corner {ss ff} {
+  foreach file [block_liberty $corner] {
+    read_liberty -corner $corner $file
   }
 }
 
@@ -81,4 +89,10 @@ proc scan_twin {master} {
     return ""
   }
   return [[ord::get_db] findMaster [dict get $::scan_twins $base]$suffix]
+}
+
+# Area of a master in um2
+proc master_area {master} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }

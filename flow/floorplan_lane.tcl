@@ -23,11 +23,6 @@ set dbu   [$block getDbUnitsPerMicron]
 # ==================================================================
 
 # Cell area as synthesized, plus the exact growth of the scan swap
-proc master_area {master} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-
 set cell_area 0.0
 set scan_area 0.0
 foreach inst [$block getInsts] {
@@ -84,19 +79,7 @@ tapcell \
 # Pins
 # ==================================================================
 
-# Bits of one bus, lowest first
-proc bus_pins {bus} {
-  set pins {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[regexp [format {^%s\[(\d+)\]$} $bus] [$bterm getName] -> bit]} {
-      lappend pins [list $bit [$bterm getName]]
-    }
-  }
-  if {![llength $pins]} {
-    error "no port of bus $bus"
-  }
-  return [lmap pin [lsort -integer -index 0 $pins] {lindex $pin 1}]
-}
+source flow/pins.tcl
 
 # Memory port of one macro, field by field
 proc memory_pins {memory} {
@@ -105,55 +88,6 @@ proc memory_pins {memory} {
     [bus_pins ${memory}_waddr] ${memory}_wen \
     [bus_pins ${memory}_wdata] [bus_pins ${memory}_wmask] \
     [bus_pins ${memory}_rdata]]
-}
-
-# Nearest track of a layer to a position in um, across the edge
-proc track_near {layer_name side position} {
-  set block [ord::get_db_block]
-  set dbu   [$block getDbUnitsPerMicron]
-  set grid  [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
-  if {$side in {top bottom}} {
-    lassign [$grid getGridPatternX 0] origin count step
-  } else {
-    lassign [$grid getGridPatternY 0] origin count step
-  }
-  set index [expr {round(($position * $dbu - $origin) / double($step))}]
-  set index [expr {max(0, min($count - 1, $index))}]
-  return [expr {double($origin + $index * $step) / $dbu}]
-}
-
-# Pins spread evenly over one stretch of an edge in the order given,
-# each on the nearest track of the next layer in turn
-proc place_group {side low high layers pins} {
-  set die    [[ord::get_db_block] getDieArea]
-  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
-  set step   [expr {($high - $low) / double([llength $pins])}]
-  set inset  [expr {$::pin_length / 2}]
-  set edge   [dict get [list \
-    top    [expr {double([$die yMax]) / $dbu - $inset}] \
-    bottom [expr {double([$die yMin]) / $dbu + $inset}] \
-    left   [expr {double([$die xMin]) / $dbu + $inset}] \
-    right  [expr {double([$die xMax]) / $dbu - $inset}]] $side]
-  set index 0
-  foreach pin $pins {
-    set layer    [lindex $layers [expr {$index % [llength $layers]}]]
-    set position [track_near $layer $side [expr {$low + ($index + 0.5) * $step}]]
-    set key      $side:$layer:$position
-    if {[info exists ::pin_slots($key)]} {
-      error "pins $::pin_slots($key) and $pin share a track on $layer"
-    }
-    set ::pin_slots($key) $pin
-    set width    [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / $dbu}]
-    if {$side in {top bottom}} {
-      set location [list $position $edge]
-      set size     [list $width $::pin_length]
-    } else {
-      set location [list $edge $position]
-      set size     [list $::pin_length $width]
-    }
-    place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -force_to_die_boundary
-    incr index
-  }
 }
 
 # North edge: the slot 0 memories face the western macro pair, the

@@ -8,6 +8,13 @@ set build_dir         build/lane
 set sdc_file          constraints/lane_func.sdc
 set scan_enable_port  scan_en
 
+# The lane holds no block or macro
+set block_masters     {}
+
+proc block_liberty {corner} {
+  return {}
+}
+
 # ==================================================================
 # Synthesis
 # ==================================================================
@@ -22,6 +29,8 @@ set prefix_adder_modules {lane_hist_engine}
 # 27 ps uncertainty, the 5% late derate and about 90 ps of flop
 # overhead, with about 80 ps left for wires
 set abc_delay_ps      650
+
+set keep_registers    {}
 
 # ==================================================================
 # Floorplan
@@ -42,3 +51,10 @@ set tap_distance      25
 
 set place_density     0.70
 set place_flavours    {L}
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+set min_routing_layer M2
+set max_routing_layer M6

@@ -43,6 +43,15 @@ proc sequential_liberty {tag corner} {
 }
 
 # ==================================================================
+# Memory macros
+# ==================================================================
+
+# The kit has only a typical view of each macro, read at every corner
+set macro_names   {fakeregfile_128x64 fakeregfile_64x64}
+set macro_lefs    [lmap name $macro_names {string cat $lef_dir/$name.lef}]
+set macro_liberty [lmap name $macro_names {string cat $lib_dir/$name.lib}]
+
+# ==================================================================
 # Cell choices
 # ==================================================================
 

@@ -41,6 +41,27 @@ proc slack_figures {scene check file} {
   return [list $worst $total $failing]
 }
 
+# The core, or with hardened blocks the die less their row, which
+# leaves the band and the port strip
+proc placeable_area {} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set low   inf
+  set high  -inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::block_masters} {
+      set low  [expr {min($low, [[$inst getBBox] yMin])}]
+      set high [expr {max($high, [[$inst getBBox] yMax])}]
+    }
+  }
+  if {$high < $low} {
+    set core [$block getCoreArea]
+    return [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  }
+  set die [$block getDieArea]
+  return [expr {double([$die dx]) * ([$die dy] - ($high - $low)) / $dbu / $dbu}]
+}
+
 proc report_stage {stage} {
   set base $::report_dir/$stage
 
@@ -55,14 +76,23 @@ proc report_stage {stage} {
   lassign [slack_figures ff hold $base.hold_endpoints.rpt] hold_worst hold_total hold_failing
 
   # Cells by kind and flavour, and the area of every instance with taps
+  # and macros. Hardened blocks count apart.
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
-  set counts [dict create cells 0 taps 0 flops 0 buffers 0 L 0 R 0 SL 0]
+  set counts [dict create cells 0 taps 0 flops 0 buffers 0 L 0 R 0 SL 0 blocks 0 macros 0]
   set area   0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name   [$master getName]
+    if {$name in $::block_masters} {
+      dict incr counts blocks
+      continue
+    }
     set area   [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      dict incr counts macros
+      continue
+    }
     if {[$master getType] eq "CORE_WELLTAP"} {
       dict incr counts taps
       continue
@@ -79,6 +109,7 @@ proc report_stage {stage} {
   }
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set placeable [placeable_area]
 
   set channel [open $base.summary w]
   foreach {key value format} [list \
@@ -94,13 +125,16 @@ proc report_stage {stage} {
     flops                 [dict get $counts flops]                       %d   \
     buffers               [dict get $counts buffers]                     %d   \
     taps                  [dict get $counts taps]                        %d   \
+    blocks                [dict get $counts blocks]                      %d   \
+    macros                [dict get $counts macros]                      %d   \
     cells_lvt             [dict get $counts L]                           %d   \
     cells_rvt             [dict get $counts R]                           %d   \
     cells_slvt            [dict get $counts SL]                          %d   \
     slvt_pct              [expr {100.0 * [dict get $counts SL] / max(1, [dict get $counts cells])}] %.1f \
     instance_area_um2     $area                                          %.1f \
     core_area_um2         $core_area                                     %.1f \
-    utilization_pct       [expr {100.0 * $area / $core_area}]            %.1f] {
+    placeable_area_um2    $placeable                                     %.1f \
+    utilization_pct       [expr {100.0 * $area / $placeable}]            %.1f] {
     puts $channel [format "%-20s %12s" $key [format $format $value]]
   }
   close $channel

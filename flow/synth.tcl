@@ -24,9 +24,25 @@ foreach pattern $dont_use_cells {
 # Elaboration
 # ==================================================================
 
+# Blocks and macros are black boxes with the pins of their views
 read_liberty -lib {*}[liberty_files $synth_flavour $synth_corner]
+foreach file [lsort -unique [concat $macro_liberty [block_liberty [string tolower $synth_corner]]]] {
+  read_liberty -lib $file
+}
 read_slang {*}$rtl_files --top $design
 hierarchy -check -top $design
+
+# Copies of one register that the floorplan places apart would be
+# merged by opt_merge, so the registers driving these wires are kept
+yosys proc
+foreach wires $keep_registers {
+  select -assert-min 1 w:$wires %ci1:+\$dff\[Q\] t:\$dff %i
+  setattr -set keep 1 w:$wires %ci1:+\$dff\[Q\] t:\$dff %i
+}
+
+# wreduce drops the repeated bits of a register even when it is kept,
+# so the kept registers are split into single bits first
+simplemap t:\$dff a:keep %i
 
 # ==================================================================
 # Generic synthesis
@@ -83,5 +99,10 @@ check -assert -mapped
 # Results
 # ==================================================================
 
-tee -q -o $report_dir/1_synth_stat.txt stat {*}$liberty_args
+# The report counts the level's own cells, without blocks and macros
+set own_cells *
+foreach type [concat $block_masters $macro_names] {
+  lappend own_cells t:$type %d
+}
+tee -q -o $report_dir/1_synth_stat.txt stat {*}$liberty_args {*}$own_cells
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v

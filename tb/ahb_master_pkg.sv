@@ -11,6 +11,10 @@ package ahb_master_pkg;
 
   localparam int HANG_LIMIT = 200;
 
+  // Inputs change a little after the edge, so that no order of clock
+  // buffering inside the design can see them early
+  localparam realtime DRIVE_DELAY_NS = 0.2;
+
   class ahb_master;
 
     virtual craterellus_tb_if bus;
@@ -33,19 +37,19 @@ package ahb_master_pkg;
 
     // Between transfers the slave is often selected with IDLE
     task drive_idle();
-      bus.ahb_hsel <= 1'($urandom);
-      bus.ahb_htrans <= TRANS_IDLE;
-      bus.ahb_haddr <= 12'($urandom);
-      bus.ahb_hwrite <= 1'($urandom);
-      bus.ahb_hsize <= 3'd2;
+      bus.ahb_hsel <= #(DRIVE_DELAY_NS) 1'($urandom);
+      bus.ahb_htrans <= #(DRIVE_DELAY_NS) TRANS_IDLE;
+      bus.ahb_haddr <= #(DRIVE_DELAY_NS) 12'($urandom);
+      bus.ahb_hwrite <= #(DRIVE_DELAY_NS) 1'($urandom);
+      bus.ahb_hsize <= #(DRIVE_DELAY_NS) 3'd2;
     endtask
 
     task present(input ahb_xfer_t item);
-      bus.ahb_hsel <= item.sel;
-      bus.ahb_htrans <= item.trans;
-      bus.ahb_haddr <= item.addr;
-      bus.ahb_hwrite <= item.write;
-      bus.ahb_hsize <= item.size;
+      bus.ahb_hsel <= #(DRIVE_DELAY_NS) item.sel;
+      bus.ahb_htrans <= #(DRIVE_DELAY_NS) item.trans;
+      bus.ahb_haddr <= #(DRIVE_DELAY_NS) item.addr;
+      bus.ahb_hwrite <= #(DRIVE_DELAY_NS) item.write;
+      bus.ahb_hsize <= #(DRIVE_DELAY_NS) item.size;
     endtask
 
     // Runs the list back to back. With at_edge set the caller has just
@@ -77,8 +81,8 @@ package ahb_master_pkg;
         // hresetn drops whatever is in flight
         if (!bus.hresetn) begin
           drive_idle();
-          bus.foreign_wait <= 0;
-          bus.ahb_hwdata <= $urandom;
+          bus.foreign_wait <= #(DRIVE_DELAY_NS) 0;
+          bus.ahb_hwdata <= #(DRIVE_DELAY_NS) $urandom;
           return;
         end
 
@@ -104,13 +108,13 @@ package ahb_master_pkg;
           error_wait = 0;
           stuck = 0;
           if (in_data >= 0) begin
-            bus.ahb_hwdata <= list[in_data].write && list[in_data].trans == TRANS_NONSEQ ? list[in_data].wdata : $urandom;
+            bus.ahb_hwdata <= #(DRIVE_DELAY_NS) list[in_data].write && list[in_data].trans == TRANS_NONSEQ ? list[in_data].wdata : $urandom;
             if (!list[in_data].sel) begin
               foreign_left = list[in_data].foreign_waits;
-              bus.foreign_wait <= foreign_left > 0;
+              bus.foreign_wait <= #(DRIVE_DELAY_NS) foreign_left > 0;
             end
           end else
-            bus.ahb_hwdata <= $urandom;
+            bus.ahb_hwdata <= #(DRIVE_DELAY_NS) $urandom;
           if (next < list.size()) begin
             present(list[next]);
             list[next].address_cycle = bus.smp_cycle;
@@ -131,7 +135,7 @@ package ahb_master_pkg;
           end
           if (foreign_left > 0) begin
             foreign_left--;
-            bus.foreign_wait <= foreign_left > 0;
+            bus.foreign_wait <= #(DRIVE_DELAY_NS) foreign_left > 0;
           end
           stuck++;
           if (stuck > HANG_LIMIT)

@@ -53,6 +53,25 @@ module craterellus_tb;
   // Design
   // ================================================================
 
+  // Bus inputs reach the design through module registers taken on the
+  // falling edge, because a port that a class drives through the virtual
+  // interface is not always re-evaluated in every Verilator build.
+  logic        ahb_hsel;
+  logic [11:0] ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+
+  always @(negedge bus.hclk) begin
+    ahb_hsel   <= bus.ahb_hsel;
+    ahb_haddr  <= bus.ahb_haddr;
+    ahb_htrans <= bus.ahb_htrans;
+    ahb_hwrite <= bus.ahb_hwrite;
+    ahb_hsize  <= bus.ahb_hsize;
+    ahb_hwdata <= bus.ahb_hwdata;
+  end
+
   craterellus dut (
     .clk_smp       (bus.clk_smp),
     .rst_n         (bus.rst_n),
@@ -60,12 +79,12 @@ module craterellus_tb;
     .hresetn       (bus.hresetn),
     .adc_data      (bus.adc_data),
     .ddc_data      (bus.ddc_data),
-    .ahb_hsel      (bus.ahb_hsel),
-    .ahb_haddr     (bus.ahb_haddr),
-    .ahb_htrans    (bus.ahb_htrans),
-    .ahb_hwrite    (bus.ahb_hwrite),
-    .ahb_hsize     (bus.ahb_hsize),
-    .ahb_hwdata    (bus.ahb_hwdata),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
     .ahb_hready    (bus.ahb_hready),
     .ahb_hreadyout (bus.ahb_hreadyout),
     .ahb_hresp     (bus.ahb_hresp),
@@ -150,7 +169,7 @@ module craterellus_tb;
     board.capture(bus.adc_data, bus.ddc_data);
     board.advance();
     bus.smp_cycle = board.last;
-    bus.adc_data <= test.stimulus(board.last + 1);
+    bus.adc_data <= #0.1 test.stimulus(board.last + 1);
   end
 
 endmodule

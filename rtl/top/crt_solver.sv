@@ -182,9 +182,12 @@ module crt_solver (
     .quotient (quotient)
   );
 
+  // Constant slices, so that every lane's field has its own enable
   always_ff @(posedge clk) begin
-    if (state == DIVIDE_WAIT && divide_done) begin
-      res_xmean[15*lane +: 15] <= quotient;
+    for (int index = 0; index < 8; index++) begin
+      if (state == DIVIDE_WAIT && divide_done && lane == 3'(index)) begin
+        res_xmean[15*index +: 15] <= quotient;
+      end
     end
   end
 

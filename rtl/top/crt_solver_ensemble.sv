@@ -206,7 +206,11 @@ module crt_solver_ensemble #(
       end
 
       DELTA: begin
-        delta[21*lane +: 21] <= stepped ? product : 21'd0;
+        for (int index = 0; index < 8; index++) begin
+          if (lane == 3'(index)) begin
+            delta[21*index +: 21] <= stepped ? product : 21'd0;
+          end
+        end
       end
 
       default: begin

@@ -1,0 +1,88 @@
+# ------------------------------------------------------------------
+# pdn_top.tcl
+# Top power grid, lane and macro connections
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+open_checkpoint 2_floorplan
+
+# ==================================================================
+# Supply nets
+# ==================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ==================================================================
+# Clock cells
+# ==================================================================
+
+# The clock muxes and their port nets are held as instantiated, once
+# connected, since the global connection skips held cells. The gates
+# stay free, because repair must buffer scan_en up to their SE pins.
+set block [ord::get_db_block]
+foreach port {clk_smp hclk scan_clk test_mode} {
+  set net [[$block findBTerm $port] getNet]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
+# ==================================================================
+# Rails and mesh
+# ==================================================================
+
+# Rails follow the top's own rows and climb to the M7 straps in one
+# stack. M7, M8 and M9 cover the whole die, and the supply pins are
+# the M9 straps, which carry the bumps. At 5.4 um the M7 pitch puts a
+# strap of each net over every 8.36 um wide macro.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4  -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
+
+# The default via arrays break the cut spacing between M8 and M9, so
+# their cut pitch is given
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ==================================================================
+# Lanes
+# ==================================================================
+
+# The M7 straps land on the lane's M6 supply pins. pdngen's default
+# cuts there stand 34 nm apart against the 45 nm rule.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master
+
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# ==================================================================
+# Macros
+# ==================================================================
+
+# The M7 straps land on the macros' M4 supply bars through stacked
+# vias. M5 and M6 over the macros stay free for the lane pins that
+# leave upwards and for the band's horizontal buses.
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_names \
+  -halo [lrepeat 4 $macro_halo]
+
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# ==================================================================
+# Checks
+# ==================================================================
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_checkpoint 3_pdn
