@@ -78,6 +78,30 @@ module crt_calib_regs (
   localparam logic signed [21:0] MU_LOW      = -22'sd4096;
   localparam logic signed [21:0] MU_HIGH     = 22'sd4095;
 
+  // ------------------------------------------------------------------
+  // Access register
+  // ------------------------------------------------------------------
+  // The request is registered before its decode, which fans out to
+  // about two thousand register enables and the read multiplexer.
+  logic        access_req;
+  logic        access_write;
+  logic [11:2] access_addr;
+  logic [31:0] access_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_req <= 1'b0;
+    end else begin
+      access_req <= ra_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_write <= ra_write;
+    access_addr  <= ra_addr;
+    access_wdata <= ra_wdata;
+  end
+
   // Lane l sits at 0x100 + 0x40 l, so the lane index is {addr[9], addr[7:6]}
   logic       global_space;
   logic       lane_space;
@@ -86,12 +110,12 @@ module crt_calib_regs (
   logic [3:0] lane_index;
   logic       write;
 
-  assign global_space = ra_addr[11:5] == 7'd0;
-  assign lane_space   = ra_addr[11:10] == 2'b00 && ra_addr[9] != ra_addr[8];
-  assign global_index = ra_addr[4:2];
-  assign access_lane  = {ra_addr[9], ra_addr[7:6]};
-  assign lane_index   = ra_addr[5:2];
-  assign write        = ra_req && ra_write;
+  assign global_space = access_addr[11:5] == 7'd0;
+  assign lane_space   = access_addr[11:10] == 2'b00 && access_addr[9] != access_addr[8];
+  assign global_index = access_addr[4:2];
+  assign access_lane  = {access_addr[9], access_addr[7:6]};
+  assign lane_index   = access_addr[5:2];
+  assign write        = access_req && access_write;
 
   // ------------------------------------------------------------------
   // Ready and handshake
@@ -102,7 +126,7 @@ module crt_calib_regs (
       ra_ack    <= 1'b0;
     end else begin
       smp_ready <= 1'b1;
-      ra_ack    <= ra_req;
+      ra_ack    <= access_req;
     end
   end
 
@@ -125,24 +149,24 @@ module crt_calib_regs (
     end else if (write && global_space) begin
       case (global_index)
         CTRL: begin
-          cfg_en <= ra_wdata[0];
-          cfg_k  <= ra_wdata[12:8];
+          cfg_en <= access_wdata[0];
+          cfg_k  <= access_wdata[12:8];
         end
 
         STEP_GAIN: begin
-          step_gain_setting <= ra_wdata[15:0];
+          step_gain_setting <= access_wdata[15:0];
         end
 
         STEP_OFFSET: begin
-          step_offset_setting <= ra_wdata[15:0];
+          step_offset_setting <= access_wdata[15:0];
         end
 
         STEP_MU: begin
-          step_mu_setting <= ra_wdata[15:0];
+          step_mu_setting <= access_wdata[15:0];
         end
 
         XMIN: begin
-          xmin_setting <= ra_wdata;
+          xmin_setting <= access_wdata;
         end
 
         default: begin
@@ -206,8 +230,8 @@ module crt_calib_regs (
         gain_acc[lane]    <= 17'd65536;
         hold_gain[lane]   <= 1'b0;
       end else if (gain_write) begin
-        gain_acc[lane]    <= {ra_wdata[13:0], 3'd0};
-        hold_gain[lane]   <= ra_wdata[31];
+        gain_acc[lane]    <= {access_wdata[13:0], 3'd0};
+        hold_gain[lane]   <= access_wdata[31];
       end else if (apply && !hold_gain[lane]) begin
         gain_acc[lane]    <= gain_next;
       end
@@ -218,8 +242,8 @@ module crt_calib_regs (
         offset_acc[lane]  <= 15'sd0;
         hold_offset[lane] <= 1'b0;
       end else if (offset_write) begin
-        offset_acc[lane]  <= {ra_wdata[11:0], 3'd0};
-        hold_offset[lane] <= ra_wdata[31];
+        offset_acc[lane]  <= {access_wdata[11:0], 3'd0};
+        hold_offset[lane] <= access_wdata[31];
       end else if (apply && !hold_offset[lane]) begin
         offset_acc[lane]  <= offset_next;
       end
@@ -230,8 +254,8 @@ module crt_calib_regs (
         mu_acc[lane]      <= 13'sd0;
         hold_mu[lane]     <= 1'b0;
       end else if (mu_write) begin
-        mu_acc[lane]      <= {ra_wdata[9:0], 3'd0};
-        hold_mu[lane]     <= ra_wdata[31];
+        mu_acc[lane]      <= {access_wdata[9:0], 3'd0};
+        hold_mu[lane]     <= access_wdata[31];
       end else if (apply && !hold_mu[lane]) begin
         mu_acc[lane]      <= mu_next;
       end
@@ -333,7 +357,7 @@ module crt_calib_regs (
   assign read_data = global_space ? global_data : lane_space ? lane_data : 32'd0;
 
   always_ff @(posedge clk) begin
-    if (ra_req) begin
+    if (access_req) begin
       ra_rdata <= read_data;
     end
   end

@@ -53,6 +53,7 @@ module crt_solver_ensemble #(
   logic signed [5:0]      lane_weight;
   logic signed [20:0]     product;
   logic                   stepped;
+  logic                   stepped_q;
 
   assign lane_value = value[VALUE_WIDTH*lane +: VALUE_WIDTH];
 
@@ -202,15 +203,14 @@ module crt_solver_ensemble #(
       end
 
       WEIGHT: begin
-        weight <= lane_weight;
+        weight    <= lane_weight;
+        stepped_q <= stepped;
       end
 
+      // Lanes come in order 0 to 7, so the steps are shifted in from
+      // the top and no lane index decodes the 168 delta flops
       DELTA: begin
-        for (int index = 0; index < 8; index++) begin
-          if (lane == 3'(index)) begin
-            delta[21*index +: 21] <= stepped ? product : 21'd0;
-          end
-        end
+        delta <= {stepped_q ? product : 21'd0, delta[8*21-1:21]};
       end
 
       default: begin
