@@ -201,3 +201,5 @@ check-floorplan-top: $(TOP)/$(TOP_CHECK_STAGE).odb
 # The lane through global placement, held to its floorplan targets
 ci-flow:
 	$(MAKE) check-floorplan-lane LANE_CHECK_STAGE=4_1_global_place
+
+include ci.mk

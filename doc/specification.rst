@@ -513,38 +513,35 @@ synchronous reset of the ``hclk`` domain, and its synchronized copy
 -----------
 
 The outline follows from the two utilization targets, 58% in the lanes and
-52% at the top. The plan assumes 0.14 um2 per cell after repair. The first
-synthesis gives the real cell area, and the sizes are then derived again in
-the same way. Every figure in the following table is an estimate.
+52% at the top, and from the cell areas of the first synthesis. The plan
+started from 0.14 um2 per cell and 15,000 top cells, which gave a die of
+about 424 x 170 um. The measured areas replace those estimates as follows.
+The flow computes the same figures from the synthesized netlists, so the
+outline follows the RTL.
 
-=========================  =============================================  =====================
-Quantity                   Derivation                                     Value
-=========================  =============================================  =====================
-Lane cell area             24,000 x 0.14 um2                              3,360 um2
-Lane core area at 58%      3,360 / 0.58                                   5,793 um2
-Lane core size             width from the die, height from the area       about 48.5 x 119.5 um
-Die width                  8 x 48.5 + 9 x 4 (seven channels, two ends)    424 um
-Macro column               33.6 + 2 x 1 halo                              35.6 um
-Band height                macro column, bank rows, M6 tracks             about 47 um
-Die height                 3.2 strip + 119.5 lane + 47 band               about 170 um
-Aspect ratio               424 / 170                                      about 2.5:1
-Top cell and macro area    15,000 x 0.14 + 16 x 280.9 + 16 x 234.1        10,340 um2
-Top placeable area         424 x (47 + 3.2)                               21,285 um2
-Top utilization            10,340 / 21,285                                48.6%
-=========================  =============================================  =====================
+=========================  ===================================================  ===================
+Quantity                   Derivation                                           Value
+=========================  ===================================================  ===================
+Lane cells (T = 6)         first synthesis                                      23,843, 3,106 um2
+Lane core                  scan cell area plus 8% for repair and the tree, at   52.6 x 126.4 um
+                           58%, aspect of the plan (48.5 by 119.5)
+Die width                  8 x 52.596 + 9 x 4 (seven channels, two ends)        456.8 um
+Top cells placed           (5,989 synthesized + 611 scan) x 1.08                7,128 um2
+Macros                     16 x 280.9 + 16 x 234.1                              8,240 um2
+Strip and band             (7,128 + 8,240 + 306 taps) / 0.52 / 456.8            66.0 um
+Band height                66.0 - 3.2 strip, whole row pairs                    63.2 um
+Die height                 3.2 strip + 126.4 lane + 63.2 band                   192.8 um
+Aspect ratio               456.8 / 192.8                                        2.37:1
+Top placeable area         456.8 x (3.2 + 63.2)                                 30,340 um2
+=========================  ===================================================  ===================
 
 Lane utilization is the lane's cell area over its core. Top utilization is the
 top's cell and macro area over the area that the top can place in, which is
-the band and the port strip.
-
-At the estimate, a band of about 43.7 um would already reach the 52% target.
-The band is made taller for two reasons. Every column needs rows above and below its 35.6 um
-macro column for the exchange, output and ``prv`` banks, the tap and the gate.
-The horizontal wiring across the middle of the band (exchange, read bus and
-previous-lane wraps, about 470 bits) runs mostly on M6 over the macros. At the
-64 nm pitch those bits take 30 um of tracks, which is 64% of M6 in a 47 um
-band. The top stays under its target until it grows to about 20,000 cells at
-the estimated density.
+the band and the port strip. The top came out at about 46,600 cells, three
+times the plan's estimate, mostly in the register file and the solver, and it
+sets the band height. The 47 um band of the plan remains the floor that the
+macro column (35.6 um with halos), the bank rows and the M6 tracks of the
+470 horizontal bits (30 um at the 64 nm pitch) need.
 
 8.2 Placement
 -------------
