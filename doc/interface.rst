@@ -337,9 +337,10 @@ accumulator (value << 3) when it lands in the sample domain. With bit 31
 value until a later write with HOLD clear, which loads that write's value and
 lets the solver go on from it. A value outside the range is loaded as it is;
 the next step saturates it. P is formed from the HOLD bits at the start of
-solve, and a lane that is held at the apply gets no step. When an AHB write
-and an apply change the same coefficient in the same cycle, the AHB write
-wins and that lane's step is dropped. Values reach the lanes 3 cycles after they are loaded and are used
+solve, and a lane that is held at the apply gets no step. The apply takes
+two cycles, the first for the sums and limits and the second to load them.
+When an AHB write lands on a coefficient in either cycle, the AHB write wins
+and that lane's step is dropped. Values reach the lanes 3 cycles after they are loaded and are used
 from then on.
 
 6 Registers

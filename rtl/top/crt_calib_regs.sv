@@ -87,6 +87,7 @@ module crt_calib_regs (
   logic        access_write;
   logic [11:2] access_addr;
   logic [31:0] access_wdata;
+  logic        read_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -126,7 +127,7 @@ module crt_calib_regs (
       ra_ack    <= 1'b0;
     end else begin
       smp_ready <= 1'b1;
-      ra_ack    <= access_req;
+      ra_ack    <= read_req;
     end
   end
 
@@ -193,6 +194,16 @@ module crt_calib_regs (
   // ------------------------------------------------------------------
   // Coefficient accumulators
   // ------------------------------------------------------------------
+  logic apply_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      apply_q <= 1'b0;
+    end else begin
+      apply_q <= apply;
+    end
+  end
+
   logic [16:0]        gain_acc   [8];
   logic signed [14:0] offset_acc [8];
   logic signed [12:0] mu_acc     [8];
@@ -224,7 +235,26 @@ module crt_calib_regs (
     assign offset_next = offset_sum < OFFSET_LOW ? OFFSET_LOW[14:0] : offset_sum > OFFSET_HIGH ? OFFSET_HIGH[14:0] : offset_sum[14:0];
     assign mu_next     = mu_sum < MU_LOW ? MU_LOW[12:0] : mu_sum > MU_HIGH ? MU_HIGH[12:0] : mu_sum[12:0];
 
-    // A write in the apply cycle wins and drops the step
+    // The step is added over two cycles, the sum and limit in the apply
+    // cycle and the load in the next. A write that lands in either cycle
+    // wins and drops the step, because the registered sum was formed
+    // from the value before it.
+    logic [16:0] gain_next_q;
+    logic [14:0] offset_next_q;
+    logic [12:0] mu_next_q;
+    logic        gain_write_q;
+    logic        offset_write_q;
+    logic        mu_write_q;
+
+    always_ff @(posedge clk) begin
+      gain_next_q    <= gain_next;
+      offset_next_q  <= offset_next;
+      mu_next_q      <= mu_next;
+      gain_write_q   <= gain_write;
+      offset_write_q <= offset_write;
+      mu_write_q     <= mu_write;
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         gain_acc[lane]    <= 17'd65536;
@@ -232,8 +262,8 @@ module crt_calib_regs (
       end else if (gain_write) begin
         gain_acc[lane]    <= {access_wdata[13:0], 3'd0};
         hold_gain[lane]   <= access_wdata[31];
-      end else if (apply && !hold_gain[lane]) begin
-        gain_acc[lane]    <= gain_next;
+      end else if (apply_q && !hold_gain[lane] && !gain_write_q) begin
+        gain_acc[lane]    <= gain_next_q;
       end
     end
 
@@ -244,8 +274,8 @@ module crt_calib_regs (
       end else if (offset_write) begin
         offset_acc[lane]  <= {access_wdata[11:0], 3'd0};
         hold_offset[lane] <= access_wdata[31];
-      end else if (apply && !hold_offset[lane]) begin
-        offset_acc[lane]  <= offset_next;
+      end else if (apply_q && !hold_offset[lane] && !offset_write_q) begin
+        offset_acc[lane]  <= offset_next_q;
       end
     end
 
@@ -256,8 +286,8 @@ module crt_calib_regs (
       end else if (mu_write) begin
         mu_acc[lane]      <= {access_wdata[9:0], 3'd0};
         hold_mu[lane]     <= access_wdata[31];
-      end else if (apply && !hold_mu[lane]) begin
-        mu_acc[lane]      <= mu_next;
+      end else if (apply_q && !hold_mu[lane] && !mu_write_q) begin
+        mu_acc[lane]      <= mu_next_q;
       end
     end
 
@@ -316,9 +346,15 @@ module crt_calib_regs (
   // ------------------------------------------------------------------
   // Read data
   // ------------------------------------------------------------------
+  // Two register stages: each lane's field and the global register are
+  // selected first, then the lane and the space.
   logic [31:0] global_data;
-  logic [31:0] lane_data;
-  logic [31:0] read_data;
+  logic [31:0] global_data_q;
+  logic [31:0] lane_data   [8];
+  logic [31:0] lane_data_q [8];
+  logic        global_space_q;
+  logic        lane_space_q;
+  logic [2:0]  access_lane_q;
 
   always_comb begin
     case (global_index)
@@ -333,32 +369,55 @@ module crt_calib_regs (
     endcase
   end
 
-  always_comb begin
-    case (lane_index)
-      GAIN:        lane_data = {hold_gain[access_lane], 17'd0, gain_acc[access_lane][16:3]};
-      OFFSET:      lane_data = {hold_offset[access_lane], 19'd0, offset_acc[access_lane][14:3]};
-      MU:          lane_data = {hold_mu[access_lane], 21'd0, mu_acc[access_lane][12:3]};
-      LANE_STATUS: lane_data = {31'd0, qualified[access_lane]};
-      ACOUNT_LO:   lane_data = acount[access_lane][31:0];
-      ACOUNT_HI:   lane_data = {31'd0, acount[access_lane][32]};
-      ASUM_LO:     lane_data = asum[access_lane][31:0];
-      ASUM_HI:     lane_data = {{22{asum[access_lane][41]}}, asum[access_lane][41:32]};
-      MSUM_LO:     lane_data = msum[access_lane][31:0];
-      MSUM_HI:     lane_data = {23'd0, msum[access_lane][40:32]};
-      XCOUNT_LO:   lane_data = xcount[access_lane][31:0];
-      XCOUNT_HI:   lane_data = {31'd0, xcount[access_lane][32]};
-      XSUM_LO:     lane_data = xsum[access_lane][31:0];
-      XSUM_HI:     lane_data = {24'd0, xsum[access_lane][39:32]};
-      XMEAN:       lane_data = {17'd0, xmean[access_lane]};
-      default:     lane_data = 32'd0;
-    endcase
-  end
+  for (genvar lane = 0; lane < 8; lane++) begin : g_read
+    always_comb begin
+      case (lane_index)
+        GAIN:        lane_data[lane] = {hold_gain[lane], 17'd0, gain_acc[lane][16:3]};
+        OFFSET:      lane_data[lane] = {hold_offset[lane], 19'd0, offset_acc[lane][14:3]};
+        MU:          lane_data[lane] = {hold_mu[lane], 21'd0, mu_acc[lane][12:3]};
+        LANE_STATUS: lane_data[lane] = {31'd0, qualified[lane]};
+        ACOUNT_LO:   lane_data[lane] = acount[lane][31:0];
+        ACOUNT_HI:   lane_data[lane] = {31'd0, acount[lane][32]};
+        ASUM_LO:     lane_data[lane] = asum[lane][31:0];
+        ASUM_HI:     lane_data[lane] = {{22{asum[lane][41]}}, asum[lane][41:32]};
+        MSUM_LO:     lane_data[lane] = msum[lane][31:0];
+        MSUM_HI:     lane_data[lane] = {23'd0, msum[lane][40:32]};
+        XCOUNT_LO:   lane_data[lane] = xcount[lane][31:0];
+        XCOUNT_HI:   lane_data[lane] = {31'd0, xcount[lane][32]};
+        XSUM_LO:     lane_data[lane] = xsum[lane][31:0];
+        XSUM_HI:     lane_data[lane] = {24'd0, xsum[lane][39:32]};
+        XMEAN:       lane_data[lane] = {17'd0, xmean[lane]};
+        default:     lane_data[lane] = 32'd0;
+      endcase
+    end
 
-  assign read_data = global_space ? global_data : lane_space ? lane_data : 32'd0;
+    always_ff @(posedge clk) begin
+      if (access_req) begin
+        lane_data_q[lane] <= lane_data[lane];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (access_req) begin
-      ra_rdata <= read_data;
+      global_data_q  <= global_data;
+      global_space_q <= global_space;
+      lane_space_q   <= lane_space;
+      access_lane_q  <= access_lane;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_req <= 1'b0;
+    end else begin
+      read_req <= access_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_req) begin
+      ra_rdata <= global_space_q ? global_data_q : lane_space_q ? lane_data_q[access_lane_q] : 32'd0;
     end
   end
 
