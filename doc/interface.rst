@@ -420,7 +420,7 @@ Case                                                   Outcome
 =====================================================  ============================================
 One bin hit in consecutive cycles                      each hit counts
 The two bins of one word hit at any distance           each bin counts its own hits
-AHB write to a coefficient in the cycle of an apply    the write wins, the lane's step is dropped
+AHB write to a coefficient during an apply             the write wins, the lane's step is dropped
 AHB write to K, a step or XMIN during a window         takes effect at the next window start
 Write of CTRL.EN = 0 during a window                   the window runs to its apply, then idle
 Write of CTRL.EN = 1 while a window runs               no effect on it, windows go on
