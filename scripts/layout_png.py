@@ -3,7 +3,9 @@
 # Small PNG of a placed DEF, cells coloured by module
 # ------------------------------------------------------------------
 import argparse
+import os
 import re
+import tempfile
 
 import klayout.db as db
 import klayout.lay as lay
@@ -68,7 +70,7 @@ for instance in top.each_inst():
             canvas.shapes(group_layers[index]).insert(box)
             break
 
-path = arguments.png_file + ".gds"
+path = os.path.join(tempfile.mkdtemp(), "picture.gds")
 picture.write(path)
 
 view = lay.LayoutView()
