@@ -1,0 +1,33 @@
+.. ------------------------------------------------------------------
+.. README.rst
+.. Table of implementation runs
+.. ------------------------------------------------------------------
+
+=========
+Run Table
+=========
+
+Every run that decided something is listed below, with the commit it ran
+on and the record that explains it. Timing is setup at SS with 5% OCV and
+27 ps uncertainty, and hold at FF, in ps. Area is the placed cell area
+without taps. A dash means the stage did not produce the figure.
+
+====  =======  =====  ===========  ========  =======  =====  ========  ===  ===========  ==================
+Run   Commit   Level  Stage        WNS       TNS      Hold   Overflow  DRC  Area (um2)   Record
+====  =======  =====  ===========  ========  =======  =====  ========  ===  ===========  ==================
+T1    8c1773c  lane   synthesis    --        --       --     --        --   3,114        taps_trial.rst
+P1    --       lane   placement    -115.3    -10,883  -20.0  --        --   --           lane_place.rst
+P2    0b5b9f2  lane   placement    -28.3     -128.1   -19.9  --        --   --           lane_place.rst
+P3    848787f  lane   placement    -17.1     -46.3    -19.6  --        --   3,478        lane_place.rst
+P4    --       top    placement    -52.7     -2,615   +3.4   --        --   15,323       top_place.rst
+P5    848787f  top    placement    -131.9    -5,791   +3.4   --        --   15,316       top_place.rst
+P6    422114c  top    placement    -87.1     -2,120   +3.4   --        --   --           top_place.rst
+P7    8c1773c  top    placement    +6.9      0        +3.4   --        --   15,518       top_place.rst
+B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
+C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
+M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
+X1    42d4d19  top    xcheck       --        --       --     --        --   --           function.rst
+====  =======  =====  ===========  ========  =======  =====  ========  ===  ===========  ==================
+
+P1 and P4 ran on RTL or flow settings that were not committed; their
+records say what changed before the next run.

@@ -1,0 +1,101 @@
+.. ------------------------------------------------------------------
+.. function.rst
+.. Testbench, coverage, mutants and the project's own checks
+.. ------------------------------------------------------------------
+
+===========================================
+Runs B1, C1, M1 and X1: Function and Checks
+===========================================
+
+1 Testbench
+===========
+
+``signoff run signoff/craterellus.toml --only bench`` (commit 8c1773c)
+passes all ten runs, 27 s for build and runs. The workload run gives the
+figures that the locked goals read.
+
+========================  =====  =========================
+Figure                    Value  Goal
+========================  =====  =========================
+samples_per_cycle         16     at least 16
+latency_cycles            17     at most 20
+latency_spread_cycles     0      0
+solve_cycles              1,278  at most 4,096
+uncounted_events          0      0
+========================  =====  =========================
+
+The lane's configuration runs the same bench through ``u_lane_0`` to
+``u_lane_7`` and passes too.
+
+2 Coverage
+==========
+
+Run C1 (commit 848787f) covers 98.3% of the RTL's lines and 97.4% of its
+branches, against 90% for each. The first coverage build failed the
+registers run, because a port that a class drives through the virtual
+interface was not re-evaluated in Verilator's coverage build (a byte-sized
+write reached the slave as a word write). The bench now passes its bus
+inputs through registers taken on the falling edge of ``hclk``.
+
+3 Mutants
+=========
+
+The first mutant run stopped before drawing: with no mutant on, every run
+failed on the RTL as Yosys reads it, with XSUM reading all ones and XMEAN 0.
+The solver wrote per-lane fields with a variable part-select
+(``res_xmean[15*lane +: 15]``), which Verilator simulates wrongly once Yosys
+has lowered it; Icarus simulated the same netlist correctly. The writes now
+use constant slices.
+
+Run M1 (commit 848787f, 366 s for the mutants) caught 28 of 30 mutants over
+all modules and 16 of 20 in control logic, against 26 and 14. The six
+survivors are listed below with what follows from each.
+
+=====  ================================================  ============================================
+Item   Survivor                                          Outcome
+=====  ================================================  ============================================
+7      ``u_seq.state_next[1]`` stuck at 1 in the ready   READY rises during the clear pass; the bench
+       condition                                         now reads STATUS early after reset
+10     select inverted at pin B2 of the ``hclk`` mux     scan_clk reaches the AHB domain; the bench
+                                                         now keeps scan_clk running in functional runs
+95     HOLD of lane 5's offset ignored at apply          the bench now holds every lane and quantity
+100    crossing range inverted in the clear              no difference at the ports: the crossing
+                                                         memories take address bits [5:0], so the
+                                                         second half of the clear pass writes the
+                                                         same words
+105    start of the mu steps inverted                    the bench now checks the mu steps over
+                                                         windows whose qualified set changes
+107    read data loaded on every acknowledge             no difference under AHB rules, which define
+                                                         read data only in a read data phase
+=====  ================================================  ============================================
+
+4 Four-state reset check
+========================
+
+``scripts/xcheck.sh`` runs the top in Icarus from reset with its own
+four-state models of the three kit cells that the RTL instantiates, and
+checks the bus and scan outputs, the memory enables, the lane settings, the
+sequencer outputs and the corrected stream for unknown values. It passes,
+640 cycles checked (commit 42d4d19). With the planted fault
+``tests/faults/gain_without_reset.patch`` it fails::
+
+    XCHECK unknown lane setting or sequencer output at                39000
+    XCHECK checked 640 cycles, 600 with unknown values
+    0 passed, 1 failed
+
+A first version checked only the ports of the top and passed on that fault,
+because the saturation in ``lane_correct`` turned the unknown gain into a
+known full-scale output.
+
+5 Floorplan check
+=================
+
+``scripts/check_floorplan.tcl`` passes on both placed levels (25 items at
+the top, 23 in the lane). It failed as expected on a copy of the top with
+one crossing macro turned::
+
+    FAIL  macro pairs   32 macros, 2 without a facing partner {u_mem_am0_3.g_amplitude.u_macro (MY, pins east)} {u_mem_cm0_3.g_crossing.u_macro (MY, pins east)}
+    24 passed, 1 failed
+
+and on a settings copy with the top utilization raised to 0.55, and on the
+lane's floorplan database, which has no scan flops and no grid yet.
