@@ -17,6 +17,8 @@ module craterellus_tb;
 
   localparam real HCLK_PERIOD_NS = 4.0;
   localparam real HCLK_PHASE_NS  = 1.2361;
+  localparam real SCAN_PERIOD_NS = 10.0;
+  localparam real SCAN_PHASE_NS  = 3.0902;
   localparam real WATCHDOG_US    = 400.0;
 
   craterellus_tb_if bus ();
@@ -46,6 +48,17 @@ module craterellus_tb;
     forever begin
       #(HCLK_PERIOD_NS / 2.0);
       bus.hclk = ~bus.hclk;
+    end
+  end
+
+  // scan_clk runs in every test, as a tester may leave it running, so
+  // functional behaviour must not depend on it while test_mode is 0
+  initial begin
+    bus.scan_clk = 0;
+    #(SCAN_PHASE_NS);
+    forever begin
+      #(SCAN_PERIOD_NS / 2.0);
+      bus.scan_clk = ~bus.scan_clk;
     end
   end
 
@@ -148,7 +161,6 @@ module craterellus_tb;
     bus.test_mode = 0;
     bus.scan_en = 0;
     bus.scan_in = '0;
-    bus.scan_clk = 0;
     bus.smp_cycle = -1;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

@@ -14,11 +14,10 @@ package craterellus_test_pkg;
   localparam int  STIM_CASE      = 1;
   localparam int  READ_QUICK     = 0;
   localparam int  READ_FULL      = 1;
-  localparam int  RELEASE_WINDOW = 27;
+  localparam int  RELEASE_WINDOW = 18;
   localparam int  MAX_WAITS      = 12;
   localparam int  READY_LIMIT    = 230;
   localparam real TWO_PI         = 6.283185307179586;
-  localparam real SCAN_PERIOD_NS = 10.0;
 
   localparam logic [191:0] MARK_BLOCK = {6{32'hA5A5_5A5A}};
 
@@ -49,6 +48,7 @@ package craterellus_test_pkg;
     // Model state
     longint     acc            [3][LANES];
     bit         hold           [3][LANES];
+    bit         solve_member   [3][LANES];
     int         ctrl_enable;
     int         ctrl_k;
     longint     step_reg       [3];
@@ -164,6 +164,7 @@ package craterellus_test_pkg;
         for (int lane = 0; lane < LANES; lane++) begin
           acc[quantity][lane] = longint'(RESET_VALUE[quantity]) << 3;
           hold[quantity][lane] = 0;
+          solve_member[quantity][lane] = 0;
         end
       ctrl_enable = 0;
       ctrl_k = 12;
@@ -325,8 +326,8 @@ package craterellus_test_pkg;
     endtask
 
     // An access that starts while the release of rst_n is still on its
-    // way through the synchronizers can be answered with ERROR. From six
-    // hclk cycles after release every access must be served.
+    // way through the synchronizers can be answered with ERROR. From 16 ns
+    // after release every access must be served.
     task settle_after_release(inout ahb_xfer_t item);
       while (item.resp == RESP_ERROR && item.address_cycle < release_cycle + RELEASE_WINDOW) begin
         item.resp = RESP_ABORT;
@@ -540,7 +541,8 @@ package craterellus_test_pkg;
             default:  value[lane] = got[lane].xmean;
           endcase
           free[lane] = !hold[quantity][lane];
-          member[lane] = free[lane] && (quantity != Q_MU || last_qualified[lane]);
+          member[lane] = (free[lane] || solve_member[quantity][lane]) && (quantity != Q_MU || last_qualified[lane]);
+          solve_member[quantity][lane] = 0;
           next[lane] = acc[quantity][lane];
         end
         step_quantity(quantity, value, member, free, window_step[quantity], next);
@@ -903,6 +905,73 @@ package craterellus_test_pkg;
       if (4 * closest > first_deviation || 2 * deviation > first_deviation)
         bench_fail($sformatf("lane 3 offset came within %0d of the starting average and ended %0d from it, %0d at release",
                              closest >>> 3, deviation >>> 3, first_deviation >>> 3));
+
+      // holds written in solve
+      write_setting(REG_STEP_GAIN, 48);
+      write_setting(REG_STEP_MU, 24);
+      late_holds();
+    endtask
+
+    // ================================================================
+    // HOLD written during solve
+    // ================================================================
+
+    task wait_solve();
+      logic [31:0] status;
+      read_status(status);
+      while (status_phase(status) != PHASE_SOLVE) begin
+        if (status_windows(status) != (windows & 'hFFFF))
+          bench_fail("the window applied before its solve phase was seen");
+        read_status(status);
+      end
+    endtask
+
+    // Gains alternate between above, below and inside the range
+    function int late_value(input int quantity, input int round, input int lane);
+      case (quantity)
+        Q_GAIN:   return round % 3 == 0 ? 12800 : (round % 3 == 1 ? 3900 : 8192 + 64 * (lane - 4) + 9);
+        Q_OFFSET: return 90 * (round - 4) + 5 * lane - 11;
+        default:  return 23 * (round - 4) + lane - 3;
+      endcase
+    endfunction
+
+    // Every round holds one lane of each quantity once solve has begun,
+    // so the lane stays in P but gets no step. The next window starts
+    // with these lanes held and must leave them alone, after which they
+    // are released. Over eight rounds every lane and quantity is held.
+    task late_holds();
+      logic [31:0] status;
+      int          lane;
+      int          held [3];
+      held = '{-1, -1, -1};
+      for (int round = 0; round <= LANES; round++) begin
+        start_window();
+        wait_run();
+        write_control(0, ctrl_k);
+        if (round < LANES) begin
+          wait_solve();
+          for (int quantity = 0; quantity < 3; quantity++) begin
+            lane = (round + 3 * quantity) % LANES;
+            write_coefficient(quantity, lane, late_value(quantity, round, lane), 1);
+            solve_member[quantity][lane] = 1;
+          end
+          read_status(status);
+          if (status_windows(status) != (windows & 'hFFFF) || status_phase(status) != PHASE_SOLVE)
+            bench_fail($sformatf("round %0d: STATUS 0x%08h, the HOLD writes did not land in solve", round, status));
+        end
+        wait_apply(12000);
+        process_window(READ_QUICK);
+        check_coefficients($sformatf("HOLD written in solve, round %0d", round));
+
+        // previous round released
+        for (int quantity = 0; quantity < 3; quantity++) begin
+          if (held[quantity] >= 0)
+            write_coefficient(quantity, held[quantity], int'(acc[quantity][held[quantity]] >>> 3), 0);
+          held[quantity] = round < LANES ? (round + 3 * quantity) % LANES : -1;
+        end
+      end
+      single_window(READ_QUICK);
+      check_coefficients("after the holds written in solve");
     endtask
 
     // ================================================================
@@ -954,6 +1023,57 @@ package craterellus_test_pkg;
       for (int lane = 0; lane < LANES; lane++)
         if (last_sums[lane].xcount != 0 || last_sums[lane].xmean != 0)
           bench_fail($sformatf("DC input: lane %0d counts %0d crossings", lane, last_sums[lane].xcount));
+
+      // consecutive windows on moving crossings
+      moving_crossings();
+    endtask
+
+    // The offsets are larger than the tone, so a lane crosses in every
+    // sample where its sign differs from lane l-1 and never elsewhere
+    function void spread_offsets(input int window);
+      logic [7:0] signs [9];
+      signs = '{8'b0011_0101, 8'b0110_0110, 8'b0000_1111, 8'b0101_1000, 8'b0011_1100,
+                8'b0111_0001, 8'b0001_1011, 8'b0100_1110, 8'b0010_0111};
+      for (int lane = 0; lane < LANES; lane++)
+        lane_offset[lane] = (signs[window % 9][lane] ? -1.0 : 1.0) * real'(220 + 25 * ((3 * lane + 5 * window) % 8));
+    endfunction
+
+    // Back-to-back windows in which the qualified set and the XMEAN values
+    // change from each window to the next
+    task moving_crossings();
+      bit previous [LANES];
+      int count;
+      int changed;
+      use_tone(0.5 - 1.0 / 64.0, 120.0, 0.3, 0);
+      for (int lane = 0; lane < LANES; lane++)
+        write_coefficient(Q_MU, lane, 0, 0);
+      write_control(0, 9);
+      write_setting(REG_XMIN, 300);
+      spread_offsets(0);
+      wait_cycles(LATENCY + 8);
+
+      start_window();
+      changed = 0;
+      for (int index = 0; index < 8; index++) begin
+        wait_apply(12000);
+        spread_offsets(index + 1);
+        process_window(READ_QUICK);
+        count = 0;
+        for (int lane = 0; lane < LANES; lane++)
+          count += int'(last_qualified[lane]);
+        if (index > 0 && last_qualified != previous)
+          changed++;
+        $display("moving crossings, window %0d: %0d lanes qualified", windows, count);
+        if (count < 2)
+          bench_fail($sformatf("moving crossings, window %0d: only %0d lanes qualified", windows, count));
+        previous = last_qualified;
+      end
+      write_control(0, ctrl_k);
+      settle_windows(READ_QUICK);
+      check_coefficients("after windows with moving crossings");
+      if (changed < 6)
+        bench_fail($sformatf("the qualified set changed in only %0d of 7 windows", changed));
+      clear_impairments();
     endtask
 
     // ================================================================
@@ -1025,18 +1145,15 @@ package craterellus_test_pkg;
 
       // scan shift, then functional reset
       board.open_skip(board.last + 1);
-      @(negedge bus.clk_smp);
+      @(negedge bus.scan_clk);
       bus.test_mode = 1;
       bus.scan_en = 1;
-      for (int index = 0; index < 300; index++) begin
+      repeat (300) begin
         bus.scan_in = 18'($urandom);
-        #(SCAN_PERIOD_NS / 2.0);
-        bus.scan_clk = 1;
-        #(SCAN_PERIOD_NS / 2.0);
-        bus.scan_clk = 0;
+        @(negedge bus.scan_clk);
       end
       bus.scan_en = 0;
-      #(SCAN_PERIOD_NS);
+      @(negedge bus.scan_clk);
       bus.test_mode = 0;
       @(posedge bus.hclk);
       bus.hresetn <= 0;
@@ -1197,6 +1314,44 @@ package craterellus_test_pkg;
       expect_read(REG_STATUS, 32'h0000_0011, "STATUS after reset");
     endtask
 
+    // STATUS is read back to back from the release of rst_n, so the
+    // first read that is served comes as early as the bridge allows
+    task status_across_release();
+      ahb_xfer_t   list [$];
+      logic [31:0] status;
+      longint      offset;
+      int          clearing;
+      bit          ready;
+      repeat (12)
+        list.push_back(xfer(0, REG_STATUS));
+      fork
+        master.run(list);
+        release_sample_reset();
+      join
+      clearing = 0;
+      ready = 0;
+      foreach (list[index]) begin
+        status = list[index].rdata;
+        offset = list[index].address_cycle - release_cycle;
+        if (list[index].resp != RESP_OKAY) begin
+          if (offset >= RELEASE_WINDOW)
+            bench_fail($sformatf("STATUS read %0d cycles after rst_n rose ended with response %0d", offset, list[index].resp));
+        end else if (list[index].done_cycle < release_cycle + 128) begin
+          if (status != 32'h0)
+            bench_fail($sformatf("STATUS 0x%08h %0d cycles after rst_n rose, expected the clear pass", status, offset));
+          clearing++;
+        end else begin
+          if ((status != 32'h0 && status != 32'h0000_0011) || (ready && !status[0]))
+            bench_fail($sformatf("STATUS 0x%08h %0d cycles after rst_n rose, expected clear or idle", status, offset));
+          if (list[index].done_cycle > release_cycle + READY_LIMIT && !status[0])
+            bench_fail($sformatf("STATUS.READY still 0 %0d cycles after rst_n rose", list[index].done_cycle - release_cycle));
+          ready |= status[0];
+        end
+      end
+      if (clearing < 2 || !ready)
+        bench_fail($sformatf("STATUS after release: %0d reads in the clear pass, READY seen %0d", clearing, ready));
+    endtask
+
     // Reset asserted in the given hclk cycle of a remote write
     task reset_in_access(input int which, input int cycle);
       ahb_xfer_t item;
@@ -1277,14 +1432,7 @@ package craterellus_test_pkg;
       if (item.resp != RESP_OKAY || item.rdata != ID_VALUE)
         bench_fail("ID unreadable while rst_n is low");
       repeat (8) @(posedge bus.clk_smp);
-      release_sample_reset();
-      item = xfer(0, REG_STATUS);
-      master.single(item);
-      settle_after_release(item);
-      status = item.rdata;
-      if (status[0] || status_phase(status) != PHASE_CLEAR)
-        bench_fail($sformatf("STATUS 0x%08h right after reset, expected the clear pass", status));
-      wait_ready();
+      status_across_release();
       check_reset_map();
       wait_cycles(200);
       expect_read(REG_STATUS, 32'h0000_0011, "STATUS with no window after reset");
