@@ -110,5 +110,7 @@ set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks hclk]
 
 # The scan ports carry data only while shifting, which the shift mode
 # times against scan_clk
+set_input_delay  {*}$sample_clock 0 $scan_inputs
+set_output_delay {*}$sample_clock 0 $scan_outputs
 set_false_path -from $scan_inputs
 set_false_path -to $scan_outputs

@@ -20,8 +20,40 @@ name = "shift"
 sdc  = ["constraints/craterellus_shift.sdc"]
 
 # ------------------------------------------------------------------
+# Ports the specification leaves to the implementation
+# ------------------------------------------------------------------
+
+# The bus reset is timed with the bus, as an hclk input
+[[timing.port]]
+name     = "hresetn"
+modes    = ["func"]
+input_ns = [0.0, 2.0]
+driver   = "BUFx4_ASAP7_75t_R"
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# Clocks, rst_n, test_mode, and the functional ports in shift mode
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ------------------------------------------------------------------
 # Memories
 # ------------------------------------------------------------------
+
+[[macro]]
+name = "lane"
+lef  = "build/lane/views/lane.lef"
 
 [[macro]]
 name  = "fakeregfile_128x64"
@@ -30,6 +62,21 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after synthesis"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_16"]
+reason = "lockup latch where the sample chain passes from the root branch to the solver's gated branch"
 
 # ------------------------------------------------------------------
 # Faults for the project's own checks

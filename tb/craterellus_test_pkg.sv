@@ -19,6 +19,21 @@ package craterellus_test_pkg;
   localparam int  READY_LIMIT    = 230;
   localparam real TWO_PI         = 6.283185307179586;
 
+  // Landing sweep. Each K moves the apply against the hclk grid by its
+  // own fraction of an hclk cycle, and K 4 and 5 alone reach only two
+  // one-cycle bands of the 4.5-cycle grid, so K runs from 3 to 8. The
+  // written value moves by more than the largest step at STEP 8 (15), so
+  // the old, written and stepped values all differ.
+  localparam int  LANDING_TRIALS = 64;
+  localparam int  LANDING_DELAY  = 400;
+  localparam int  LANDING_K_LOW  = 3;
+  localparam int  LANDING_K_HIGH = 8;
+  localparam int  LANDING_STEP   = 37;
+  localparam real LANDING_NONE   = 1.0e9;
+  localparam int  LANDED_BEFORE  = 0;
+  localparam int  LANDED_APPLY   = 1;
+  localparam int  LANDED_UNKNOWN = 2;
+
   localparam logic [191:0] MARK_BLOCK = {6{32'hA5A5_5A5A}};
 
   localparam string QUANTITY_NAME [3] = '{"GAIN", "OFFSET", "MU"};
@@ -71,6 +86,18 @@ package craterellus_test_pkg;
     longint     release_cycle;
     string      figures        [$];
     bit         trace;
+
+    // Landing sweep state
+    real        smp_origin_ns;
+    longint     smp_origin_cycle;
+    real        smp_period_ns;
+    real        hclk_ns;
+    real        hclk_cycles;
+    real        stepped_top    [3];
+    real        written_low    [3];
+    real        lag_fraction   [$];
+    int         lag_k          [$];
+    longint     lag_cycles     [$];
 
     function new(virtual craterellus_tb_if bus_handle, sample_board board_handle);
       bus = bus_handle;
@@ -1687,6 +1714,11 @@ package craterellus_test_pkg;
       apply_collisions(landings);
       $display("writes landing near the apply: %0d before, %0d at or after", landings[0], landings[1]);
       check_coefficients("after writes near the apply");
+
+      // a write in the apply for every lane and quantity
+      landing_sweep();
+      check_coefficients("after the landing sweep");
+      check_settings("after the landing sweep");
     endtask
 
     // Single windows in which one gain write lands close to the apply. A
@@ -1801,6 +1833,386 @@ package craterellus_test_pkg;
         if (held)
           write_coefficient(Q_GAIN, target, int'(acc[Q_GAIN][target] >>> 3), 0);
       end
+    endtask
+
+    // ================================================================
+    // Writes landing in the apply
+    // ================================================================
+
+    task measure_clocks();
+      real first;
+      @(posedge bus.hclk);
+      first = $realtime;
+      @(posedge bus.hclk);
+      hclk_ns = $realtime - first;
+      @(negedge bus.clk_smp);
+      @(posedge bus.clk_smp);
+      first = $realtime;
+      @(posedge bus.clk_smp);
+      smp_origin_ns = $realtime;
+      smp_period_ns = smp_origin_ns - first;
+      hclk_cycles = hclk_ns / smp_period_ns;
+      @(negedge bus.clk_smp);
+      smp_origin_cycle = board.last;
+    endtask
+
+    // Present instant in clk_smp cycles, with its fraction
+    function real smp_position();
+      return real'(smp_origin_cycle) + ($realtime - smp_origin_ns) / smp_period_ns;
+    endfunction
+
+    // Write whose address phase starts at the first rising edge of hclk
+    // from the given time on
+    task edge_write(input logic [11:0] addr, input logic [31:0] data, input real from_ns, output real position);
+      ahb_xfer_t item;
+      item = xfer(1, addr, data);
+      do
+        @(posedge bus.hclk);
+      while ($realtime < from_ns - 0.5 * hclk_ns);
+      position = smp_position();
+      master.single(item, 1);
+      if (item.resp != RESP_OKAY || item.waits > MAX_WAITS)
+        bench_fail($sformatf("write of 0x%03h ended with response %0d after %0d waits", addr, item.resp, item.waits));
+      bus_done = item.done_cycle;
+    endtask
+
+    // The apply mark follows the CTRL write by a whole number of cycles
+    // that depends on where in its clk_smp cycle the write starts, so it
+    // is taken from the earlier window whose write started nearest in
+    // that fraction, with the same K if there is one.
+    function real predicted_mark(input real control_at, input int k);
+      real    fraction;
+      real    nearest;
+      real    spacing;
+      longint lag;
+      fraction = control_at - $floor(control_at);
+      nearest = 4.0;
+      lag = 0;
+      foreach (lag_fraction[index]) begin
+        spacing = lag_fraction[index] > fraction ? lag_fraction[index] - fraction : fraction - lag_fraction[index];
+        if (lag_k[index] != k)
+          spacing += 2.0;
+        if (spacing < nearest) begin
+          nearest = spacing;
+          lag = lag_cycles[index];
+        end
+      end
+      return $floor(control_at) + real'(lag + (longint'(1) << k));
+    endfunction
+
+    // Latest window end whose sums of the quantity match in every lane
+    function longint matching_end(input int quantity, input longint value [LANES], input longint low,
+                                  input longint high, output int hits);
+      lane_sums_t own;
+      longint     length;
+      longint     found;
+      bit         same;
+      length = longint'(1) << window_k;
+      found = -1;
+      hits = 0;
+      for (longint stop = high; stop >= low + length; stop--) begin
+        same = 1;
+        for (int lane = 0; lane < LANES && same; lane++) begin
+          own = board.window_sums(lane, stop, length);
+          case (quantity)
+            Q_GAIN:   same = own.msum == value[lane];
+            Q_OFFSET: same = own.asum == value[lane];
+            default:  same = own.xmean == value[lane];
+          endcase
+        end
+        if (same) begin
+          hits++;
+          if (found < 0)
+            found = stop;
+        end
+      end
+      return found;
+    endfunction
+
+    // One window with a single coefficient write, whose address phase
+    // starts the given number of hclk cycles after that of the CTRL write,
+    // or at once for 0. The distance is counted in clk_smp cycles from the
+    // apply mark, which is the window end on ddc_data plus SOLVE_CYCLES.
+    task landing_trial(input int quantity, input int lane, input int k, input real control_ns, input int edges,
+                       output real distance, output int outcome);
+      ahb_xfer_t   list [$];
+      real         control_at;
+      real         write_at;
+      logic [31:0] word;
+      longint      value [LANES];
+      longint      next [LANES];
+      longint      stepped [LANES];
+      bit          member [LANES];
+      bit          free [LANES];
+      bit          qualified [LANES];
+      longint      lowest;
+      longint      stop;
+      longint      mark;
+      int          hits;
+      int          old;
+      int          written;
+      int          base;
+      string       result;
+      old = int'(acc[quantity][lane] >>> 3);
+      written = old + (old > RESET_VALUE[quantity] ? -LANDING_STEP : LANDING_STEP);
+
+      // window with CTRL.EN cleared once it runs
+      ctrl_k = k;
+      latch_settings();
+      board.open_skip(board.last + 1);
+      lowest = board.last;
+      edge_write(REG_CTRL, {19'b0, 5'(k), 7'b0, 1'b1}, control_ns, control_at);
+      ctrl_enable = 1;
+      wait_run();
+      write_control(0, k);
+      edge_write(lane_reg(lane, 4 * quantity), field_word(quantity, written, 0),
+                 edges > 0 ? control_ns + real'(edges) * hclk_ns : 0.0, write_at);
+      wait_apply(12000);
+
+      // sums, SOLVE_CYCLES and read-back
+      for (int index = 0; index < LANES; index++)
+        case (quantity)
+          Q_GAIN:   list.push_back(xfer(0, lane_reg(index, LREG_MSUM_LO)));
+          Q_OFFSET: list.push_back(xfer(0, lane_reg(index, LREG_ASUM_LO)));
+          default:  list.push_back(xfer(0, lane_reg(index, LREG_XMEAN)));
+        endcase
+      if (quantity == Q_MU)
+        for (int index = 0; index < LANES; index++)
+          list.push_back(xfer(0, lane_reg(index, LREG_LANE_STATUS)));
+      base = list.size();
+      list.push_back(xfer(0, REG_SOLVE_CYCLES));
+      for (int index = 0; index < LANES; index++)
+        list.push_back(xfer(0, lane_reg(index, 4 * quantity)));
+      run_list(list, "landing readout");
+      for (int index = 0; index < LANES; index++) begin
+        value[index] = quantity == Q_OFFSET ? longint'($signed(list[index].rdata)) : longint'(list[index].rdata);
+        qualified[index] = quantity != Q_MU || list[LANES + index].rdata[0];
+      end
+
+      // distance from the apply mark
+      stop = matching_end(quantity, value, lowest, board.last, hits);
+      if (hits == 0)
+        bench_fail($sformatf("landing trial: the %s sums read back fit no window of ddc_data", QUANTITY_NAME[quantity]));
+      mark = stop + longint'(list[base].rdata[15:0]);
+      distance = hits == 1 ? write_at - real'(mark) : LANDING_NONE;
+      if (hits == 1) begin
+        lag_fraction.push_back(control_at - $floor(control_at));
+        lag_k.push_back(k);
+        lag_cycles.push_back(mark - longint'($floor(control_at)) - (longint'(1) << k));
+      end
+
+      // steps of the quantity with and without the written value
+      for (int index = 0; index < LANES; index++) begin
+        free[index] = !hold[quantity][index];
+        member[index] = free[index] && qualified[index];
+        next[index] = acc[quantity][index];
+        stepped[index] = acc[quantity][index];
+      end
+      stepped[lane] = longint'(written) << 3;
+      step_quantity(quantity, value, member, free, window_step[quantity], next);
+      step_quantity(quantity, value, member, free, window_step[quantity], stepped);
+
+      // the written value with or without its step, the others stepped
+      outcome = LANDED_UNKNOWN;
+      result = "no step";
+      for (int index = 0; index < LANES; index++) begin
+        word = list[base + 1 + index].rdata;
+        if (index != lane) begin
+          if (word !== field_word(quantity, int'(next[index] >>> 3), 0))
+            bench_fail($sformatf("landing trial: lane %0d %s reads 0x%08h, expected 0x%08h after its step", index,
+                                 QUANTITY_NAME[quantity], word, field_word(quantity, int'(next[index] >>> 3), 0)));
+          acc[quantity][index] = next[index];
+        end else if (word === field_word(quantity, int'(stepped[index] >>> 3), 0) && stepped[index] >>> 3 != written) begin
+          outcome = LANDED_BEFORE;
+          result = "stepped";
+          acc[quantity][index] = stepped[index];
+        end else if (word === field_word(quantity, written, 0)) begin
+          if (stepped[index] >>> 3 != written) begin
+            outcome = LANDED_APPLY;
+            result = "written value";
+          end
+          acc[quantity][index] = longint'(written) << 3;
+        end else
+          bench_fail($sformatf("landing trial: lane %0d %s reads 0x%08h after a write of %0d %.2f cycles from the apply mark, expected %0d or %0d",
+                               lane, QUANTITY_NAME[quantity], word, written, distance, written, stepped[index] >>> 3));
+      end
+      board.close_skip(board.last + LATENCY + 4, model_coefficients());
+      wait_cycles(LATENCY + 40);
+      $display("%s write to lane %0d with K %0d, %.2f cycles from the apply mark: %s",
+               QUANTITY_NAME[quantity], lane, k, distance, result);
+    endtask
+
+    // For every lane and quantity, a write with HOLD clear is steered into
+    // the first apply cycle, and for one lane of each quantity into the
+    // second. A write that lands before the apply is stepped and one that
+    // lands later keeps the written value, so the apply starts above the
+    // highest stepped distance and at or below the lowest written one.
+    // A written value within one cycle above the first bound landed in the
+    // first apply cycle, and one more than a cycle above the second bound
+    // but within two of the first landed in the second, although the same
+    // read-back would follow a write after the apply.
+    task landing_sweep();
+      real distance [$];
+      int  outcome [$];
+      int  owner [$];
+      bit  landed [LANES];
+      real now_ns;
+      real now_at;
+      real target;
+      real control_at;
+      real mark;
+      real aimed;
+      real score;
+      real best;
+      real measured;
+      int  result;
+      int  lane;
+      int  edges;
+      int  chosen_k;
+      int  chosen_delay;
+      int  chosen_edges;
+      int  trials;
+      int  count;
+      int  first;
+      int  second;
+      real low;
+      real high;
+      bit  every;
+      bit  pending;
+      bit  closing;
+
+      // noise, so that every lane steps in every quantity
+      measure_clocks();
+      use_tone(0.0, 0.0, 0.0, 300);
+      write_setting(REG_XMIN, 4);
+      for (int index = 0; index < LANES; index++) begin
+        write_coefficient(Q_GAIN, index, 8192 + 24 * index - 84, 0);
+        write_coefficient(Q_OFFSET, index, 6 * index - 21, 0);
+        write_coefficient(Q_MU, index, 5 * index - 17, 0);
+      end
+
+      trials = 0;
+      lane = LANES - 1;
+      for (int quantity = 0; quantity < 3; quantity++) begin
+        write_setting(REG_STEP_GAIN, quantity == Q_GAIN ? 8 : 0);
+        write_setting(REG_STEP_OFFSET, quantity == Q_OFFSET ? 8 : 0);
+        write_setting(REG_STEP_MU, quantity == Q_MU ? 8 : 0);
+        stepped_top[quantity] = -LANDING_NONE;
+        written_low[quantity] = LANDING_NONE;
+        distance.delete();
+        outcome.delete();
+        owner.delete();
+        landed = '{default: 0};
+        count = 0;
+        pending = 1;
+        while (pending) begin
+          if (trials == LANDING_TRIALS)
+            bench_fail($sformatf("landing sweep: %s writes have not reached both apply cycles in every lane after %0d windows",
+                                 QUANTITY_NAME[quantity], trials));
+          trials++;
+          count++;
+          every = 1;
+          foreach (landed[index])
+            every &= landed[index];
+          do
+            lane = (lane + 1) % LANES;
+          while (landed[lane] && !every);
+
+          // distance to aim at, from the bounds of the previous quantity
+          // until this one has its own
+          if (stepped_top[quantity] == -LANDING_NONE && written_low[quantity] == LANDING_NONE)
+            target = quantity > 0 ? stepped_top[quantity - 1] + 0.5 : 0.0;
+          else if (stepped_top[quantity] == -LANDING_NONE)
+            target = quantity > 0 && stepped_top[quantity - 1] < written_low[quantity] ? stepped_top[quantity - 1]
+                                                                                        : written_low[quantity] - 4.0;
+          else if (written_low[quantity] == LANDING_NONE) begin
+            target = quantity > 0 ? written_low[quantity - 1] : 0.0;
+            if (target <= stepped_top[quantity])
+              target = stepped_top[quantity] + 4.0;
+          end else if (written_low[quantity] - stepped_top[quantity] > 2.0)
+            target = written_low[quantity] - 8.0 > stepped_top[quantity] ? written_low[quantity] - 8.0
+                                                                          : (stepped_top[quantity] + written_low[quantity]) / 2.0;
+          else if (!every) begin
+            low = stepped_top[quantity] + 0.05;
+            high = stepped_top[quantity] + 0.95;
+          end else if (written_low[quantity] - stepped_top[quantity] > 0.8) begin
+            low = stepped_top[quantity] + 0.05;
+            high = written_low[quantity] - 0.05;
+          end else begin
+            low = written_low[quantity] + 1.05;
+            high = stepped_top[quantity] + 1.95;
+          end
+          closing = written_low[quantity] - stepped_top[quantity] <= 2.0;
+          if (closing)
+            target = (low + high) / 2.0;
+
+          // CTRL edge and K that bring a write edge closest. The hclk
+          // phase drifts against clk_smp by about 0.00056 cycles per hclk
+          // cycle, so a later CTRL edge can reach a distance that the next
+          // two cannot. Waiting and long windows weigh in the score.
+          @(posedge bus.hclk);
+          now_ns = $realtime;
+          now_at = smp_position();
+          best = LANDING_NONE;
+          chosen_k = 4;
+          chosen_delay = 1;
+          chosen_edges = 0;
+          if (lag_fraction.size() > 0)
+            for (int delay = 1; delay <= LANDING_DELAY; delay++)
+              for (int k = LANDING_K_LOW; k <= LANDING_K_HIGH; k++) begin
+                control_at = now_at + real'(delay) * hclk_cycles;
+                mark = predicted_mark(control_at, k);
+                edges = int'($floor((target + mark - control_at) / hclk_cycles + 0.5));
+                aimed = control_at + real'(edges) * hclk_cycles - mark;
+                score = (aimed > target ? aimed - target : target - aimed) + 0.002 * real'(delay) + 0.002 * real'(1 << k);
+                if (closing && (aimed < low || aimed > high))
+                  score += 100.0;
+                if (score < best) begin
+                  best = score;
+                  chosen_k = k;
+                  chosen_delay = delay;
+                  chosen_edges = edges;
+                end
+              end
+          landing_trial(quantity, lane, chosen_k, now_ns + real'(chosen_delay) * hclk_ns, chosen_edges, measured, result);
+
+          // bounds of the apply and writes in each of its cycles
+          if (measured != LANDING_NONE) begin
+            distance.push_back(measured);
+            outcome.push_back(result);
+            owner.push_back(lane);
+            if (result == LANDED_BEFORE && measured > stepped_top[quantity])
+              stepped_top[quantity] = measured;
+            if (result == LANDED_APPLY && measured < written_low[quantity])
+              written_low[quantity] = measured;
+          end
+          if (stepped_top[quantity] >= written_low[quantity])
+            bench_fail($sformatf("landing sweep: a %s write %.2f cycles from the apply mark was stepped, one at %.2f was not",
+                                 QUANTITY_NAME[quantity], stepped_top[quantity], written_low[quantity]));
+          first = 0;
+          second = 0;
+          foreach (distance[index])
+            if (outcome[index] == LANDED_APPLY && distance[index] <= stepped_top[quantity] + 1.0) begin
+              landed[owner[index]] = 1;
+              first++;
+            end else if (outcome[index] == LANDED_APPLY && distance[index] > written_low[quantity] + 1.0
+                         && distance[index] <= stepped_top[quantity] + 2.0)
+              second++;
+          pending = second == 0;
+          foreach (landed[index])
+            pending |= !landed[index];
+        end
+        $display("landing sweep %s: %0d windows, %0d writes in the first apply cycle and %0d in the second",
+                 QUANTITY_NAME[quantity], count, first, second);
+      end
+
+      // register settings as before
+      write_setting(REG_STEP_GAIN, 8);
+      write_setting(REG_STEP_OFFSET, 8);
+      write_setting(REG_STEP_MU, 8);
+      write_setting(REG_XMIN, 64);
+      ctrl_enable = 0;
+      enable_done = -1;
     endtask
 
     // ================================================================
