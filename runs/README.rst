@@ -26,6 +26,8 @@ P7    8c1773c  top    placement    +6.9      0        +3.4   --        --   15,5
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
+M2    8c1773c  top    mutants      --        --       --     --        --   --           function.rst
+M3    9048b40  top    mutants      --        --       --     --        --   --           function.rst
 X1    42d4d19  top    xcheck       --        --       --     --        --   --           function.rst
 ====  =======  =====  ===========  ========  =======  =====  ========  ===  ===========  ==================
 

@@ -48,25 +48,40 @@ has lowered it; Icarus simulated the same netlist correctly. The writes now
 use constant slices.
 
 Run M1 (commit 848787f, 366 s for the mutants) caught 28 of 30 mutants over
-all modules and 16 of 20 in control logic, against 26 and 14. The six
-survivors are listed below with what follows from each.
+all modules and 16 of 20 in control logic, against 26 and 14. The bench was
+then extended for its survivors (READY read back to back through the clear
+pass, scan_clk running in every functional run, a HOLD on every lane and
+quantity, mu steps over eight windows with a changing qualified set), which
+caught the clock-mux and held-offset mutants. The next draw (run M2, on the
+RTL of commit 8c1773c) left a real gap: a gain write landing in the first
+apply cycle could be forgotten. The registers run now steers a write into
+each apply cycle for every lane and quantity, and run M3 (commit 9048b40,
+7.4 minutes) catches that mutant::
+
+    lane 0 GAIN reads 0x00001ff7 after a write of 8210 -13.83 cycles from the apply mark
+
+M3 caught 27 of 30 and 18 of 20. The five survivors, with what was found for
+each, are listed below. Copies of the RTL edited in a scratch folder (a write
+in the first apply cycle ignored, for each quantity, and the apply winning
+over a write in the second cycle) all fail the registers run.
 
 =====  ================================================  ============================================
-Item   Survivor                                          Outcome
+Item   Survivor                                          Finding
 =====  ================================================  ============================================
-7      ``u_seq.state_next[1]`` stuck at 1 in the ready   READY rises during the clear pass; the bench
-       condition                                         now reads STATUS early after reset
-10     select inverted at pin B2 of the ``hclk`` mux     scan_clk reaches the AHB domain; the bench
-                                                         now keeps scan_clk running in functional runs
-95     HOLD of lane 5's offset ignored at apply          the bench now holds every lane and quantity
-100    crossing range inverted in the clear              no difference at the ports: the crossing
-                                                         memories take address bits [5:0], so the
-                                                         second half of the clear pass writes the
-                                                         same words
-105    start of the mu steps inverted                    the bench now checks the mu steps over
-                                                         windows whose qualified set changes
-107    read data loaded on every acknowledge             no difference under AHB rules, which define
-                                                         read data only in a read data phase
+4      ``res_xmean`` loaded in every divide cycle        the last load is the final quotient, so the
+                                                         values that the steps and registers use are
+                                                         the same
+7      ``u_seq.state_next[1]`` stuck at 1 in the ready   READY would rise during the clear pass, but
+       condition                                         the earliest STATUS read that the AHB side
+                                                         can serve after a reset still reads 0; no
+                                                         port difference was found over 150 delays
+28     ``u_offset.stepped`` stuck at 1                   a lane outside P has a weight of 0 or is
+                                                         held, and a held lane is never stepped
+97     crossing range inverted in the clear              the crossing memories take address bits
+                                                         [5:0], so the second half of the clear pass
+                                                         writes the same words
+102    read data loaded on every acknowledge             AHB defines read data only in a read data
+                                                         phase, where the values agree
 =====  ================================================  ============================================
 
 4 Four-state reset check
