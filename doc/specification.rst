@@ -302,12 +302,16 @@ clear       0      every ``clk_acc``,             128                   every wo
                    ``clk_sol``
 idle        1      none                           until ``CTRL.EN``
 accumulate  2      every ``clk_acc``              2^K                   every sample and crossing counted
-drain       3      every ``clk_acc``              a few                 last counts written
+drain       3      every ``clk_acc``              8                     last counts written
 sweep       4      ``clk_acc`` of the lane        8 x 128 and the bus   lanes in turn, four memories at one
                    being read, ``clk_sol``        latency               word per cycle, each word cleared
 solve       5      ``clk_sol``                    at most 1,500         sums, means, ensemble and steps
-apply       6      ``clk_sol``                    1                     coefficients and results loaded
+apply       6      ``clk_sol``                    1, then 32 to settle  coefficients and results loaded
 ==========  =====  =============================  ====================  ====================================
+
+The 32 cycles after the apply let the new coefficients pass through the
+lanes and their neighbours' windows before the next window counts, so a
+window never mixes two sets of coefficients.
 
 In the sweep the read data travels to the solver on a pipelined bus of fixed
 latency along the band (``crt_read_bus``), with the lane and word of each
@@ -374,7 +378,11 @@ Signal             From, to            Synchronized in       Use
 =================  ==================  ====================  ======================================
 
 Inside the sample domain the bridge passes a one-cycle ``ra_req`` to
-``crt_calib_regs``, which answers with ``ra_ack`` exactly one cycle later.
+``crt_calib_regs``, which registers the access before decoding it and
+answers with ``ra_ack`` three cycles later, after a read that selects each
+lane's field first and the lane second. The apply of new coefficients takes
+two cycles in the register file, the sum and limit first and the load
+second.
 
 Keeping the settings in the sample domain fixes what each reset alone does.
 ``rst_n`` alone returns every readable setting, coefficient and result to its
