@@ -86,6 +86,7 @@
   "spec": "doc/interface.rst",
   "model": "model/craterellus_model.py",
   "macros": [
+    "lane",
     "fakeregfile_128x64",
     "fakeregfile_64x64"
   ],
