@@ -98,29 +98,134 @@ $(LANE)/4_place.odb: $(LANE)/stamps/4_place $(LANE)/4_1_global_place.odb
 	$(call openroad_stage,lane,flow/detail_place.tcl,$(LANE)/logs/4_place.log)
 
 # ==================================================================
+# Lane back end
+# ==================================================================
+
+LANE_TREE := $(LANE_PR) flow/tree_checkpoint.tcl
+LANE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+             $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+LANE_GDS  := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+KLAYOUT    ?= klayout
+PYTHON_EXE ?= python3
+
+.PHONY: scan-lane cts-lane repair-lane global-route-lane detail-route-lane finish-lane gds-lane \
+        scan-test-lane scan-fault-lane
+
+scan-lane:         $(LANE)/4_2_scan.odb
+cts-lane:          $(LANE)/5_1_cts.odb
+repair-lane:       $(LANE)/5_2_repair.odb
+global-route-lane: $(LANE)/6_1_global_route.odb
+detail-route-lane: $(LANE)/6_2_detail_route.odb
+finish-lane:       $(LANE)/6_final.odb
+gds-lane:          $(LANE)/6_final.gds
+
+# Stamps
+$(LANE)/stamps/4_2_scan: $(LANE)/stamps/4_place FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/scan_stitch.tcl $(LANE_PR))
+
+$(LANE)/stamps/5_1_cts: $(LANE)/stamps/4_2_scan FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/cts_lane.tcl $(LANE_PR))
+
+$(LANE)/stamps/5_2_repair: $(LANE)/stamps/5_1_cts FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/repair.tcl $(LANE_TREE))
+
+$(LANE)/stamps/6_1_global_route: $(LANE)/stamps/5_2_repair FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route.tcl $(LANE_TREE))
+
+$(LANE)/stamps/6_2_detail_route: $(LANE)/stamps/6_1_global_route FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/detail_route.tcl $(LANE_TREE))
+
+$(LANE)/stamps/6_final: $(LANE)/stamps/6_2_detail_route FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/finish.tcl $(LANE_TREE))
+
+# Stages
+$(LANE)/4_2_scan.odb: $(LANE)/stamps/4_2_scan $(LANE)/4_place.odb
+	$(call openroad_stage,lane,flow/scan_stitch.tcl,$(LANE)/logs/4_2_scan.log)
+
+$(LANE)/5_1_cts.odb: $(LANE)/stamps/5_1_cts $(LANE)/4_2_scan.odb
+	$(call openroad_stage,lane,flow/cts_lane.tcl,$(LANE)/logs/5_1_cts.log)
+
+$(LANE)/5_2_repair.odb: $(LANE)/stamps/5_2_repair $(LANE)/5_1_cts.odb
+	$(call openroad_stage,lane,flow/repair.tcl,$(LANE)/logs/5_2_repair.log)
+
+$(LANE)/6_1_global_route.odb: $(LANE)/stamps/6_1_global_route $(LANE)/5_2_repair.odb
+	$(call openroad_stage,lane,flow/global_route.tcl,$(LANE)/logs/6_1_global_route.log)
+
+$(LANE)/6_2_detail_route.odb: $(LANE)/stamps/6_2_detail_route $(LANE)/6_1_global_route.odb
+	$(call openroad_stage,lane,flow/detail_route.tcl,$(LANE)/logs/6_2_detail_route.log)
+
+$(LANE)/6_final.odb: $(LANE)/stamps/6_final $(LANE)/6_2_detail_route.odb
+	$(call openroad_stage,lane,flow/finish.tcl,$(LANE)/logs/6_final.log)
+
+# KLayout reads the LEFs from the DEF's folder, so the paths of this
+# copy of the platform's technology count from there. A path that
+# does not resolve costs the GDS its vias with only a warning, so any
+# warning fails the stream but the one on the DEF's units, which are
+# converted exactly to the layout's 0.25 nm grid.
+$(LANE)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LANE_LEFS) --reference-dir $(LANE)
+
+$(LANE)/6_final.gds: $(LANE)/6_final.odb $(LANE)/klayout.lyt
+	$(KLAYOUT) -zz -rd design_name=lane -rd in_def=$(LANE)/6_final.def -rd in_files="$(LANE_GDS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(LANE)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE)/logs/6_gds.log 2>&1 || { tail -n 30 $(LANE)/logs/6_gds.log; exit 1; }
+	! grep -iE 'warn|error' $(LANE)/logs/6_gds.log | grep -v 'DEF UNITS does not match reader DBU'
+
+# Shift test of the stitched netlist, and the same test on a copy with
+# one flop's SI rewired, which must fail
+scan-test-lane: $(LANE)/6_final.odb
+	scripts/scan_shift.py --netlist $(LANE)/6_final.v
+
+scan-fault-lane: $(LANE)/6_final.odb
+	scripts/scan_shift.py --netlist $(LANE)/6_final.v --fault build/scan/lane_fault.v
+	! scripts/scan_shift.py --netlist build/scan/lane_fault.v
+
+# ==================================================================
 # Lane views for the top
 # ==================================================================
 
 # The top is placed against these views. They come from the placed
-# lane until the lane is routed, and then from its final database.
+# lane until the lane is routed, and then from its final database
+# with its extracted parasitics.
 LANE_VIEWS       := $(LANE)/views
-LANE_VIEW_SOURCE ?= $(LANE)/4_place.odb
+LANE_FINAL       := $(LANE)/6_final.odb
+LANE_VIEW_SOURCE ?= $(if $(wildcard $(LANE_FINAL)),$(LANE_FINAL),$(LANE)/4_place.odb)
 LANE_VIEW_FILES  := $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_ss.lib $(LANE_VIEWS)/lane_ff.lib
 
+ifeq ($(LANE_VIEW_SOURCE),$(LANE_FINAL))
+LANE_MODEL_SCRIPT := flow/views_lane.tcl
+LANE_ROUTED_VIEWS := $(LANE_VIEWS)/lane.v $(LANE_VIEWS)/lane_ss.spef $(LANE_VIEWS)/lane_ff.spef
+else
+LANE_MODEL_SCRIPT := flow/timing_model_lane.tcl
+LANE_ROUTED_VIEWS :=
+endif
+
 .PHONY: views-lane
-views-lane: $(LANE_VIEW_FILES)
+views-lane: $(LANE_VIEW_FILES) $(LANE_ROUTED_VIEWS)
 
-$(LANE)/stamps/5_views: $(LANE_VIEW_SOURCE) FORCE
-	+@$(call stamp,$@,$(OPENROAD_RELEASE) $(LANE_VIEW_SOURCE),$< flow/abstract_lane.tcl flow/timing_model_lane.tcl $(LANE_PR))
+$(LANE)/stamps/7_views: $(LANE_VIEW_SOURCE) FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE) $(LANE_VIEW_SOURCE),$< flow/abstract_lane.tcl $(LANE_MODEL_SCRIPT) $(LANE_PR))
 
-$(LANE_VIEWS)/lane.lef: $(LANE)/stamps/5_views
+$(LANE_VIEWS)/lane.lef: $(LANE)/stamps/7_views
 	@mkdir -p $(LANE)/logs
-	VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(call openroad_stage,lane,flow/abstract_lane.tcl,$(LANE)/logs/5_views_lef.log)
+	VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(call openroad_stage,lane,flow/abstract_lane.tcl,$(LANE)/logs/7_views_lef.log)
 
 # Each corner has a session of its own
-$(LANE_VIEWS)/lane_%.lib: $(LANE)/stamps/5_views
+$(LANE_VIEWS)/lane_%.lib: $(LANE)/stamps/7_views
 	@mkdir -p $(LANE)/logs
-	VIEW_SOURCE=$(LANE_VIEW_SOURCE) CORNER=$* $(call openroad_stage,lane,flow/timing_model_lane.tcl,$(LANE)/logs/5_views_$*.log)
+	VIEW_SOURCE=$(LANE_VIEW_SOURCE) VIEW_SPEF=$(LANE)/6_final.spef CORNER=$* \
+	  $(call openroad_stage,lane,$(LANE_MODEL_SCRIPT),$(LANE)/logs/7_views_$*.log)
+
+# The kit has one set of extraction rules, so both corners share one SPEF
+$(LANE_VIEWS)/lane_%.spef: $(LANE)/stamps/7_views
+	@mkdir -p $(LANE_VIEWS)
+	cp $(LANE)/6_final.spef $@
+
+$(LANE_VIEWS)/lane.v: $(LANE)/stamps/7_views
+	@mkdir -p $(LANE_VIEWS)
+	cp $(LANE)/6_final.v $@
 
 # ==================================================================
 # Top level
@@ -174,6 +279,126 @@ $(TOP)/4_1_global_place.odb: $(TOP)/stamps/4_1_global_place $(TOP)/3_pdn.odb
 
 $(TOP)/4_place.odb: $(TOP)/stamps/4_place $(TOP)/4_1_global_place.odb
 	$(call openroad_stage,top,flow/detail_place.tcl,$(TOP)/logs/4_place.log)
+
+# ==================================================================
+# Top back end
+# ==================================================================
+
+TOP_TREE     := $(TOP_PR) flow/tree_checkpoint.tcl
+LANE_LATENCY := $(TOP)/reports/lane_latency.txt
+
+.PHONY: scan-top cts-top repair-top global-route-top detail-route-top finish-top gds-top route-top \
+        clock-report clock-report-fault
+
+scan-top:         $(TOP)/4_2_scan.odb
+cts-top:          $(TOP)/5_1_cts.odb
+repair-top:       $(TOP)/5_2_repair.odb
+global-route-top: $(TOP)/6_1_global_route.odb
+detail-route-top: $(TOP)/6_2_detail_route.odb
+finish-top:       $(TOP)/6_final.odb
+gds-top:          $(TOP)/6_final.gds
+route-top:        gds-top
+
+# Stamps
+$(TOP)/stamps/4_2_scan: $(TOP)/stamps/4_place FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/scan_stitch_top.tcl $(TOP_PR))
+
+$(TOP)/stamps/5_1_cts: $(TOP)/stamps/4_2_scan $(LANE_LATENCY) FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/cts_top.tcl flow/clock_latency.tcl $(LANE_LATENCY) $(TOP_PR))
+
+# Stages
+$(TOP)/4_2_scan.odb: $(TOP)/stamps/4_2_scan $(TOP)/4_place.odb
+	$(call openroad_stage,top,flow/scan_stitch_top.tcl,$(TOP)/logs/4_2_scan.log)
+
+$(TOP)/5_1_cts.odb: $(TOP)/stamps/5_1_cts $(TOP)/4_2_scan.odb
+	LANE_LATENCY_FILE=$(LANE_LATENCY) $(call openroad_stage,top,flow/cts_top.tcl,$(TOP)/logs/5_1_cts.log)
+
+$(TOP)/5_2_repair.odb: $(TOP)/stamps/5_2_repair $(TOP)/5_1_cts.odb
+	$(call openroad_stage,top,flow/repair.tcl,$(TOP)/logs/5_2_repair.log)
+
+$(TOP)/6_1_global_route.odb: $(TOP)/stamps/6_1_global_route $(TOP)/5_2_repair.odb
+	$(call openroad_stage,top,flow/global_route.tcl,$(TOP)/logs/6_1_global_route.log)
+
+$(TOP)/6_2_detail_route.odb: $(TOP)/stamps/6_2_detail_route $(TOP)/6_1_global_route.odb
+	$(call openroad_stage,top,flow/detail_route.tcl,$(TOP)/logs/6_2_detail_route.log)
+
+$(TOP)/6_final.odb: $(TOP)/stamps/6_final $(TOP)/6_2_detail_route.odb
+	$(call openroad_stage,top,flow/finish.tcl,$(TOP)/logs/6_final.log)
+
+# The repair, route and finish scripts are shared with the lane
+$(TOP)/stamps/5_2_repair: $(TOP)/stamps/5_1_cts FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/repair.tcl $(TOP_TREE))
+
+$(TOP)/stamps/6_1_global_route: $(TOP)/stamps/5_2_repair FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route.tcl $(TOP_TREE))
+
+$(TOP)/stamps/6_2_detail_route: $(TOP)/stamps/6_1_global_route FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/detail_route.tcl $(TOP_TREE))
+
+$(TOP)/stamps/6_final: $(TOP)/stamps/6_2_detail_route FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/finish.tcl $(TOP_TREE))
+
+# The top's GDS takes the lane's own, and the macros have none
+TOP_LEFS := $(LANE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \
+            $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef $(LANE_VIEWS)/lane.lef
+
+$(TOP)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(LANE)/6_final.gds
+	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz -rd design_name=craterellus -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(LANE_GDS) $(LANE)/6_final.gds" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_gds.log 2>&1 || { tail -n 30 $(TOP)/logs/6_gds.log; exit 1; }
+	! grep -iE 'warn|error' $(TOP)/logs/6_gds.log | grep -v 'fakeregfile_'
+
+# ==================================================================
+# Clock report
+# ==================================================================
+
+# Insertion and skew per lane at SS, from the latest top database with
+# a tree, or the stage named on the command line. The routed database
+# is read with its extracted parasitics.
+CLOCK_STAGE ?= $(notdir $(basename $(lastword $(wildcard $(TOP)/5_1_cts.odb $(TOP)/5_2_repair.odb $(TOP)/6_final.odb))))
+CLOCK_SPEF  := $(if $(filter 6_final,$(CLOCK_STAGE)),$(TOP)/6_final.spef)
+
+# $(call clock_report,LATENCY,REPORT)
+define clock_report
+CLOCK_DB=$(TOP)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(CLOCK_SPEF) LANE_LATENCY_FILE=$(1) CLOCK_REPORT=$(2) \
+  $(OPENROAD) -no_init -no_splash -exit flow/clock_report.tcl > $(basename $(2)).log 2>&1
+endef
+
+clock-report: $(TOP)/$(CLOCK_STAGE).odb $(LANE_LATENCY)
+	$(call clock_report,$(LANE_LATENCY),$(TOP)/reports/clock_report.txt) || \
+	  { tail -n 30 $(TOP)/reports/clock_report.log; exit 1; }
+	cat $(TOP)/reports/clock_report.txt
+
+# The same report with each lane's clk_acc latency 150 ps longer,
+# which must fail on skew
+clock-report-fault: $(TOP)/$(CLOCK_STAGE).odb $(LANE_LATENCY)
+	awk '/^clk_acc/ {$$3 += 150; $$4 += 150; $$5 += 150} {print}' $(LANE_LATENCY) > $(TOP)/reports/lane_latency_fault.txt
+	! $(call clock_report,$(TOP)/reports/lane_latency_fault.txt,$(TOP)/reports/clock_report_fault.txt)
+	grep '^FAIL' $(TOP)/reports/clock_report_fault.txt
+
+# The lane's own clock latency behind its pins, from its routed views
+# once they exist and from its repaired tree until then
+ifeq ($(LANE_VIEW_SOURCE),$(LANE_FINAL))
+LANE_CLOCK_DB   := $(LANE_FINAL)
+LANE_CLOCK_SPEF := $(LANE_VIEWS)/lane_ss.spef
+else
+LANE_CLOCK_DB   := $(LANE)/5_2_repair.odb
+LANE_CLOCK_SPEF :=
+endif
+
+$(TOP)/stamps/lane_latency: FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$(LANE_CLOCK_DB) $(LANE_CLOCK_SPEF) flow/lane_latency.tcl \
+	  flow/clock_latency.tcl $(LANE_BASE) constraints/lane_func.sdc)
+
+$(LANE_LATENCY): $(TOP)/stamps/lane_latency
+	@mkdir -p $(TOP)/reports $(TOP)/logs
+	LANE_CLOCK_DB=$(LANE_CLOCK_DB) LANE_CLOCK_SPEF=$(LANE_CLOCK_SPEF) LANE_LATENCY_FILE=$@ \
+	  $(call openroad_stage,lane,flow/lane_latency.tcl,$(TOP)/logs/lane_latency.log)
 
 # ==================================================================
 # Floorplan checks and CI

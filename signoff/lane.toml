@@ -6,6 +6,10 @@
 include = "signoff/lane.limits.toml"
 design  = "designs/lane.json"
 
+# Both branches come from clk_smp behind one tap and are balanced to
+# one insertion, so paths between them are timed both ways
+related_clocks = [["clk_acc", "clk_dp"]]
+
 # ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
@@ -20,7 +24,8 @@ sdc  = ["constraints/lane_shift.sdc"]
 
 [files]
 synth = "build/lane/1_synth.v"
-odb   = "build/lane/4_place.odb"
+odb   = "build/lane/6_final.odb"
+gds   = "build/lane/6_final.gds"
 
 # ------------------------------------------------------------------
 # Scan
@@ -31,6 +36,15 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# Sign-off traces no chain, so the shift test must catch a flop that
+# the chain skips
+[[fault]]
+name    = "scan_flop_skipped"
+build   = "python3 scripts/scan_shift.py --netlist build/lane/6_final.v --fault build/lane/6_final.v"
+command = "python3 scripts/scan_shift.py --netlist build/lane/6_final.v"
+says    = "SCAN FAIL"
+needs   = ["build/lane/6_final.v", "build/lane/reports/4_2_scan_chains.txt"]
 
 # ------------------------------------------------------------------
 # Port budgets, from the boundary rules of the design specification

@@ -1,0 +1,38 @@
+# ------------------------------------------------------------------
+# repair.tcl
+# Setup and hold repair on the built clock tree
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/tree_checkpoint.tcl
+open_tree_checkpoint 5_1_cts
+estimate_parasitics -placement
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+# SLVT is given to repair only
+use_flavours {L SL}
+
+set setup_margin 5
+set hold_margin  10
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+global_connect
+
+# ==================================================================
+# Legal placement
+# ==================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+check_supplies
+report_stage 5_2_repair
+save_checkpoint 5_2_repair
