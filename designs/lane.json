@@ -62,7 +62,9 @@
     "seconds": 40,
     "instance": "dut.u_lane_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=forwarding",
+      "+test=registers"
     ]
   },
   "spec": "doc/interface.rst",

@@ -12,12 +12,23 @@ package craterellus_test_pkg;
 
   localparam int  STIM_LIVE      = 0;
   localparam int  STIM_CASE      = 1;
+  localparam int  STIM_CROSSING  = 2;
   localparam int  READ_QUICK     = 0;
   localparam int  READ_FULL      = 1;
   localparam int  RELEASE_WINDOW = 18;
   localparam int  MAX_WAITS      = 12;
   localparam int  READY_LIMIT    = 230;
   localparam real TWO_PI         = 6.283185307179586;
+
+  // Crossing pattern. The window holds exactly one period, so every
+  // alignment of it gives the same sums.
+  localparam int  CROSSING_K      = 9;
+  localparam int  CROSSING_PERIOD = 512;
+  localparam int  CROSSING_WORDS  = 64;
+  localparam int  CROSSING_REACH  = 6;
+  localparam int  CROSSING_RUN    = 8;
+  localparam int  QUIET           = -1;
+  localparam int  OVER_RANGE      = 128;
 
   // Landing sweep. Each K moves the apply against the hclk grid by its
   // own fraction of an hclk cycle, and K 4 and 5 alone reach only two
@@ -59,6 +70,7 @@ package craterellus_test_pkg;
     logic [31:0]  case_cfg        [24];
     logic [63:0]  case_sums       [48];
     logic [31:0]  case_next       [24];
+    int           crossing_bins   [CROSSING_PERIOD];
 
     // Model state
     longint     acc            [3][LANES];
@@ -136,10 +148,28 @@ package craterellus_test_pkg;
       return block;
     endfunction
 
+    // A crossing cycle alternates a peak and -1 along the full-rate order,
+    // so every sample crosses with a step of peak + 1 and all sixteen
+    // engines see the same bin. Position 15 is -1 in every cycle, which
+    // gives lane 0 slot 0, whose previous sample lies in the cycle before,
+    // the same bin as the others.
+    function logic [191:0] crossing_block(input longint cycle);
+      logic [191:0] block;
+      int           bin;
+      int           peak;
+      bin = crossing_bins[int'(cycle % CROSSING_PERIOD)];
+      peak = bin == OVER_RANGE ? 2047 : 16 * bin + 7;
+      block = '0;
+      for (int j = 0; j < POSITIONS; j++)
+        put_sample(block, j, bin != QUIET && j % 2 == 0 ? peak : -1);
+      return block;
+    endfunction
+
     function logic [191:0] stimulus(input longint cycle);
       case (stimulus_mode)
-        STIM_CASE:  return case_adc[int'(cycle % 256)];
-        default:    return live_block(cycle);
+        STIM_CASE:     return case_adc[int'(cycle % 256)];
+        STIM_CROSSING: return crossing_block(cycle);
+        default:       return live_block(cycle);
       endcase
     endfunction
 
@@ -797,6 +827,144 @@ package craterellus_test_pkg;
             bench_fail($sformatf("%s lane %0d: coefficient %0d is %0d after the window, the case gives %0d",
                                  name, lane, quantity, acc[quantity][lane] >>> 3, value));
         end
+    endtask
+
+    // ================================================================
+    // Crossing memory collisions
+    // ================================================================
+
+    // Both bins of each word in both orders at every distance up to the
+    // reach. The words take turns, so no other hit of a word falls inside
+    // its pair. Words 13 and 41 have hits of other words between their
+    // bins, the rest quiet cycles.
+    function void build_crossing_pattern();
+      int words [5];
+      int pattern [$];
+      words = '{0, 63, 13, 41, 30};
+      for (int distance = 1; distance <= CROSSING_REACH; distance++)
+        for (int order = 0; order < 2; order++)
+          foreach (words[index]) begin
+            pattern.push_back(2 * words[index] + order);
+            for (int gap = 1; gap < distance; gap++)
+              pattern.push_back(index == 2 || index == 3 ? 2 * ((words[index] + 32) % CROSSING_WORDS) + gap % 2 : QUIET);
+            pattern.push_back(2 * words[index] + 1 - order);
+            pattern.push_back(QUIET);
+          end
+
+      // runs on one bin, the top bin also from a step beyond its range
+      repeat (16)
+        pattern.push_back(0);
+      pattern.push_back(QUIET);
+      repeat (10)
+        pattern.push_back(127);
+      repeat (10)
+        pattern.push_back(OVER_RANGE);
+      pattern.push_back(QUIET);
+      repeat (8)
+        pattern.push_back(1);
+      pattern.push_back(QUIET);
+      repeat (8)
+        pattern.push_back(126);
+      pattern.push_back(QUIET);
+
+      // halves in turn, then one bin two and three cycles apart
+      for (int count = 0; count < 12; count++)
+        pattern.push_back(count % 2);
+      pattern.push_back(QUIET);
+      for (int count = 0; count < 12; count++)
+        pattern.push_back(127 - count % 2);
+      pattern.push_back(QUIET);
+      for (int count = 0; count < 8; count++) begin
+        pattern.push_back(85);
+        repeat (1 + count / 4)
+          pattern.push_back(QUIET);
+      end
+
+      if (pattern.size() > CROSSING_PERIOD)
+        bench_fail($sformatf("crossing pattern of %0d cycles is longer than its period", pattern.size()));
+      crossing_bins = '{default: QUIET};
+      foreach (pattern[index])
+        crossing_bins[index] = pattern[index];
+    endfunction
+
+    // Every engine must meet each case in the observed stream, so that a
+    // change of the pattern or of the coefficients cannot leave one of
+    // them untested.
+    function void check_crossing_pattern();
+      longint                  last_hit [CROSSING_WORDS];
+      int                      last_half [CROSSING_WORDS];
+      logic [CROSSING_REACH:1] low_first;
+      logic [CROSSING_REACH:1] high_first;
+      logic [3:0]              ends;
+      int                      current;
+      int                      previous;
+      int                      bin;
+      int                      word;
+      int                      run;
+      int                      longest;
+      longint                  distance;
+      longint                  first;
+      first = board.last - CROSSING_PERIOD - 2 * CROSSING_REACH;
+      for (int j = 0; j < POSITIONS; j++) begin
+        last_hit = '{default: first - 2 * CROSSING_REACH};
+        last_half = '{default: 0};
+        low_first = '0;
+        high_first = '0;
+        ends = '0;
+        run = 0;
+        longest = 0;
+        for (longint cycle = first; cycle <= board.last; cycle++) begin
+          current = sample_at(board.ddc_at(cycle), j);
+          previous = j > 0 ? sample_at(board.ddc_at(cycle), j - 1) : sample_at(board.ddc_at(cycle - 1), POSITIONS - 1);
+          if ((current < 0) == (previous < 0))
+            run = 0;
+          else begin
+            bin = (current > previous ? current - previous : previous - current) >> 4;
+            bin = bin > 127 ? 127 : bin;
+            word = bin >> 1;
+            distance = cycle - last_hit[word];
+            if (distance <= CROSSING_REACH && last_half[word] == 0 && bin % 2 == 1)
+              low_first[int'(distance)] = 1;
+            if (distance <= CROSSING_REACH && last_half[word] == 1 && bin % 2 == 0)
+              high_first[int'(distance)] = 1;
+            run = distance == 1 && last_half[word] == bin % 2 ? run + 1 : 1;
+            longest = run > longest ? run : longest;
+            ends |= {bin == 127, bin == 126, bin == 1, bin == 0};
+            last_hit[word] = cycle;
+            last_half[word] = bin % 2;
+          end
+        end
+        if (low_first != '1 || high_first != '1 || ends != '1 || longest < CROSSING_RUN)
+          bench_fail($sformatf("crossing pattern: lane %0d slot %0d meets pairs %b and %b, end bins %b, longest run %0d",
+                               j % 8, j / 8, low_first, high_first, ends, longest));
+      end
+    endfunction
+
+    // Identity coefficients are held, so that y = x and the pattern
+    // reaches the engines as built.
+    task crossing_collisions();
+      for (int lane = 0; lane < LANES; lane++)
+        for (int quantity = 0; quantity < 3; quantity++)
+          write_coefficient(quantity, lane, RESET_VALUE[quantity], 1);
+      build_crossing_pattern();
+      stimulus_mode = STIM_CROSSING;
+      write_control(0, CROSSING_K);
+
+      // every window that the scoreboard may fit lies inside the pattern
+      wait_cycles(CROSSING_PERIOD + LATENCY + 64);
+      check_crossing_pattern();
+
+      // the second window also shows a sweep that left counts behind
+      for (int index = 0; index < 2; index++) begin
+        single_window(READ_FULL);
+        $display("crossing collisions, window %0d: lane 0 XCOUNT %0d XSUM %0d XMEAN %0d", windows,
+                 last_sums[0].xcount, last_sums[0].xsum, last_sums[0].xmean);
+      end
+    endtask
+
+    task test_forwarding();
+      test_model("forwarding");
+      crossing_collisions();
     endtask
 
     // ================================================================
@@ -2225,7 +2393,7 @@ package craterellus_test_pkg;
         "workload":     test_workload();
         "model_ramp":   test_model("ramp");
         "model_tone":   test_model("tone");
-        "forwarding":   test_model("forwarding");
+        "forwarding":   test_forwarding();
         "zero_sum":     test_zero_sum();
         "gates_clear":  test_gates_clear();
         "ahb_reset":    test_ahb_reset();
