@@ -112,3 +112,89 @@ by any fix.
 |       | after the solver has read the old value may  |          |                                          |                        |
 |       | be lost at apply.                            |          |                                          |                        |
 +-------+----------------------------------------------+----------+------------------------------------------+------------------------+
+
+Review of the changed plan
+==========================
+
+The plan was reviewed again after the first synthesis and placement had
+changed the floorplan, the port budget convention, the register file and
+the sequencer. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 10 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - The converter launches ``adc_data`` from the edge at its divider pin.
+       If it cannot be balanced to the block's insertion (about 460 ps at
+       SS), the stage-1 registers sample 0 to 355 ps after a launch from the
+       same edge, which fails hold by about 443 ps on all 192 bits and falls
+       inside the switching window at FF.
+     - serious
+     - Open. The sign-off counts port budgets from the mean clock arrival at
+       the port registers, and the integration notes require the chip to
+       balance the converter's launch to that arrival. If the converter can
+       only be referred to its pin, the inputs need a next-edge capture
+       with about 440 to 940 ps of padding per bit (2,000 to 3,000 cells),
+       which neither level has room for.
+     - not covered yet
+   * - R3-2
+     - The lanes leave reset three cycles after the sequencer, so clear
+       commands for words 0 to 2 could reach engines still held in reset.
+     - serious
+     - Already handled: the sequencer waits eight cycles before the clear
+       pass. The specification now says so.
+     - test=gates_clear
+   * - R3-3
+     - The trunk to lane 7's tap is about 590 um on the measured die, not
+       510 um.
+     - minor
+     - Budget corrected to 250 ps for the trunk and 490 ps in all.
+     - per-lane clock report on the routed top
+   * - R3-4
+     - Lane origins at a pitch of 56.596 um fall off the site and track
+       grids by a few nm per lane, so the single abstract's north pins land
+       on eight track phases.
+     - minor
+     - Open. The lane pitch is to move to a multiple of 0.432 um.
+     - floorplan check in CI (not yet checking it)
+   * - R3-5
+     - The insertion table still carried the early ``ddc_data`` branch, and
+       the overview the old cell counts.
+     - minor
+     - Corrected in the specification.
+     - none needed
+   * - R3-6
+     - A write that lands in the first of the two apply cycles was described
+       as dropping the step only in the specification's own cycle.
+     - minor
+     - The register file drops the step for a write in either cycle, as the
+       interface says. The specification's text is corrected.
+     - test=registers
+   * - R3-7
+     - CTRL.EN set during the 32-cycle settle could not start a window
+       within 16 cycles, and the phase shown during the settle was not
+       stated.
+     - minor
+     - The interface now states that PHASE shows apply through the settle
+       and that the 16 cycles count from its end.
+     - test=registers
+   * - R3-8
+     - An access waiting when ``rst_n`` falls had no stated outcome.
+     - minor
+     - Stated as ERROR with no effect. The slave ends a waiting access when
+       ``smp_ready`` falls, and the minimum reset length lets ``req`` fall
+       before the bridge leaves reset.
+     - test=resets
+   * - R3-9
+     - Offset, gain and mu are used in different stages, so outputs around
+       a coefficient change match neither set of values.
+     - minor
+     - The interface now allows 20 cycles of mixed outputs after a change
+       reaches a lane and defines every other output exactly.
+     - test=registers, test=model_ramp

@@ -258,7 +258,8 @@ solve       per-lane sums, ensemble comparison and steps
 apply       all new coefficients and results take effect in one cycle
 ==========  =============================================================
 
-Accumulate starts no earlier than 32 cycles after the previous apply, so
+Accumulate starts no earlier than 32 cycles after the previous apply, and
+STATUS.PHASE shows apply (6) through those cycles, so
 every sample counted in a window, and every neighbour that its Farrow window
 or its crossing uses, was corrected with the coefficients of that apply.
 Coefficients loaded by an AHB write during accumulate apply to the samples
@@ -266,8 +267,9 @@ that follow.
 
 K, the step sizes and XMIN are latched at the start of accumulate, so a
 write during a window takes effect from the next window. Clearing ``CTRL.EN``
-lets the window in progress run to its apply, after which the sequencer
-stays idle. Setting it while idle starts a window within 16 cycles. A new
+lets the window in progress run to its apply and settle, after which the
+sequencer stays idle. Setting it while idle starts a window within 16
+cycles, counted from the end of the settle if it is set during one. A new
 window never starts before the previous one has applied.
 
 The solve time, from the last accumulated cycle to the apply, is at most
@@ -340,8 +342,13 @@ the next step saturates it. P is formed from the HOLD bits at the start of
 solve, and a lane that is held at the apply gets no step. The apply takes
 two cycles, the first for the sums and limits and the second to load them.
 When an AHB write lands on a coefficient in either cycle, the AHB write wins
-and that lane's step is dropped. Values reach the lanes 3 cycles after they are loaded and are used
-from then on.
+and that lane's step is dropped.
+
+A new coefficient reaches the lane 3 cycles after it is loaded. The lane
+uses offset and gain in the first stages of its pipeline and mu in the
+Horner stages, so for 20 cycles after a change reaches the lane an output
+sample can combine old and new values. Outside that interval every output
+follows section 4 exactly with the values in force.
 
 6 Registers
 ===========
@@ -425,6 +432,7 @@ AHB write to K, a step or XMIN during a window         takes effect at the next 
 Write of CTRL.EN = 0 during a window                   the window runs to its apply, then idle
 Write of CTRL.EN = 1 while a window runs               no effect on it, windows go on
 AHB access while the sample domain is in reset         ERROR, no effect
+AHB access waiting when ``rst_n`` falls                ERROR, no effect
 ``hresetn`` during an access                           the access may or may not take effect
 ``rst_n`` during a window                              the window is discarded, then a clear pass
 Result read during an apply                            old or new value, register by register

@@ -29,8 +29,9 @@ sequencer, the solver and the AHB-Lite registers. The ports, registers and
 arithmetic are defined in the Craterellus-TIC Interface Specification, and
 this document describes how they are built.
 
-The planned size is about 207,000 cells, made up of about 24,000 per lane and
-15,000 at the top. Both figures are estimates until the first synthesis.
+The plan started from about 207,000 cells, about 24,000 per lane and 15,000
+at the top. The first synthesis gave 23,880 cells per lane and about 46,600
+at the top, about 237,000 in all (section 8.1).
 
 2 Levels, names and modes
 =========================
@@ -349,8 +350,9 @@ are sampled at ``solve_start``, and the deltas and results stay stable from
 ``solve_done`` to the next solve.
 
 At the apply ``crt_calib_regs`` adds each delta to its accumulator with
-saturation. A lane whose HOLD bit is set in that cycle, or whose coefficient
-receives a remote write in that cycle, gets no step, and the write wins.
+saturation. A lane whose HOLD bit is set at the load, or whose coefficient
+receives a remote write in either apply cycle, gets no step, and the write
+wins.
 
 6 Registers and AHB slave
 =========================
@@ -433,7 +435,7 @@ timed both ways. ``hclk`` is asynchronous to ``clk_smp``.
 ``clk_smp`` enters at the southwest corner and passes ``crt_clock_mux``,
 which selects ``scan_clk`` when ``test_mode`` is high. A balanced trunk climbs
 to the band, runs east to the middle of the die and ends in a three-level
-H-tree with one tap above each lane, about 510 um from the pin to every tap.
+H-tree with one tap above each lane, about 590 um from the pin to the farthest tap on the measured die.
 The trunk is built by script from placed buffers on M6 and M7 with double
 width and double spacing. The tree builder builds only the leaf nets below
 the taps. ``hclk`` has its own local tree behind a second mux, which also
@@ -486,19 +488,20 @@ together.
 7.4 Insertion budget
 --------------------
 
-The insertion budget at SS is given in the following table. Every figure is an
-estimate, to be replaced by measured figures after the first tree.
+The insertion budget at SS is given in the following table. It was set
+before the first tree, on the plan's die, and is kept as the budget. The
+measured tree, on the larger die, is in the runs record of the top's back
+end.
 
-=========================================  ===========  ==============
-Segment                                    Common (ps)  ``ddc_data``
-                                                        bank (ps)
-=========================================  ===========  ==============
-mux and root buffer                        40           40
-trunk and H-tree to a tap, about 510 um    220          220
-regional gate, matched or branch buffer    40           40
-lane's internal tree                       160          --
-Total, against the limit of 600            460          300
-=========================================  ===========  ==============
+=========================================  ===========
+Segment                                    Budget (ps)
+=========================================  ===========
+mux and root buffer                        40
+trunk and H-tree to a tap, about 590 um    250
+regional gate, matched or branch buffer    40
+lane's internal tree                       160
+Total, against the limit of 600            490
+=========================================  ===========
 
 7.5 Reset distribution
 ----------------------
@@ -513,6 +516,10 @@ stages, the enable registers, one edge of every gated register, and three
 ``hclk`` cycles for the slave to see ``smp_ready`` fall. ``hresetn`` is the
 synchronous reset of the ``hclk`` domain, and its synchronized copy
 ``hresetn_sync`` resets the bridge.
+
+The lanes leave reset three cycles after the sequencer, so the sequencer
+waits eight cycles in phase 0 before the clear pass issues its first word,
+and no clear command reaches a lane that is still held.
 
 8 Floorplan
 ===========
