@@ -1,0 +1,21 @@
+name,figure,value
+lane,bench_cycles,19782
+lane,bench_latency_cycles,17
+lane,bench_latency_spread_cycles,0
+lane,bench_samples_per_cycle,16
+lane,bench_solve_cycles,1278
+lane,bench_traffic_end_ns,16723
+lane,bench_traffic_start_ns,363
+lane,bench_uncounted_events,0
+lane,cell_area_um2,3689.13
+lane,core_area_um2,6264.15
+lane,die_area_um2,6646.03
+lane,excepted_endpoints,0
+lane,exceptions,1
+lane,hold_slack_ns,0.001952
+lane,period_ns,0.8889
+lane,power_mw,16.9173
+lane,setup_slack_ns,0.022146
+lane,synth_cells,23880
+lane,timed_endpoints,14847
+lane,wire_length_um,104632
