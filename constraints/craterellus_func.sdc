@@ -109,8 +109,8 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_cl
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks hclk]
 
 # The scan ports carry data only while shifting, which the shift mode
-# times against scan_clk
+# times against scan_clk. They keep a zero budget here instead of a
+# false path, because the routed lane's model checks its scan_in pins,
+# which a false path would leave unconstrained.
 set_input_delay  {*}$sample_clock 0 $scan_inputs
 set_output_delay {*}$sample_clock 0 $scan_outputs
-set_false_path -from $scan_inputs
-set_false_path -to $scan_outputs

@@ -1,0 +1,493 @@
+# ------------------------------------------------------------------
+# cts_top.tcl
+# Sample trunk, H-tree, lane taps and leaf trees
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/clock_latency.tcl
+open_checkpoint 4_2_scan
+use_flavours $place_flavours
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+proc microns {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc master {name} {
+  return [[ord::get_db] findMaster $name]
+}
+
+# ==================================================================
+# Cells
+# ==================================================================
+
+set trunk_cell  BUFx12f_ASAP7_75t_L
+set match_cell  BUFx4_ASAP7_75t_L
+set leaf_cell   BUFx4_ASAP7_75t_L
+set macro_cell  BUFx12f_ASAP7_75t_L
+set delay_cell  BUFx2_ASAP7_75t_L
+set tree_cells  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
+# ==================================================================
+# Geometry
+# ==================================================================
+
+set lanes {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  lappend lanes [$block findInst u_lane_$lane]
+}
+
+# Taps stand in the rows between the lanes' north edge and the
+# macros, straight above each lane's clock pins. The trunk and the
+# H-tree run six rows higher.
+set lane_top [expr {[[[lindex $lanes 0] getBBox] yMax] + round($lane_halo * $dbu)}]
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [list [[$row getBBox] yMin] $row]
+}
+set rows [lsort -integer -index 0 -unique $rows]
+set band_rows {}
+foreach item $rows {
+  if {[lindex $item 0] >= $lane_top} {
+    lappend band_rows $item
+  }
+}
+set strip_y [microns [lindex $rows 0 0]]
+set tap_y   [microns [lindex $band_rows 1 0]]
+set trunk_y [microns [lindex $band_rows 6 0]]
+
+# Site grid of the rows
+set site_width [[[lindex $rows 0 1] getSite] getWidth]
+set core_x     [$core xMin]
+
+proc place_at {inst x y} {
+  set x [expr {$::core_x + round((round($x * $::dbu) - $::core_x) / double($::site_width)) * $::site_width}]
+  set best ""
+  foreach item $::rows {
+    lassign $item row_y row
+    if {$best eq "" || abs($row_y - $y * $::dbu) < abs([lindex $best 0] - $y * $::dbu)} {
+      set best $item
+    }
+  }
+  lassign $best row_y row
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus PLACED
+}
+
+set tap_x {}
+foreach lane $lanes {
+  set box [[$lane findITerm clk_dp] getBBox]
+  lappend tap_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+
+# ==================================================================
+# Netlist helpers
+# ==================================================================
+
+proc new_buffer {name cell input output x y} {
+  set inst [odb::dbInst_create $::block [master $cell] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  place_at $inst $x $y
+  return $inst
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create $::block $name]
+}
+
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Flop that drives a net through buffers and inverters, with those
+# cells, so that the chain can be placed as one
+proc driver_chain {net} {
+  set cells {}
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    lappend cells $driver
+    if {[$driver findITerm SI] ne "NULL"} {
+      return $cells
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no register drives [$net getName]"
+}
+
+# ==================================================================
+# Trunk rule
+# ==================================================================
+
+create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
+
+set trunk_nets {}
+proc trunk_net {name} {
+  set net [new_net $name]
+  lappend ::trunk_nets $net
+  return $net
+}
+
+# ==================================================================
+# Root
+# ==================================================================
+
+# The mux and the root buffer stand in the port strip at the corner
+# pin, and the trunk climbs the west channel from there
+set clk_root [$block findNet clk_root]
+set root_x   [expr {[microns $core_x] + 1.0}]
+place_at [$block findInst u_mux_smp.u_ao]  $root_x $strip_y
+place_at [$block findInst u_mux_smp.u_inv] $root_x [expr {$strip_y + 0.27}]
+
+# Every sink leaves clk_root, which keeps the mux and the root buffer
+set root_sinks {}
+foreach iterm [$clk_root getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend root_sinks $iterm
+    $iterm disconnect
+  }
+}
+lappend trunk_nets [$block findNet clk_smp] $clk_root
+
+# ==================================================================
+# Trunk and H-tree
+# ==================================================================
+
+# H-tree nodes sit midway between the taps they feed, so that every
+# branch of a level has the same length
+set level2_x [lmap {west east} $tap_x {expr {($west + $east) / 2}}]
+set level1_x [lmap {west east} $level2_x {expr {($west + $east) / 2}}]
+set level0_x [expr {([lindex $level1_x 0] + [lindex $level1_x 1]) / 2}]
+
+set trunk_0 [trunk_net clock_trunk_0]
+set trunk_1 [trunk_net clock_trunk_1]
+set h0      [trunk_net clock_h0]
+set clock_cells {}
+lappend clock_cells [new_buffer clock_root    $trunk_cell $clk_root $trunk_0 [expr {$root_x + 1.5}] $strip_y]
+lappend clock_cells [new_buffer clock_trunk_1 $trunk_cell $trunk_0 $trunk_1 $root_x $trunk_y]
+lappend clock_cells [new_buffer clock_h0      $trunk_cell $trunk_1 $h0 $level0_x $trunk_y]
+
+set h1_nets {}
+foreach x $level1_x index {0 1} {
+  set net [trunk_net clock_h1_$index]
+  lappend clock_cells [new_buffer clock_h1_$index $trunk_cell $h0 $net $x $trunk_y]
+  lappend h1_nets $net
+}
+
+set h2_nets {}
+foreach x $level2_x index {0 1 2 3} {
+  set net [trunk_net clock_h2_$index]
+  lappend clock_cells [new_buffer clock_h2_$index $trunk_cell [lindex $h1_nets [expr {$index / 2}]] $net $x $trunk_y]
+  lappend h2_nets $net
+}
+
+set tap_nets {}
+foreach x $tap_x index {0 1 2 3 4 5 6 7} {
+  set net [trunk_net clock_tap_$index]
+  lappend clock_cells [new_buffer clock_tap_$index $trunk_cell [lindex $h2_nets [expr {$index / 2}]] $net $x $tap_y]
+  lappend tap_nets $net
+}
+
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ==================================================================
+# Lane taps
+# ==================================================================
+
+# At each tap: the lane's regional gate, a buffer matched to it for
+# clk_dp, a leaf buffer for the top's registers of the column, and
+# behind the gate a head buffer for the macros. The gate's enable and
+# the lane's reset registers stand beside the gate.
+set leaf_nets  {}
+foreach lane $lanes x $tap_x tap $tap_nets index {0 1 2 3 4 5 6 7} {
+  set gate [$block findInst u_gate_acc_$index.u_icg]
+  [$gate findITerm CLK] connect $tap
+  place_at $gate [expr {$x + 1.5}] $tap_y
+  lappend clock_cells $gate
+
+  set dp [new_net clock_dp_$index]
+  lappend clock_cells [new_buffer clock_dp_$index $match_cell $tap $dp [expr {$x - 1.5}] $tap_y]
+  move_pin [$lane findITerm clk_dp] $dp
+
+  set leaf [new_net clock_leaf_$index]
+  lappend clock_cells [new_buffer clock_leaf_$index $leaf_cell $tap $leaf $x [expr {$tap_y + 0.54}]]
+  lappend leaf_nets $leaf
+
+  # Macro branch: head at the tap, then one driver for each pair at
+  # the side of the gap between the pairs. A macro clock pin takes
+  # 25 fF, so a pair's four pins need a strong driver.
+  set gated [[$gate findITerm GCLK] getNet]
+  set chain [new_net clock_macro_chain_$index]
+  lappend clock_cells [new_buffer clock_macro_head_$index $delay_cell $gated $chain [expr {$x + 1.5}] [expr {$tap_y + 0.54}]]
+  foreach side {0 1} {
+    set macro [new_net clock_macro_${index}_$side]
+    lappend clock_cells [new_buffer clock_macro_${index}_$side $macro_cell $chain $macro \
+      [expr {$x + ($side ? 4.0 : -4.0)}] 160.0]
+    lappend macro_nets($index) $macro
+  }
+  foreach iterm [$gated getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$inst getMaster] isBlock] && $inst ne $lane} {
+      set side [expr {[microns [[$inst getBBox] xMin]] > $x}]
+      move_pin $iterm [lindex $macro_nets($index) $side]
+    }
+  }
+
+  set offset 0
+  foreach net [list [[$gate findITerm ENA] getNet] [[$lane findITerm rst_n] getNet]] {
+    foreach cell [driver_chain $net] {
+      place_at $cell [expr {$x + 3.0 + $offset}] [expr {$tap_y + 0.27}]
+      set offset [expr {$offset + 1.5}]
+    }
+  }
+}
+
+# Solver gate in the middle, on the H-tree root, with its enable
+set sol_gate [$block findInst u_gate_sol.u_icg]
+[$sol_gate findITerm CLK] connect $h0
+place_at $sol_gate [expr {$level0_x + 2.0}] $trunk_y
+lappend clock_cells $sol_gate
+set offset 0
+foreach cell [driver_chain [[$sol_gate findITerm ENA] getNet]] {
+  place_at $cell [expr {$level0_x + 4.0 + $offset}] [expr {$trunk_y + 0.27}]
+  set offset [expr {$offset + 1.5}]
+}
+
+# ==================================================================
+# Top registers to the nearest tap
+# ==================================================================
+
+# Each register pin is remembered with its group for the balance
+set member {}
+foreach iterm $root_sinks {
+  set inst [$iterm getInst]
+  if {[$inst getMaster] eq [[$block findInst u_lane_0] getMaster]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set x   [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set nearest 0
+  foreach tap $tap_x index {0 1 2 3 4 5 6 7} {
+    if {abs($tap - $x) < abs([lindex $tap_x $nearest] - $x)} {
+      set nearest $index
+    }
+  }
+  $iterm connect [lindex $leaf_nets $nearest]
+  dict set member "[$inst getName]/[[$iterm getMTerm] getName]" leaf_$nearest
+}
+
+foreach iterm $root_sinks {
+  if {[$iterm getNet] eq "NULL"} {
+    error "[[$iterm getInst] getName] lost its clock"
+  }
+}
+
+foreach iterm [[$block findNet clk_sol] getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict set member "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" sol
+  }
+}
+
+
+global_connect
+detailed_placement
+foreach inst $clock_cells {
+  $inst setPlacementStatus FIRM
+}
+
+# ==================================================================
+# Leaf trees
+# ==================================================================
+
+# Only the leaf nets get trees. The trunk, the taps and the macro
+# branches are built above and must not be buffered again.
+set hclk_root [$block findNet hclk_root]
+clock_tree_synthesis \
+  -clk_nets  [lmap net [concat $leaf_nets [list [$block findNet clk_sol] $hclk_root]] {$net getName}] \
+  -root_buf  BUFx12_ASAP7_75t_L \
+  -buf_list  $tree_cells \
+  -apply_ndr none
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# ==================================================================
+# Balance
+# ==================================================================
+
+# Lane registers arrive at the lane's pin plus its own measured
+# latency, which is read from the lane's clock table
+set lane_latency {}
+set table [open $::env(LANE_LATENCY_FILE)]
+foreach line [split [read $table] \n] {
+  if {[regexp {^(clk_dp|clk_acc)\s+\d+\s+(\S+)\s+(\S+)\s+(\S+)} $line -> branch low mean high]} {
+    dict set lane_latency $branch [list $low $mean $high]
+  }
+}
+close $table
+foreach branch {clk_dp clk_acc} {
+  if {![dict exists $lane_latency $branch]} {
+    error "$::env(LANE_LATENCY_FILE) has no $branch latency"
+  }
+}
+
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set key   "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {[dict exists $member $key]} {
+    lappend groups([dict get $member $key]) $pin
+  }
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  set groups(macro_$index) {}
+  foreach net $macro_nets($index) {
+    lappend groups(macro_$index) {*}[get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+  }
+  set root(leaf_$index)  clock_leaf_$index
+  set root(macro_$index) clock_macro_chain_$index
+  set spot(leaf_$index)  [list [lindex $tap_x $index] [expr {$tap_y + 0.81}]]
+  set spot(macro_$index) [list [expr {[lindex $tap_x $index] + 1.5}] [expr {$tap_y + 1.08}]]
+}
+set root(sol) clk_sol
+set spot(sol) [list [expr {$level0_x + 2.0}] [expr {$trunk_y + 0.54}]]
+foreach group [array names root] {
+  if {![info exists groups($group)] || ![llength $groups($group)]} {
+    error "clock group $group has no sinks"
+  }
+}
+
+proc lane_target {} {
+  set times {}
+  foreach index {0 1 2 3 4 5 6 7} {
+    foreach branch {clk_dp clk_acc} {
+      set pin [clock_arrival_ps [get_pins u_lane_$index/$branch] ss]
+      lappend times [expr {$pin + [lindex [dict get $::lane_latency $branch] 1]}]
+    }
+  }
+  return [lindex [spread $times] 1]
+}
+
+# Means are taken on every eighth sink while balancing, which keeps
+# each pass to a few hundred queries
+proc group_mean {group} {
+  set pins {}
+  set index 0
+  foreach pin $::groups($group) {
+    if {$index % 8 == 0} {
+      lappend pins $pin
+    }
+    incr index
+  }
+  return [lindex [spread [arrivals_ps $pins ss]] 1]
+}
+
+# Delay buffers go in at the root of each group, between its head and
+# the rest. A first pass takes the gap at a guessed 25 ps a buffer,
+# short of the target, and a second pass the rest at the delay that
+# each group measured. A group takes 16 buffers at most.
+set guess       25.0
+set delay_limit 16
+set delays      {}
+foreach group [array names groups] {
+  set added($group) 0
+}
+foreach pass {1 2} {
+  set target [lane_target]
+  foreach group [lsort [array names groups]] {
+    set before [group_mean $group]
+    set gap    [expr {$target - $before}]
+    if {$pass == 1} {
+      set count [expr {max(0, int(floor($gap / $guess)))}]
+      set first($group) $before
+    } else {
+      set unit  [expr {$added($group) ? ($before - $first($group)) / $added($group) : $guess}]
+      set count [expr {$unit > 0 ? max(0, int(round($gap / $unit))) : 0}]
+    }
+    set count [expr {min($count, $delay_limit - $added($group))}]
+    puts [format "Pass %d %-8s target %6.1f mean %6.1f gap %6.1f, %d buffers" $pass $group $target $before $gap $count]
+    lassign $spot($group) x y
+    for {set step 0} {$step < $count} {incr step} {
+      set name clock_delay_${group}_$added($group)
+      insert_buffer -net $root($group) -buffer_cell $delay_cell -buffer_name $name \
+        -net_name ${name}_net -location [list $x [expr {$y + 0.27 * ($added($group) % 8)}]]
+      incr added($group)
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach inst [$block getInsts] {
+  if {[string match clock_delay_* [$inst getName]]} {
+    lappend delays $inst
+  }
+}
+
+# Repair cannot buffer up to a held pin, so each gate's test enable
+# gets a buffer of its own beside the gate, and repair buffers scan_en
+# up to those
+foreach gate [concat [lmap index {0 1 2 3 4 5 6 7} {$block findInst u_gate_acc_$index.u_icg}] [list $sol_gate]] {
+  set pin  [$gate findITerm SE]
+  set name [string map {. _} [$gate getName]]_se
+  set net  [new_net $name]
+  set box  [$gate getBBox]
+  new_buffer $name $buffer_cell [$pin getNet] $net [microns [$box xMin]] [expr {[microns [$box yMin]] + 0.27}]
+  move_pin $pin $net
+}
+
+# Every clock cell of the trunk, the taps and the delays keeps its
+# size and place from here on. The global connection skips held
+# cells, so their supplies are connected first.
+global_connect
+foreach inst [concat $clock_cells $delays] {
+  $inst setDoNotTouch 1
+}
+foreach net [concat $trunk_nets $tap_nets] {
+  $net setDoNotTouch 1
+}
+
+# ==================================================================
+# Legal placement
+# ==================================================================
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ==================================================================
+# Clock table
+# ==================================================================
+
+# Group means on the same sample as the balance. The clock report
+# gives every sink.
+set channel [open $report_dir/5_1_cts_clocks.txt w]
+puts $channel [format "Target at SS %.1f ps, %d delay buffers" [lane_target] [llength $delays]]
+puts $channel ""
+puts $channel [format "%-10s %6s %8s %9s" group sinks buffers mean_ps]
+foreach group [lsort -dictionary [array names groups]] {
+  puts $channel [format "%-10s %6d %8d %9.1f" $group [llength $groups($group)] $added($group) [group_mean $group]]
+}
+foreach index {0 1 2 3 4 5 6 7} {
+  foreach branch {clk_dp clk_acc} {
+    set pin [clock_arrival_ps [get_pins u_lane_$index/$branch] ss]
+    puts $channel [format "%-10s %6s %8s %9.1f   at the lane pin" ${branch}_$index 1 -- $pin]
+  }
+}
+close $channel
+puts [exec cat $report_dir/5_1_cts_clocks.txt]
+
+check_supplies
+report_stage 5_1_cts
+save_checkpoint 5_1_cts

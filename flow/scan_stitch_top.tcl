@@ -1,0 +1,266 @@
+# ------------------------------------------------------------------
+# scan_stitch_top.tcl
+# Top scan chains and lane chain outputs
+# ------------------------------------------------------------------
+
+source flow/common.tcl
+open_checkpoint 4_place
+use_flavours $place_flavours
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set buffer_master [[ord::get_db] findMaster $buffer_cell]
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Port buffers stand on the west edge beside their pins
+proc place_near {inst bterm} {
+  set y [expr {min(max([[$bterm getBBox] yMin], [$::core yMin]), [$::core yMax] - $::row_height)}]
+  $inst setLocation [$::core xMin] $y
+  $inst setPlacementStatus PLACED
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# ==================================================================
+# Ties
+# ==================================================================
+
+# The swap left every SI on one tie, and the RTL ties each scan output
+# low. Both go now.
+set low [$block findNet scan_in_low]
+foreach iterm [$low getITerms] {
+  $iterm disconnect
+}
+odb::dbInst_destroy [$block findInst scan_tie_lo]
+odb::dbNet_destroy $low
+
+for {set chain 0} {$chain < 18} {incr chain} {
+  set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    odb::dbInst_destroy $driver
+  }
+}
+
+# ==================================================================
+# Lane chains
+# ==================================================================
+
+# scan_in[2l+k] already reaches u_lane_l scan_in[k]. Its scan_out[k]
+# goes out on scan_out[2l+k] through a port buffer.
+for {set lane 0} {$lane < 8} {incr lane} {
+  set inst [$block findInst u_lane_$lane]
+  foreach k {0 1} {
+    set chain  [expr {2 * $lane + $k}]
+    set pin    [$inst findITerm "scan_out\[$k\]"]
+    set source [$pin getNet]
+    if {$source eq "NULL"} {
+      set source [odb::dbNet_create $block scan_chain_${chain}_tail]
+      $pin connect $source
+    }
+    set port   [$block findBTerm "scan_out\[$chain\]"]
+    set output [odb::dbInst_create $block $buffer_master scan_output_$chain]
+    [$output findITerm A] connect $source
+    [$output findITerm Y] connect [$port getNet]
+    place_near $output $port
+  }
+}
+
+# ==================================================================
+# Top flops by chain and branch
+# ==================================================================
+
+set sample_branches {clk_root clk_sol}
+set bus_branches    {hclk_root}
+foreach branch [concat $sample_branches $bus_branches] {
+  set flops($branch) {}
+}
+
+foreach inst [$block getInsts] {
+  set si [$inst findITerm SI]
+  if {$si eq "NULL"} continue
+  set branch [[[$inst findITerm CLK] getNet] getName]
+  if {![info exists flops($branch)]} {
+    error "[$inst getName] is clocked by $branch, which has no chain"
+  }
+  lappend flops($branch) $inst
+}
+
+# ==================================================================
+# Order
+# ==================================================================
+
+# Columns of about 4 um, each walked in y and the next walked back, so
+# that the chain crosses the band about a hundred times instead of
+# once per row
+set column_width [expr {4 * $dbu}]
+
+proc chain_order {insts direction} {
+  set items {}
+  foreach inst $insts {
+    lassign [center $inst] x y
+    set column [expr {int(($x - [$::core xMin]) / $::column_width)}]
+    lappend items [list $column $y $inst]
+  }
+  set order {}
+  set turn 0
+  set current ""
+  set line {}
+  foreach item [lsort -integer -index 0 -$direction [lsort -integer -index 1 $items]] {
+    lassign $item column y inst
+    if {$column ne $current && [llength $line]} {
+      lappend order {*}[expr {$turn % 2 ? [lreverse $line] : $line}]
+      incr turn
+      set line {}
+    }
+    set current $column
+    lappend line $inst
+  }
+  lappend order {*}[expr {$turn % 2 ? [lreverse $line] : $line}]
+  return $order
+}
+
+# Flop whose D is reached from the output of a flop through buffers
+# and inverters only
+proc next_stage {flop} {
+  set net [[$flop findITerm QN] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set onward "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm SI] ne "NULL"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        foreach pin [$inst getITerms] {
+          if {[$pin isOutputSignal]} {
+            set onward [$pin getNet]
+          }
+        }
+      }
+    }
+    set net $onward
+  }
+  error "no second stage after [$flop getName]"
+}
+
+# A synchronizer's first stage is followed in its chain by its own
+# second stage, so that it still feeds that flop alone and no chain
+# ends on it
+proc keep_synchronizers {order} {
+  foreach flop $order {
+    if {![string match *stage1* [$flop getName]]} continue
+    set second [next_stage $flop]
+    set order [lsearch -all -inline -exact -not $order $second]
+    set order [linsert $order [expr {[lsearch -exact $order $flop] + 1}] $second]
+  }
+  return $order
+}
+
+# ==================================================================
+# Stitch
+# ==================================================================
+
+# Connect SI of each flop in turn to the previous output, and return
+# the last output net with the wire length walked in um
+proc stitch {order head name} {
+  set previous $head
+  set wire 0
+  lassign [center [lindex $order 0]] last_x last_y
+  foreach inst $order {
+    [$inst findITerm SI] connect $previous
+    set output [$inst findITerm [expr {[$inst findITerm QN] ne "NULL" ? "QN" : "Q"}]]
+    set previous [$output getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $::block ${name}_[$inst getName]]
+      $output connect $previous
+    }
+    lassign [center $inst] x y
+    set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
+    set last_x $x
+    set last_y $y
+  }
+  return [list $previous [expr {double($wire) / $::dbu}]]
+}
+
+proc chain_head {chain} {
+  set port  [$::block findBTerm "scan_in\[$chain\]"]
+  set input [odb::dbInst_create $::block $::buffer_master scan_input_$chain]
+  set head  [odb::dbNet_create $::block scan_chain_${chain}_head]
+  [$input findITerm A] connect [$port getNet]
+  [$input findITerm Y] connect $head
+  place_near $input $port
+  return $head
+}
+
+proc chain_tail {chain net} {
+  set port   [$::block findBTerm "scan_out\[$chain\]"]
+  set output [odb::dbInst_create $::block $::buffer_master scan_output_$chain]
+  [$output findITerm A] connect $net
+  [$output findITerm Y] connect [$port getNet]
+  place_near $output $port
+}
+
+set channel [open $report_dir/4_2_scan_chains.txt w]
+puts $channel [format "%-6s %-10s %6s %10s" chain branch flops wire_um]
+
+# Sample domain: east over the band on the root branch, then back west
+# on the solver branch behind a lockup latch. The latch is open while
+# the root clock is low, so the solver flops capture the last root bit
+# half a cycle after it was launched, whichever branch is later.
+set head  [chain_head 16]
+set root  [keep_synchronizers [chain_order $flops(clk_root) increasing]]
+set sol   [keep_synchronizers [chain_order $flops(clk_sol) decreasing]]
+lassign [stitch $root $head scan_chain_16] root_tail root_wire
+puts $channel [format "%-6d %-10s %6d %10.1f" 16 clk_root [llength $root] $root_wire]
+
+set lockup [odb::dbInst_create $block $lockup_master scan_lockup_16]
+set lockup_out [odb::dbNet_create $block scan_chain_16_lockup]
+[$lockup findITerm D]   connect $root_tail
+[$lockup findITerm CLK] connect [$block findNet clk_root]
+[$lockup findITerm Q]   connect $lockup_out
+lassign [center [lindex $sol 0]] x y
+$lockup setLocation $x $y
+$lockup setPlacementStatus PLACED
+
+lassign [stitch $sol $lockup_out scan_chain_16] sol_tail sol_wire
+chain_tail 16 $sol_tail
+puts $channel [format "%-6d %-10s %6d %10.1f" 16 clk_sol [llength $sol] $sol_wire]
+
+# AHB domain
+set head [chain_head 17]
+set bus  [keep_synchronizers [chain_order $flops(hclk_root) increasing]]
+lassign [stitch $bus $head scan_chain_17] bus_tail bus_wire
+chain_tail 17 $bus_tail
+puts $channel [format "%-6d %-10s %6d %10.1f" 17 hclk_root [llength $bus] $bus_wire]
+close $channel
+puts [exec cat $report_dir/4_2_scan_chains.txt]
+
+# Every chain must end on a flop that is no synchronizer's first stage
+foreach order [list $sol $bus] {
+  if {[string match *stage1* [[lindex $order end] getName]]} {
+    error "a chain ends on [[lindex $order end] getName]"
+  }
+}
+
+# ==================================================================
+# Legal placement
+# ==================================================================
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+check_supplies
+report_stage 4_2_scan
+save_checkpoint 4_2_scan
+write_verilog $build_dir/4_2_scan.v
