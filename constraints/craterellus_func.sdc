@@ -46,8 +46,12 @@ set sample_outputs [get_ports {ddc_data[*]}]
 set bus_inputs     [get_ports {hresetn ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
   ahb_hwdata[*] ahb_hready}]
 set bus_outputs    [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
-set scan_inputs    [get_ports {scan_in[*]}]
-set scan_outputs   [get_ports {scan_out[*]}]
+set scan_inputs    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+  scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]
+  scan_in[14] scan_in[15] scan_in[16]}]
+set scan_outputs   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]
+  scan_out[14] scan_out[15] scan_out[16]}]
 
 # ==================================================================
 # Drivers and loads
@@ -109,8 +113,14 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_cl
 set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks hclk]
 
 # The scan ports carry data only while shifting, which the shift mode
-# times against scan_clk. They keep a zero budget here instead of a
-# false path, because the routed lane's model checks its scan_in pins,
-# which a false path would leave unconstrained.
-set_input_delay  {*}$sample_clock 0 $scan_inputs
-set_output_delay {*}$sample_clock 0 $scan_outputs
+# times against scan_clk. Here they get the sample ports' budgets, and the
+# hclk chain's pair the bus budgets, instead of a false path, because the
+# routed lane's model checks its scan_in pins.
+set_input_delay  {*}$sample_clock -max  355 $scan_inputs
+set_input_delay  {*}$sample_clock -min    0 $scan_inputs
+set_output_delay {*}$sample_clock -max  400 $scan_outputs
+set_output_delay {*}$sample_clock -min    0 $scan_outputs
+set_input_delay  {*}$bus_clock    -max 2000 [get_ports {scan_in[17]}]
+set_input_delay  {*}$bus_clock    -min    0 [get_ports {scan_in[17]}]
+set_output_delay {*}$bus_clock    -max 2000 [get_ports {scan_out[17]}]
+set_output_delay {*}$bus_clock    -min    0 [get_ports {scan_out[17]}]
