@@ -18,3 +18,18 @@ model:
 formal:
 	cd formal && sby -f hist_bin.sby
 	cd formal && sby -f hist_engine.sby prove7 prove6 cover7
+
+# ------------------------------------------------------------------
+# Sign-off of every level
+# ------------------------------------------------------------------
+
+.PHONY: signoff signoff-lane signoff-top
+
+signoff-lane: gds-lane views-lane scan-test-lane
+	signoff run signoff/lane.toml --out build/signoff/lane
+
+# The top's routing does not close yet, so this part fails at gds-top
+signoff-top: gds-top clock-report
+	signoff run signoff/craterellus.toml --out build/signoff/craterellus
+
+signoff: signoff-lane signoff-top

@@ -23,6 +23,10 @@ P4    --       top    placement    -52.7     -2,615   +3.4   --        --   15,3
 P5    848787f  top    placement    -131.9    -5,791   +3.4   --        --   15,316       top_place.rst
 P6    422114c  top    placement    -87.1     -2,120   +3.4   --        --   --           top_place.rst
 P7    8c1773c  top    placement    +6.9      0        +3.4   --        --   15,518       top_place.rst
+L1    --       lane   sign-off     +27.3     0        +2.3   0         0    3,694        lane_full_pass.rst
+L2    --       lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
+L3    3ef1710  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
+K1    2c8b452  top    global rte   -48.5     -48.5    +6.6   129,328   --   --           top_back_end.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -31,5 +35,7 @@ M3    9048b40  top    mutants      --        --       --     --        --   --  
 X1    42d4d19  top    xcheck       --        --       --     --        --   --           function.rst
 ====  =======  =====  ===========  ========  =======  =====  ========  ===  ===========  ==================
 
-P1 and P4 ran on RTL or flow settings that were not committed; their
-records say what changed before the next run.
+P1, P4, L1 and L2 ran on RTL, flow scripts or settings that were not yet
+committed; their records say what changed before the next run. L3 ended in
+SIGNOFF PASS for the lane. K1 was stopped in global routing, so its WNS is
+from the repair stage and its overflow from the first routing pass.

@@ -4,7 +4,7 @@
 .. ------------------------------------------------------------------
 
 =====================================
-Runs R1 and R2: Lane Placement to GDS
+Runs L1 to L3: Lane Placement to GDS
 =====================================
 
 1 Runs
@@ -13,9 +13,9 @@ Runs R1 and R2: Lane Placement to GDS
 The lane was taken from its placed database (run P3) through scan
 stitching, the clock tree, repair, routing, fill, GDS and views, and then
 through the installed sign-off. Both runs used the lane RTL of commit
-0b5b9f2 and the flow through placement of commit 422114c. R1 ran with the
-repository at 0e8b297 and R2 at fb5899c, in both cases with the back-end
-scripts of this record not yet committed. R2 repeated R1 from the repair
+0b5b9f2 and the flow through placement of commit 422114c. L1 ran with the
+repository at 0e8b297 and L2 at fb5899c, in both cases with the back-end
+scripts of this record not yet committed. L2 repeated L1 from the repair
 stage on with the scan enable constrained. Timing is setup at SS and hold
 at FF, with 5% OCV and 27 ps setup uncertainty, in ps.
 
@@ -65,7 +65,7 @@ the same test then fails one shift early::
 
 Both branches are built in one call of the tree builder, and two BUFx2
 cells at the root of ``clk_acc`` then bring its mean to that of
-``clk_dp`` on placement parasitics. The latencies of R2 are given in the
+``clk_dp`` on placement parasitics. The latencies of L2 are given in the
 following table.
 
 ==================================  =============  =============
@@ -90,12 +90,12 @@ one buffer too long. Sign-off's port skew check passes at 6.6 ps.
 Setup fell by about 35 ps from placement to global route, mostly on the
 ``mu_q`` broadcast into the Farrow multipliers and on the sub-filter
 group registers. ``global_route.tcl`` therefore repairs again on the
-routed wires, in up to two rounds. In R1 the first round ended at
+routed wires, in up to two rounds. In L1 the first round ended at
 -21.8 ps, because the moves rerouted their own nets, and the second
-reached +9.2 ps. In R2 one round reached +4.5 ps. The first global route
+reached +9.2 ps. In L2 one round reached +4.5 ps. The first global route
 needed 13 extra iterations and ended with no overflow, at 20.9% usage.
 
-The figures of R2 by stage are given in the following table. Clocks are
+The figures of L2 by stage are given in the following table. Clocks are
 ideal up to the tree, and the tree stage reads the port budgets before
 they refer to it.
 
@@ -118,20 +118,20 @@ seven iterations (5,521, 721, 726, 77, 2, 2, 0).
 5 Sign-off
 ==========
 
-R1 failed four checks. ``crossings`` listed 608 paths between the two
+L1 failed four checks. ``crossings`` listed 608 paths between the two
 branches, which come from one tap and are balanced to one insertion, so
 the configuration now names them related clocks. ``slack`` missed hold in
 shift mode by 1.4 ps at FF on five SE pins (worst
 ``u_hist.u_am0.e1_addr[5]``). The flow had given ``scan_en`` no input
 delay and so never repaired it. Every stage after the tree now gives it
-the shift mode's minimum of 0 ps against each clock, and R2 meets hold on
+the shift mode's minimum of 0 ps against each clock, and L2 meets hold on
 those pins. ``mutants`` and ``record`` failed in both runs.
 
 The sign-off figures are given in the following table. TNS was 0 in
-every mode and corner of R2.
+every mode and corner of L2.
 
 ============================  =========  =========
-Figure                        R1         R2
+Figure                        L1         L2
 ============================  =========  =========
 Setup WNS, func, SS           +27.3      +22.1
 Hold WNS, func, FF            +2.3       +2.0
@@ -151,17 +151,40 @@ IR drop                       0.38%      0.38%
 Verdict                       FAIL       OPEN
 ============================  =========  =========
 
-6 Open items
+6 Sign-off run L3
+=================
+
+After L2 the lane's configuration ran only the workload run, which left the
+forwarding mutants of the histogram engines uncaught at this level (20 of
+30). With the forwarding and registers runs added (commit b7e3ef5), a run
+with ``--record`` passed every check but the two pending rows, under which
+nothing failed any more, and wrote ``runs/signoff.csv``. The rows were
+removed (commit 3ef1710), and run L3 on that commit gave the lane's verdict::
+
+    PASS  mutants      2 of 2 items passed, 400 s
+    PASS  drc          3 of 3 items passed, 401 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals
+
+The whole summary is in ``runs/reports/lane_signoff.txt``. The five mutant
+survivors of L3 are a read enable held at 1 in idle or clear (two mutants,
+which change no memory word), bit 19 of a bin (a count of 2^19 needs a
+window far beyond the bench's budget), the crossing clear range (both halves
+of the clear pass write the same words) and a write enable without reset
+(the clear pass after every reset rewrites every word).
+
+7 Open items
 ============
 
-The following items are open after R2.
+The following items remain open after L3.
 
-* ``mutants`` caught 20 of 30 (at least 85%). Seven of the ten survivors
-  are in the crossing-memory engines of ``lane_hist_engine``, which the top
-  bench reads back too seldom.
-* ``record`` has no lane row in ``runs/signoff.csv`` yet.
-* The branch means differ by 14.7 ps after extraction.
+* The branch means differ by 14.7 ps after extraction, against the
+  specification's match of about 10 ps.
 * Hold inside the lane is met by only 2.0 ps. Flat timing at the top may
   read it 4 to 6 ps worse.
-* DRC ran on 36 of the die's 78 windows of 10 um. The 13,109 markers in
-  rules that stock blocks also break were not judged.
+* DRC ran on 36 of the die's 78 windows of 10 um, as the sign-off does for a
+  die of this size. The 13,109 markers in rules that stock blocks also break
+  were not judged.
+* L1 to L3 started from databases built partly by hand-run make targets
+  while the flow scripts were written, so a rebuild from a clean checkout by
+  ``make`` has not yet been shown to reproduce them.

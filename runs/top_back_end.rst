@@ -4,14 +4,14 @@
 .. ------------------------------------------------------------------
 
 ===================================
-Run R1: Top From Placement to Route
+Run K1: Top From Placement to Route
 ===================================
 
 The top was taken from placement through scan stitching, its clock trunk
 and leaf trees, repair and into global routing, against the routed lane's views
 (abstract, SS and FF models, netlist and SPEF written from the lane's first
 routed database). The runs used the working tree on top of commit
-fb5899c, with the new back-end scripts uncommitted. Timing is setup at SS
+fb5899c, with the back-end scripts that were then committed in 2c8b452. Timing is setup at SS
 and hold at FF with placement parasitics unless a stage says otherwise.
 
 1 Scan

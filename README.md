@@ -12,60 +12,75 @@ eight hardened `lane` partitions under the `craterellus` top.
 
 ![Placed top: eight lanes along the south edge, 32 macros and the top band](runs/pictures/top_place.png)
 
-The picture shows the placed top (run P7): the eight lane blocks along the
+The picture shows the placed top (run P7, commit 8c1773c): the eight lane blocks along the
 south edge, each lane's four histogram macros above it in two facing pairs,
 and the band of top cells (solver and register file in the middle).
 
 ## Status
 
-The design is **not signed off**. Both levels stand at full size through
-placement, with placed timing met at the top and 17 ps short in the lane.
-Clock trees, routing, GDS and the full sign-off runs are open. Figures below
-come from commit 8c1773c unless the run table says otherwise.
+The **lane partition is signed off**: the installed `signoff` gave
+`SIGNOFF PASS lane` on commit 3ef1710 (run L3, 28 checks passed, the rest
+not applicable). The **top level is not signed off**. It stands placed with
+its scan chains, clock trunk and trees and timing repair, but its global
+routing overflowed at the lanes' north edge and under the macros and was
+stopped (run K1), so the top has no GDS and no sign-off run yet.
 
 The following table compares the specification's targets with the figures
 measured so far. Each figure names its run (runs/README.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Corrected samples per cycle | 16 | 16 | B1 |
-| Latency, converter to down-converter | at most 20 cycles, equal on all lanes | 17 cycles, spread 0 | B1 |
-| Solve time, end of accumulation to apply | at most 4,096 cycles | 1,278 cycles | B1 |
-| Uncounted samples and crossings | 0 | 0 | B1 |
+| Corrected samples per cycle | 16 | 16 | B1, L3 |
+| Latency, converter to down-converter | at most 20 cycles, equal on all lanes | 17 cycles, spread 0 | B1, L3 |
+| Solve time, end of accumulation to apply | at most 4,096 cycles | 1,278 cycles | B1, L3 |
+| Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 888.9 ps | lane -17.1 ps, top +6.9 ps (placed, ideal clocks) | P3, P7 |
-| Hold at FF | 8 ps uncertainty | lane -19.6 ps on the padded macro-bus outputs, top +3.4 ps (placed) | P3, P7 |
-| Utilization | lanes 58%, top 52% | lane 55.5%, top 50.3% (placed) | P3, P7 |
+| Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3 |
+| Top setup and hold | 888.9 ps | setup -48.5 ps (one scan path), hold +6.6 ps after the tree, placement parasitics | K1 |
+| Insertion delay from the corner pin | at most 600 ps | 602 to 628 ps on placement parasitics (lane's own tree 143 to 158 ps extracted) | K1, L3 |
+| Skew across a lane and its macros | at most 100 ps | 17 to 33 ps on placement parasitics | K1 |
+| Utilization | lanes 58%, top 52% | lane 55.5% placed (59.5% with tree and repair), top 50.3% placed | P3, L3, P7 |
 | Channels between lanes | at most 12 um | 4 um | P7 |
-| SLVT share | at most 28% of cells | 0% (LVT only so far) | P3, P7 |
+| SLVT share | at most 28% of cells | lane 2.9% | L3 |
+| Routing layers | lanes M1 to M6, top to M7 | lane within M6 (sign-off routing check) | L3 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.38% | L3 |
+| DRC and LVS | clean | lane clean (36 of 78 windows, as the sign-off checks) | L3 |
 | Coverage of the RTL | 90% lines and branches | 98.3% lines, 97.4% branches | C1 |
-| Insertion delay, skew, IR drop, DRC, LVS | see the specification | not measured yet | |
 
 ### Closed
 
-- Interface and design specifications, integration notes and the design
-  review table, with the four further review cases settled.
+- Interface and design specifications, integration notes, and the design
+  review table with the second review of the changed plan.
 - Bit-exact Python reference model and the test cases it writes.
-- Full RTL of both levels, T = 6 chosen by trial synthesis.
-- Self-checking testbench of ten runs, passing `signoff run --only
-  lock,design,bench` at both levels, with coverage and mutants passing at
-  the top.
+- Full RTL of both levels, with T = 6 chosen by trial synthesis.
+- Self-checking testbench of ten runs, passing at both levels with
+  coverage and mutants.
 - SBY proofs of the histogram engine's word forwarding and of the bin rule.
-- Constraints of both levels in both modes; the flow through placement at
-  both levels on a floorplan derived from the measured areas; the
-  floorplan check and the four-state reset check, each shown to fail on a
-  bad input.
+- Constraints of both levels in both modes, and the flow through placement
+  at both levels on a floorplan derived from the measured areas.
+- The lane from placement to GDS and views, with its scan shift test, and
+  its sign-off (SIGNOFF PASS).
+- The floorplan check, the four-state reset check and the lane's scan shift
+  test, each shown to fail on a bad input.
 
 ### Open
 
-- Clock trees (trunk, regional gates, lane branch matching), routing, GDS,
-  hand-off views from routed layouts, and the full sign-off of both levels.
-- The scan shift simulation and flat timing across the hierarchy.
-- The top synthesizes to 44,369 logic cells against the size check's
-  45,000 (1.5 times the planned 30,000), three times the plan's estimate,
-  mostly in the register file and solver.
+- Top: global routing overflow (129,328 on the first pass, about 90% at
+  the lanes' north edge and in the rows under the macros), insertion 8 to
+  28 ps over 600 ps on placement parasitics, detailed routing, GDS, views
+  and the top's sign-off.
+- Lane origins at the top lie off the site and track grid (review R3-4),
+  which adds to the pin access problem at the lanes' north edge.
+- The converter input's reference (review R3-1): the block relies on the
+  chip balancing the converter's launch to the port registers' mean
+  arrival.
+- Flat timing across the hierarchy and the scan shift test of the top's
+  chains have not run.
+- The top synthesizes to 44,369 logic cells against the size check's 45,000
+  (1.5 times the planned 30,000), three times the plan's estimate, mostly in
+  the register file and solver.
 - Mutant survivors that no port-level test could separate are listed in
-  runs/function.rst.
+  runs/function.rst and runs/lane_full_pass.rst.
 
 ## Repository
 
@@ -97,6 +112,10 @@ in `signoff/` and never copies or wraps.
 | `bash .ci/run` | the test command: checks the tools and runs `make ci` |
 | `make ci` | model self-tests, `signoff run --only lock,design,bench` at both levels (coverage and mutants at the top), the four-state reset check, the lane flow through global placement with its floorplan check, top synthesis and `signoff run --early` at both levels |
 | `make place-lane`, `make place-top` | the flow through detailed placement |
+| `make gds-lane`, `make views-lane` | the lane through routing to GDS, and its abstract, Liberty per corner, netlist and SPEF |
+| `make scan-test-lane` | shifts a pattern through both lane chains of the final netlist |
+| `make route-top`, `make clock-report` | the top's scan, tree, repair and routing, and the per-lane clock report (both fail at present) |
+| `make signoff` | every level to GDS and the installed sign-off; the lane's part passes, the top's fails at routing |
 | `make check-floorplan-lane`, `make check-floorplan-top` | floorplan and scan targets on a placed database |
 | `make xcheck` | four-state reset check in Icarus |
 | `make formal` | SBY proofs |
