@@ -26,7 +26,10 @@ routing overflowed at the lanes' north edge and under the macros and was
 stopped (run K1), so the top has no GDS and no sign-off run yet.
 
 The following table compares the specification's targets with the figures
-measured so far. Each figure names its run (runs/README.rst).
+measured so far. Each figure names its run, and the run table
+(runs/README.rst) gives the commit of each run: 3ef1710 for the lane's
+sign-off, 2c8b452 for the top's back end and 8c1773c or 9048b40 for the
+bench, coverage and mutants.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
