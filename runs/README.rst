@@ -27,6 +27,7 @@ L1    --       lane   sign-off     +27.3     0        +2.3   0         0    3,69
 L2    --       lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
 L3    3ef1710  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
 K1    2c8b452  top    global rte   -48.5     -48.5    +6.6   129,328   --   --           top_back_end.rst
+K2    2c8b452  top    global rte   +11.7     0        --     60,592    --   --           top_congestion.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -38,4 +39,6 @@ X1    42d4d19  top    xcheck       --        --       --     --        --   --  
 P1, P4, L1 and L2 ran on RTL, flow scripts or settings that were not yet
 committed; their records say what changed before the next run. L3 ended in
 SIGNOFF PASS for the lane. K1 was stopped in global routing, so its WNS is
-from the repair stage and its overflow from the first routing pass.
+from the repair stage and its overflow from the first routing pass. K2 ran
+floorplan trials in a scratch copy of the flow; its row gives the best
+variant's placed setup and first-pass overflow.

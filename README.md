@@ -68,10 +68,13 @@ bench, coverage and mutants.
 
 ### Open
 
-- Top: global routing overflow (129,328 on the first pass, about 90% at
-  the lanes' north edge and in the rows under the macros), insertion 8 to
-  28 ps over 600 ps on placement parasitics, detailed routing, GDS, views
-  and the top's sign-off.
+- Top: global routing overflow (129,328 on the first pass of run K1). The
+  trials of run K2 show it is horizontal demand over the macros, where only
+  M6 runs horizontally within the top's M7 limit; a row-free gap on a track
+  grid halves it (60,592) but does not converge. The band's horizontal
+  buses must move above the macros. Insertion is 8 to 28 ps over 600 ps on
+  placement parasitics. Detailed routing, GDS, views and the top's sign-off
+  have not run.
 - Lane origins at the top lie off the site and track grid (review R3-4),
   which adds to the pin access problem at the lanes' north edge.
 - The converter input's reference (review R3-1): the block relies on the
