@@ -195,7 +195,7 @@ LANE_VIEW_SOURCE ?= $(if $(wildcard $(LANE_FINAL)),$(LANE_FINAL),$(LANE)/4_place
 LANE_VIEW_FILES  := $(LANE_VIEWS)/lane.lef $(LANE_VIEWS)/lane_ss.lib $(LANE_VIEWS)/lane_ff.lib
 
 ifeq ($(LANE_VIEW_SOURCE),$(LANE_FINAL))
-LANE_MODEL_SCRIPT := flow/views_lane.tcl
+LANE_MODEL_SCRIPT := flow/views.tcl
 LANE_ROUTED_VIEWS := $(LANE_VIEWS)/lane.v $(LANE_VIEWS)/lane_ss.spef $(LANE_VIEWS)/lane_ff.spef
 else
 LANE_MODEL_SCRIPT := flow/timing_model_lane.tcl
@@ -206,11 +206,11 @@ endif
 views-lane: $(LANE_VIEW_FILES) $(LANE_ROUTED_VIEWS)
 
 $(LANE)/stamps/7_views: $(LANE_VIEW_SOURCE) FORCE
-	+@$(call stamp,$@,$(OPENROAD_RELEASE) $(LANE_VIEW_SOURCE),$< flow/abstract_lane.tcl $(LANE_MODEL_SCRIPT) $(LANE_PR))
+	+@$(call stamp,$@,$(OPENROAD_RELEASE) $(LANE_VIEW_SOURCE),$< flow/abstract.tcl $(LANE_MODEL_SCRIPT) $(LANE_PR))
 
 $(LANE_VIEWS)/lane.lef: $(LANE)/stamps/7_views
 	@mkdir -p $(LANE)/logs
-	VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(call openroad_stage,lane,flow/abstract_lane.tcl,$(LANE)/logs/7_views_lef.log)
+	VIEW_SOURCE=$(LANE_VIEW_SOURCE) $(call openroad_stage,lane,flow/abstract.tcl,$(LANE)/logs/7_views_lef.log)
 
 # Each corner has a session of its own
 $(LANE_VIEWS)/lane_%.lib: $(LANE)/stamps/7_views
@@ -234,7 +234,7 @@ $(LANE_VIEWS)/lane.v: $(LANE)/stamps/7_views
 TOP      := build/craterellus
 TOP_RTL  := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_BASE := flow/platform.tcl flow/top_settings.tcl
-TOP_PR   := $(TOP_BASE) flow/common.tcl flow/report.tcl constraints/craterellus_func.sdc $(LANE_VIEW_FILES)
+TOP_PR   := $(TOP_BASE) flow/common.tcl flow/report.tcl flow/craterellus_flow.sdc constraints/craterellus_func.sdc $(LANE_VIEW_FILES)
 
 .PHONY: synth-top floorplan-top pdn-top global-place-top place-top clean-top
 
@@ -354,6 +354,57 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(LANE)/6_final.gds
 	! grep -iE 'warn|error' $(TOP)/logs/6_gds.log | grep -v 'fakeregfile_'
 
 # ==================================================================
+# Hand-off views
+# ==================================================================
+
+# Each level hands off its GDS, abstract, Liberty at SS and FF (one
+# session a corner), netlist, SPEF and the SDC of both modes
+LANE_HANDOFF := $(LANE_VIEWS)/lane.gds $(LANE_VIEWS)/lane_func.sdc $(LANE_VIEWS)/lane_shift.sdc
+TOP_VIEWS    := $(TOP)/views
+TOP_HANDOFF  := $(foreach file,craterellus.lef craterellus_ss.lib craterellus_ff.lib craterellus.v \
+                craterellus.spef craterellus.gds craterellus_func.sdc craterellus_shift.sdc,$(TOP_VIEWS)/$(file))
+
+.PHONY: views-top handoff-lane handoff
+views-top: $(TOP_HANDOFF)
+handoff-lane: $(LANE_HANDOFF)
+handoff: views-lane handoff-lane views-top
+
+$(LANE_VIEWS)/lane.gds: $(LANE)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(LANE_VIEWS)/lane_%.sdc: constraints/lane_%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TOP)/stamps/7_views: $(TOP)/6_final.odb FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/abstract.tcl flow/views.tcl $(TOP_PR))
+
+$(TOP_VIEWS)/craterellus.lef: $(TOP)/stamps/7_views
+	VIEW_SOURCE=$(TOP)/6_final.odb $(call openroad_stage,top,flow/abstract.tcl,$(TOP)/logs/7_views_lef.log)
+
+$(TOP_VIEWS)/craterellus_%.lib: $(TOP)/stamps/7_views
+	@mkdir -p $(TOP_VIEWS)
+	VIEW_SOURCE=$(TOP)/6_final.odb VIEW_SPEF=$(TOP)/6_final.spef CORNER=$* \
+	  $(call openroad_stage,top,flow/views.tcl,$(TOP)/logs/7_views_$*.log)
+
+$(TOP_VIEWS)/craterellus.v: $(TOP)/6_final.odb
+	@mkdir -p $(TOP_VIEWS)
+	cp $(TOP)/6_final.v $@
+
+$(TOP_VIEWS)/craterellus.spef: $(TOP)/6_final.odb
+	@mkdir -p $(TOP_VIEWS)
+	cp $(TOP)/6_final.spef $@
+
+$(TOP_VIEWS)/craterellus.gds: $(TOP)/6_final.gds
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $@
+
+$(TOP_VIEWS)/craterellus_%.sdc: constraints/craterellus_%.sdc
+	@mkdir -p $(TOP_VIEWS)
+	cp $< $@
+
+# ==================================================================
 # Clock report
 # ==================================================================
 
@@ -401,6 +452,63 @@ $(LANE_LATENCY): $(TOP)/stamps/lane_latency
 	  $(call openroad_stage,lane,flow/lane_latency.tcl,$(TOP)/logs/lane_latency.log)
 
 # ==================================================================
+# Checks across the hierarchy and on routed databases
+# ==================================================================
+
+# Flat timing of the top with every lane in both modes at SS and FF,
+# from both final netlists and their SPEFs
+STA          ?= sta
+FLAT_REPORTS := $(TOP)/reports/flat_timing
+
+.PHONY: flat-timing flat-timing-fault check-routed-lane check-routed-top \
+        check-routed-lane-fault check-routed-top-fault
+
+flat-timing: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	FLAT_REPORT_DIR=$(FLAT_REPORTS) STA=$(STA) bash scripts/flat_timing.sh
+
+# The same check with 150 ps more on one lane's clk_acc, which must fail
+# on hold inside that lane, and with a lane SPEF cut short, which must
+# fail on the unannotated nets
+flat-timing-fault: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	@mkdir -p $(FLAT_REPORTS)/late $(FLAT_REPORTS)/cut
+	! MODE=func CORNER=ss LATE_CLOCK_PIN=u_lane_3/clk_acc FLAT_REPORT_DIR=$(FLAT_REPORTS)/late \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_REPORTS)/late/func_ss.log 2>&1
+	grep '^u_lane_3/.*VIOLATED' $(FLAT_REPORTS)/late/func_ss.hold_endpoints.rpt
+	awk '/^\*D_NET/ {nets++} nets < 5000' $(LANE)/6_final.spef > $(FLAT_REPORTS)/cut/lane_cut.spef
+	! MODE=func CORNER=ss LANE_SPEF=$(FLAT_REPORTS)/cut/lane_cut.spef FLAT_REPORT_DIR=$(FLAT_REPORTS)/cut \
+	  $(STA) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_REPORTS)/cut/func_ss.log 2>&1
+	grep '^FAIL u_lane_0 has .* without parasitics' $(FLAT_REPORTS)/cut/func_ss.log
+
+# SLVT share and signal layers of a routed level, and the same with an
+# SLVT share or a wire layer made to break them
+# $(call check_routed,LEVEL,DATABASE,REPORT)
+define check_routed
+@mkdir -p $(dir $(3))
+LEVEL=$(1) CHECK_DB=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/check_routed.tcl 2>&1 | tee $(3)
+endef
+
+# $(call check_routed_fault,LEVEL,DATABASE,FAULT,CHECK,REPORT)
+define check_routed_fault
+@mkdir -p $(dir $(5))
+! LEVEL=$(1) CHECK_DB=$(2) CHECK_FAULT=$(3) $(OPENROAD) -no_init -no_splash -exit scripts/check_routed.tcl > $(5) 2>&1
+grep '^FAIL  $(4)' $(5)
+endef
+
+check-routed-lane: $(LANE)/6_final.odb
+	$(call check_routed,lane,$<,$(LANE)/reports/check_routed.txt)
+
+check-routed-top: $(TOP)/6_final.odb
+	$(call check_routed,top,$<,$(TOP)/reports/check_routed.txt)
+
+check-routed-lane-fault: $(LANE)/6_final.odb
+	$(call check_routed_fault,lane,$<,slvt,slvt share,$(LANE)/reports/check_routed_slvt.txt)
+	$(call check_routed_fault,lane,$<,layer,signal layers,$(LANE)/reports/check_routed_layer.txt)
+
+check-routed-top-fault: $(TOP)/6_final.odb
+	$(call check_routed_fault,top,$<,slvt,slvt share,$(TOP)/reports/check_routed_slvt.txt)
+	$(call check_routed_fault,top,$<,layer,signal layers,$(TOP)/reports/check_routed_layer.txt)
+
+# ==================================================================
 # Floorplan checks and CI
 # ==================================================================
 
@@ -422,6 +530,15 @@ check-floorplan-lane: $(LANE)/$(LANE_CHECK_STAGE).odb
 
 check-floorplan-top: $(TOP)/$(TOP_CHECK_STAGE).odb
 	$(call check_floorplan,top,$<,$(TOP)/reports/check_floorplan.txt)
+
+# The same targets on the final databases, fill left out
+.PHONY: check-final-lane check-final-top
+
+check-final-lane: $(LANE)/6_final.odb
+	$(call check_floorplan,lane,$<,$(LANE)/reports/check_final.txt)
+
+check-final-top: $(TOP)/6_final.odb
+	$(call check_floorplan,top,$<,$(TOP)/reports/check_final.txt)
 
 # The lane through global placement, held to its floorplan targets
 ci-flow:

@@ -23,13 +23,37 @@ formal:
 # Sign-off of every level
 # ------------------------------------------------------------------
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-lane signoff-top signoff-faults
 
-signoff-lane: gds-lane views-lane scan-test-lane
-	signoff run signoff/lane.toml --out build/signoff/lane
+# The lane's views are taken from its final database only when that
+# exists as make starts, so the views and everything after them are
+# made by a second make once the lane is routed. Every check runs,
+# whatever the one before it gave, and the target fails if any failed.
+signoff-lane:
+	$(MAKE) gds-lane
+	status=0; \
+	for target in views-lane handoff-lane scan-test-lane check-routed-lane check-final-lane; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	signoff run signoff/lane.toml --out build/signoff/lane || status=1; \
+	exit $$status
 
-# The top's routing does not close yet, so this part fails at gds-top
-signoff-top: gds-top clock-report
-	signoff run signoff/craterellus.toml --out build/signoff/craterellus
+signoff-top:
+	$(MAKE) gds-top
+	status=0; \
+	for target in views-top clock-report scan-test-top flat-timing check-routed-top check-final-top xcheck; do \
+	  $(MAKE) $$target || status=1; \
+	done; \
+	signoff run signoff/craterellus.toml --out build/signoff/craterellus || status=1; \
+	exit $$status
 
-signoff: signoff-lane signoff-top
+# Each level in a make of its own, so that the top reads the routed
+# lane's views
+signoff:
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-top
+
+# Each of the project's own checks on a bad input, where it must fail
+signoff-faults:
+	$(MAKE) scan-fault-lane scan-fault-top clock-report-fault flat-timing-fault \
+	  check-routed-lane-fault check-routed-top-fault

@@ -161,8 +161,9 @@ the sequencer. The findings are listed in the following table.
        grids by a few nm per lane, so the single abstract's north pins land
        on eight track phases.
      - minor
-     - Open. The lane pitch is to move to a multiple of 0.432 um.
-     - floorplan check in CI (not yet checking it)
+     - Fixed with the floorplan of section 8 of the specification: lane
+       origins and pitch on the 0.432 um grid, strip of 4.32 um.
+     - top floorplan, run K3
    * - R3-5
      - The insertion table still carried the early ``ddc_data`` branch, and
        the overview the old cell counts.
@@ -198,3 +199,84 @@ the sequencer. The findings are listed in the following table.
      - The interface now allows 20 cycles of mixed outputs after a change
        reaches a lane and defines every other output exactly.
      - test=registers, test=model_ramp
+
+Review of the macros along the north edge
+=========================================
+
+Global routing of the first floorplan overflowed (run K1), so the macros
+moved to the north edge of the die and every top cell to a slab of rows
+between the lanes and the macros (run K3). The changed floorplan was reviewed
+against the requirements and the specification, and the findings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 10 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R4-1
+     - With the macros in R0 and MY, their clock pins stand 31.8 um up the
+       pin edge, 33 um above the slab. One driver for two macros feeds
+       100 fF through 46 um of wire, about 87 ps at the flow's clock wire
+       estimate, and the macro groups arrived at 659 ps against a target of
+       604 ps, which balancing cannot take back.
+     - serious
+     - The macros are mirrored in y (R180 and MX) and stand on one south
+       edge, so the clock, enable and address pins face the slab. Each
+       macro has its own driver under its clock pins.
+     - clock table of the tree stage, clock report
+   * - R4-2
+     - A macro branch that is mostly wire keeps its delay at FF while the
+       lane's tree, mostly cells, gets faster. The macro clock then arrives
+       about 64 ps after the lane's mean at FF, and the lane's -55 ps hold
+       budget on the macro inputs no longer covers it.
+     - serious
+     - Covered by the fix of R4-1, which leaves about 5 um of wire on each
+       macro branch.
+     - top sign-off, hold at FF
+   * - R4-3
+     - The lane pins' clock arrives at 444 to 460 ps on placement
+       parasitics, against 330 ps budgeted to that point, and sinks reach
+       596 to 628 ps, over the 600 ps limit.
+     - serious
+     - Open. The trunk is double width on M6 and M7, whose resistance is
+       about a third of the M5 figure that the placement estimate uses, so
+       the routed figure decides. The insertion table of the specification
+       is to be rebased on the routed run.
+     - clock report on the routed top
+   * - R4-4
+     - The outline is 456.5 x 204.7 um, 2.23:1 against the requirement's
+       rectangle of about 2.5:1. The band is set by its wiring, and a band
+       short enough for 2.5:1 leaves a 15 um slab.
+     - serious
+     - Open, listed in the sign-off's pending list. Wider channels (10 um)
+       would reach 2.5:1 at the cost of 49 um of trunk, and a lane of a
+       different aspect needs the lane hardened again.
+     - none
+   * - R4-5
+     - The macro buses run 39 to 71 um from the lane's edge to the macro
+       pins, not about 35 um.
+     - minor
+     - Corrected in the specification. Read data stays within the 60 ps
+       that its budget leaves for the top's wire.
+     - top sign-off, flat timing
+   * - R4-6
+     - In half of the pair channels both M7 straps fall inside the channel,
+       and the M4 to M7 via stacks over the macros block M5 and M6 tracks,
+       so the power comment that M5 and M6 stay free over the macros is
+       wrong.
+     - minor
+     - Comment and specification corrected. Global routing is judged on
+       the routed top, with the straps in place.
+     - global-route overflow of the top
+   * - R4-7
+     - The slab height was derived from 44 tracks per um, which does not
+       follow from the ASAP7 pitches.
+     - minor
+     - The slab is now taken from the global-route trials of run K3, in
+       which a 31.5 um slab did not converge and a 36.7 um slab did.
+     - run K3

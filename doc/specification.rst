@@ -528,35 +528,45 @@ and no clear command reaches a lane that is still held.
 -----------
 
 The outline follows from the two utilization targets, 58% in the lanes and
-52% at the top, and from the cell areas of the first synthesis. The plan
-started from 0.14 um2 per cell and 15,000 top cells, which gave a die of
-about 424 x 170 um. The measured areas replace those estimates as follows.
-The flow computes the same figures from the synthesized netlists, so the
-outline follows the RTL.
+52% at the top, from the cell areas of the first synthesis, and from the
+wiring that runs along the band. The plan started from 0.14 um2 per cell and
+15,000 top cells, which gave a die of about 424 x 170 um. The measured areas
+and the band's wiring give the figures in the following table. The flow
+computes the same figures from the synthesized netlists, so the outline
+follows the RTL.
 
 =========================  ===================================================  ===================
 Quantity                   Derivation                                           Value
 =========================  ===================================================  ===================
 Lane cells (T = 6)         first synthesis                                      23,843, 3,106 um2
-Lane core                  scan cell area plus 8% for repair and the tree, at   52.6 x 126.4 um
+Lane core                  scan cell area plus 8% for repair and the tree, at   52.596 x 126.360 um
                            58%, aspect of the plan (48.5 by 119.5)
-Die width                  8 x 52.596 + 9 x 4 (seven channels, two ends)        456.8 um
-Top cells placed           (5,989 synthesized + 611 scan) x 1.08                7,128 um2
+Lane pitch and origin      52.596 + 4 channel and 4, on the 0.432 um grid       56.592, 3.888 um
+Die width                  2 x 3.888 + 7 x 56.592 + 52.596                      456.5 um
+Port strip                 port buffers, lane origin on the 2.16 um grid        4.32 um
+Top cells placed           (6,197 synthesized + 663 scan) x 1.08                7,409 um2
 Macros                     16 x 280.9 + 16 x 234.1                              8,240 um2
-Strip and band             (7,128 + 8,240 + 306 taps) / 0.52 / 456.8            66.0 um
-Band height                66.0 - 3.2 strip, whole row pairs                    63.2 um
-Die height                 3.2 strip + 126.4 lane + 63.2 band                   192.8 um
-Aspect ratio               456.8 / 192.8                                        2.37:1
-Top placeable area         456.8 x (3.2 + 63.2)                                 30,340 um2
+Band by area               (7,409 + 8,240 + taps) / 0.52 / 456.5 - 4.32         about 62 um
+Slab under the macros      global-route trials of run K3                        36.8 um
+Band by wiring             1 lane halo + 36.8 + 2 halos + 33.6 macro + 0.54     73.9 um
+Band height                the larger, on whole row pairs                       73.98 um
+Die height                 4.32 strip + 126.36 lane + 73.98 band                204.66 um
+Aspect ratio               456.5 / 204.7                                        2.23:1
+Top placeable area         456.5 x (4.32 + 73.98)                               35,745 um2
+Top utilization            (7,409 + 8,240 + taps) / 35,745                      43.9% planned
 =========================  ===================================================  ===================
 
 Lane utilization is the lane's cell area over its core. Top utilization is the
 top's cell and macro area over the area that the top can place in, which is
 the band and the port strip. The top came out at about 46,600 cells, three
-times the plan's estimate, mostly in the register file and the solver, and it
-sets the band height. The 47 um band of the plan remains the floor that the
-macro column (35.6 um with halos), the bank rows and the M6 tracks of the
-470 horizontal bits (30 um at the 64 nm pitch) need.
+times the plan's estimate, mostly in the register file and the solver. The
+band is set by its wiring rather than its area. About 800 bits run along the
+band at its middle: the exchange, the 256-bit sweep read bus, the
+previous-lane wraps and the coefficients. In the global-route trials of run
+K3 a slab of 31.4 um did not converge and one of 36.7 um did, so the slab
+is at least 36.8 um tall. The top therefore stays below its 52% limit, and
+the outline, at 2.23:1, is closer to square than the requirement's rectangle
+of about 2.5:1. That deviation is open.
 
 8.2 Placement
 -------------
@@ -564,18 +574,28 @@ macro column (35.6 um with halos), the bank rows and the M6 tracks of the
 The lanes stand in a row along the south edge, lane 0 at the west end and lane
 7 at the east end, each with a 1 um halo. Lane l stands under its own pins
 ``adc_data[24l+23:24l]`` and ``ddc_data[24l+23:24l]``, so data flows from
-south to north in every lane. A 3.2 um strip of top rows along the south edge
-holds the ``adc_data`` port buffers. The channels between the lanes are 4 um
-wide (the specification allows 12 um) and carry routing only, under a
-placement blockage.
+south to north in every lane. The lane origins lie on the 0.432 um grid of the
+sites and of the M3 and M5 tracks, and on the 2.16 um grid of the rows and M4
+tracks, so every copy of the one abstract meets the top's tracks in the same
+phase. A 4.32 um strip of top rows along the south edge holds the
+``adc_data`` port buffers. The channels between the lanes are 4 um wide (the
+specification allows 12 um) and carry routing only, under a placement
+blockage.
 
-The band runs over the full width above the lanes. Each lane's four macros
-stand above it in two mirrored pairs with a 1 um halo, the pin edges of each
-pair facing a shared 3 um channel. The lane's exchange banks, output and
-``prv`` banks, tap and regional gate sit in the same column. The sequencer and
-the solver spread over lanes 2 to 5, the AHB slave sits over lane 7 at the
-east edge, and the clock and scan muxes at the west end. The lanes route on M1
-to M6 and the top on M1 to M7.
+The band runs over the full width above the lanes. Its lower part is a slab of
+rows along the lanes' north edge, and its upper part holds the macros along
+the north edge of the die. Each lane's four macros stand above it in two
+mirrored pairs with a 1 um halo, aligned on their north edges, the pin edges
+of each pair facing a shared 3 um channel. No rows are made between the
+macros, so every top cell stands in the slab or the strip and every bus along
+the band runs in the slab on M2, M4 and M6. Over a macro only M6 runs
+horizontally, so a bus that crossed the macros would need more than twice
+their height. The macro pins reach the slab down the pair channel and over
+the macros on M5 and M7. The lane's exchange banks, output and ``prv``
+banks, tap and regional gate sit in the slab above the lane. The sequencer
+and the solver spread over lanes 2 to 5, the AHB slave sits at the east end
+and the clock and scan muxes at the west end. The lanes route on M1 to M6 and
+the top on M1 to M7.
 
 8.3 Lane pin plan
 -----------------
@@ -595,8 +615,11 @@ east              ``hist_mode``, ``hist_addr``, ``rst_n``,
                   ``scan_en``, ``scan_in``, ``scan_out``
 ================  ==============================================  ====  =========
 
-Pins that fall in a macro's shadow are reached through the gap below the
-macro, and the pin plan must be checked against the macro positions.
+Every north pin opens into the slab, so no pin lies in a macro's shadow. The
+macro buses run 39 to 71 um from the lane's edge to the macro pins. The
+macros are mirrored in y, so the clock, enable, address and write-mask pins
+are the nearest and the read data the farthest, which stays inside the 60 ps
+that the read data's budget leaves for the top's wire (section 11).
 
 9 Power
 =======
@@ -610,8 +633,8 @@ Level  Grid                                Supply pins             Drop limit
 =====  ==================================  ======================  ==========
 lane   M1 and M2 rails, M5 and M6 straps   M6                      1.0%
 top    M1 and M2 rails in its own rows,    bump points on M9,      2.0%
-       M4 and M5 over the macros, mesh     50 um pitch
-       on M7, M8 and M9 over the die
+       M7 straps onto the macros' M4       50 um pitch
+       bars, mesh on M7, M8 and M9
 =====  ==================================  ======================  ==========
 
 Only the bump points are given to the drop analysis as supplies. The
@@ -649,30 +672,30 @@ has a synchronous reset or none, ``rst_n`` reaches only its synchronizer, and
 
 Every lane port is registered on the lane side, with no logic between the pin
 and the register other than buffers that the flow adds. Each budget is taken
-from the clock edge at the lane's own registers, since the top's registers on
-the other side of each crossing are balanced to the same insertion. The
-usable period of 861.9 ps (888.9 ps less 27 ps uncertainty) is shared evenly,
-so each side may use 431 ps including clock-to-output and setup. The
-exchange hop from the launch bank to the capture bank lies wholly in the top
-and gets a full cycle. The lane's port budgets are given in the following
-table.
+from the mean clock edge at the lane's own registers, since the top's
+registers and macros on the other side of each crossing are balanced to the
+same insertion. The outside part of every register crossing is 400 ps, which
+leaves the lane 888.9 - 400 - 27 = 461.9 ps, more than the top needs for a
+register's clock-to-output and a buffered route across the slab. The exchange
+hop from the launch bank to the capture bank lies wholly in the top and gets a
+full cycle. The lane's port budgets are given in the following table.
 
 ====================================  ====================  ==========  ==========  ==========================================
 Ports                                 Other side            Input (ps)  Output      Note
                                                                         (ps)
 ====================================  ====================  ==========  ==========  ==========================================
-``xo``, ``cor``                       top bank in the                   431
+``xo``, ``cor``                       top bank in the                   400
                                       column
-``xi``, ``prv``                       top bank in the       431
+``xi``, ``prv``                       top bank in the       400
                                       column
-``gain``, ``offset``, ``mu``          ``crt_calib_regs``    431
-``hist_mode``, ``hist_addr``          sequencer             431
-``rst_n``                             reset register        431
-``*_raddr``, ``*_ren``, ``*_waddr``,  macro pins                        431, min    macro setup and hold 50 ps, 55 ps with
+``gain``, ``offset``, ``mu``          ``crt_calib_regs``    400
+``hist_mode``, ``hist_addr``          sequencer             400
+``rst_n``                             reset register        400
+``*_raddr``, ``*_ren``, ``*_waddr``,  macro pins                        400, min    macro setup and hold 50 ps, 55 ps with
 ``*_wen``, ``*_wdata``, ``*_wmask``                                     -55         the derate, hold padded in the lane
-``*_rdata``                           macro                 431                     access 218 ps, 240 ps with the derate,
-                                                                                    191 ps left for the top's buffer and wire
-``adc``                               port strip            431                     see below
+``*_rdata``                           macro                 300                     access 218 ps, 240 ps with the derate,
+                                                                                    60 ps for the top's wire to the lane
+``adc``                               port strip            400                     see below
 ====================================  ====================  ==========  ==========  ==========================================
 
 Minimum delays are 0 ps except on the macro-bus outputs. The macros have only a
@@ -681,7 +704,7 @@ them is an estimate.
 
 The converter's input delay of 355 ps counts from the mean clock arrival at
 the lanes' input registers. The top adds only the port buffer and the short
-wire across the port strip, so the lane's 431 ps budget on ``adc`` covers it
+wire across the port strip, so the lane's 400 ps budget on ``adc`` covers it
 with about 40 ps to spare. The minimum delay of 0 ps meets the input registers
 at their own clock arrival, so hold at stage 1 needs only the port buffer and
 the 8 ps uncertainty.

@@ -56,6 +56,9 @@ foreach item $rows {
   }
 }
 set strip_y [microns [lindex $rows 0 0]]
+
+# The macro drivers stand in the top row of the slab, under the pairs
+set macro_row_y [microns [lindex $rows end 0]]
 set tap_y   [microns [lindex $band_rows 1 0]]
 set trunk_y [microns [lindex $band_rows 6 0]]
 
@@ -96,8 +99,10 @@ proc new_buffer {name cell input output x y} {
   return $inst
 }
 
+# A net never takes the name of a cell, since a SPEF reader takes
+# NAME:1 for a pin of cell NAME when both exist
 proc new_net {name} {
-  return [odb::dbNet_create $::block $name]
+  return [odb::dbNet_create $::block ${name}_net]
 }
 
 proc move_pin {iterm net} {
@@ -170,18 +175,26 @@ set level2_x [lmap {west east} $tap_x {expr {($west + $east) / 2}}]
 set level1_x [lmap {west east} $level2_x {expr {($west + $east) / 2}}]
 set level0_x [expr {([lindex $level1_x 0] + [lindex $level1_x 1]) / 2}]
 
+# The run east to the H-tree root and each first H-tree branch take a
+# repeater halfway, since a 226 um net behind one buffer costs more in
+# wire than a second buffer does. The climb up the west channel has no
+# rows to hold one.
 set trunk_0 [trunk_net clock_trunk_0]
 set trunk_1 [trunk_net clock_trunk_1]
+set trunk_2 [trunk_net clock_trunk_2]
 set h0      [trunk_net clock_h0]
 set clock_cells {}
 lappend clock_cells [new_buffer clock_root    $trunk_cell $clk_root $trunk_0 [expr {$root_x + 1.5}] $strip_y]
 lappend clock_cells [new_buffer clock_trunk_1 $trunk_cell $trunk_0 $trunk_1 $root_x $trunk_y]
-lappend clock_cells [new_buffer clock_h0      $trunk_cell $trunk_1 $h0 $level0_x $trunk_y]
+lappend clock_cells [new_buffer clock_trunk_2 $trunk_cell $trunk_1 $trunk_2 [expr {($root_x + $level0_x) / 2}] $trunk_y]
+lappend clock_cells [new_buffer clock_h0      $trunk_cell $trunk_2 $h0 $level0_x $trunk_y]
 
 set h1_nets {}
 foreach x $level1_x index {0 1} {
-  set net [trunk_net clock_h1_$index]
-  lappend clock_cells [new_buffer clock_h1_$index $trunk_cell $h0 $net $x $trunk_y]
+  set half [trunk_net clock_h1_half_$index]
+  set net  [trunk_net clock_h1_$index]
+  lappend clock_cells [new_buffer clock_h1_half_$index $trunk_cell $h0 $half [expr {($level0_x + $x) / 2}] $trunk_y]
+  lappend clock_cells [new_buffer clock_h1_$index $trunk_cell $half $net $x $trunk_y]
   lappend h1_nets $net
 }
 
@@ -226,24 +239,34 @@ foreach lane $lanes x $tap_x tap $tap_nets index {0 1 2 3 4 5 6 7} {
   lappend clock_cells [new_buffer clock_leaf_$index $leaf_cell $tap $leaf $x [expr {$tap_y + 0.54}]]
   lappend leaf_nets $leaf
 
-  # Macro branch: head at the tap, then one driver for each pair at
-  # the side of the gap between the pairs. A macro clock pin takes
-  # 25 fF, so a pair's four pins need a strong driver.
+  # Macro branch: a head at the tap, then one driver for each macro in
+  # the top row of the slab, under the macro's clock pins. Those stand
+  # about 32 um up the pin edge and take 25 fF each, so a driver that
+  # served more than one macro would add the wire's resistance into a
+  # 100 fF load.
   set gated [[$gate findITerm GCLK] getNet]
   set chain [new_net clock_macro_chain_$index]
-  lappend clock_cells [new_buffer clock_macro_head_$index $delay_cell $gated $chain [expr {$x + 1.5}] [expr {$tap_y + 0.54}]]
-  foreach side {0 1} {
-    set macro [new_net clock_macro_${index}_$side]
-    lappend clock_cells [new_buffer clock_macro_${index}_$side $macro_cell $chain $macro \
-      [expr {$x + ($side ? 4.0 : -4.0)}] 160.0]
-    lappend macro_nets($index) $macro
-  }
+  lappend clock_cells [new_buffer clock_macro_head_$index $match_cell $gated $chain [expr {$x + 1.5}] [expr {$tap_y + 0.54}]]
+  set macro_nets($index) {}
+  set column {}
   foreach iterm [$gated getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [[$inst getMaster] isBlock] && $inst ne $lane} {
-      set side [expr {[microns [[$inst getBBox] xMin]] > $x}]
-      move_pin $iterm [lindex $macro_nets($index) $side]
+      lappend column $inst
     }
+  }
+  foreach inst [lsort -unique $column] {
+    set clock_x [microns [[[$inst findITerm rclk] getBBox] xMin]]
+    set name  clock_[string map {. _} [$inst getName]]
+    set macro [new_net $name]
+    lappend clock_cells [new_buffer $name $macro_cell $chain $macro $clock_x $macro_row_y]
+    lappend macro_nets($index) $macro
+    foreach pin {rclk wclk} {
+      move_pin [$inst findITerm $pin] $macro
+    }
+  }
+  if {[llength $macro_nets($index)] != 4} {
+    error "[$lane getName] has [llength $macro_nets($index)] macros on its gate"
   }
 
   set offset 0
@@ -357,8 +380,8 @@ foreach index {0 1 2 3 4 5 6 7} {
   foreach net $macro_nets($index) {
     lappend groups(macro_$index) {*}[get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
   }
-  set root(leaf_$index)  clock_leaf_$index
-  set root(macro_$index) clock_macro_chain_$index
+  set root(leaf_$index)  clock_leaf_${index}_net
+  set root(macro_$index) clock_macro_chain_${index}_net
   set spot(leaf_$index)  [list [lindex $tap_x $index] [expr {$tap_y + 0.81}]]
   set spot(macro_$index) [list [expr {[lindex $tap_x $index] + 1.5}] [expr {$tap_y + 1.08}]]
 }

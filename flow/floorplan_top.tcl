@@ -39,13 +39,12 @@ set row_height [microns [$site getHeight]]
 set tap_master [[ord::get_db] findMaster $tap_cell]
 
 # Top cells as synthesized with the growth of the scan swap, and the
-# macros with the rows that they and their halos cut. The lanes count
-# as area of their own.
+# macros. The lanes count as area of their own.
 set cell_area  0.0
 set scan_area  0.0
-set macro_area 0.0
-set macro_rows 0.0
-set lanes      {}
+set macro_area   0.0
+set macro_height 0.0
+set lanes        {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master getName] eq $lane_master} {
@@ -53,8 +52,8 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + [master_area $master]}]
-    set macro_rows [expr {$macro_rows + ([microns [$master getHeight]] + 2 * $macro_halo) / $row_height}]
+    set macro_area   [expr {$macro_area + [master_area $master]}]
+    set macro_height [expr {max($macro_height, [microns [$master getHeight]])}]
     continue
   }
   set cell_area [expr {$cell_area + [master_area $master]}]
@@ -75,22 +74,26 @@ set lane_height [microns [$lane_cell getHeight]]
 # Outline
 # ==================================================================
 
-# Eight lanes with a channel between neighbours and at both ends
+# Eight lanes with a channel between neighbours and at both ends,
+# origins and pitch on the lane grid
 set lane_count [llength $lanes]
-set die_width  [expr {$lane_count * $lane_width + ($lane_count + 1) * $lane_channel}]
+set lane_pitch [expr {round(($lane_width + $lane_channel) / $lane_grid) * $lane_grid}]
+set lane_x0    [expr {round($lane_channel / $lane_grid) * $lane_grid}]
+set die_width  [expr {2 * $lane_x0 + ($lane_count - 1) * $lane_pitch + $lane_width}]
 set core_width [expr {ceil(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
 set die_width  [expr {$core_width + 2 * $core_margin}]
 
 # The band is sized so that the top cells, their taps and the macros
 # fill the band and the strip to the target, and never falls below
-# the height that its wiring needs. Taps stand at both ends of every
-# row segment, so each macro adds two on every row it cuts, and
-# staggered at twice the tap distance in between.
+# the slab that the buses need under the tallest macro. Taps stand at
+# both ends of every row segment and staggered at twice the tap
+# distance in between.
+set band_minimum [expr {$lane_halo + $slab_minimum + 2 * $macro_halo + $macro_height + $core_margin}]
 set placed_area [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
 set band_height $band_minimum
 for {set pass 0} {$pass < 2} {incr pass} {
-  set rows     [expr {($strip_height + $band_height) / $row_height}]
-  set taps     [expr {$rows * (2 + $die_width / (2 * $tap_distance)) + 2 * $macro_rows}]
+  set rows     [expr {($strip_height + $band_height - $macro_height - 2 * $macro_halo) / $row_height}]
+  set taps     [expr {$rows * (2 + $die_width / (2 * $tap_distance))}]
   set top_area [expr {$placed_area + $macro_area + $taps * [master_area $tap_master]}]
   set band_height [expr {max($band_minimum, $top_area / $utilization / $die_width - $strip_height)}]
 }
@@ -116,7 +119,7 @@ source $platform_dir/openRoad/make_tracks.tcl
 # tracks, which can shift it by a fraction of a pitch
 set index 0
 foreach lane $lanes {
-  set x [expr {$lane_channel + $index * ($lane_width + $lane_channel)}]
+  set x [expr {$lane_x0 + $index * $lane_pitch}]
   place_macro -macro_name [$lane getName] -location [list $x $strip_height] -orientation R0
   odb::dbBox_create $lane [to_dbu $lane_halo] [to_dbu $lane_halo] [to_dbu $lane_halo] [to_dbu $lane_halo]
   $lane setPlacementStatus FIRM
@@ -155,10 +158,14 @@ proc lane_memory {lane memory} {
   error "no macro on [$lane getName] ${memory}_rdata"
 }
 
-# Each pair stands over the lane pins of its two memories, the first
-# mirrored so that both pin edges face the channel between them. The
-# macros keep a gap above the lane for the lane pins in their shadow.
-set macro_bottom [expr {$band_bottom + $macro_gap}]
+# Each pair stands over the lane pins of its two memories, both pin
+# edges facing the channel between them. The macros line the north
+# edge, so that the buses along the band run in the slab of rows below
+# them and never over a macro, where only M6 runs horizontally. Both
+# are mirrored in y and stand on one south edge, which puts their
+# clock, enable and address pins next to the slab and their read data
+# at the far end.
+set macro_bottom [expr {$die_height - $core_margin - $macro_halo - $macro_height}]
 set macros {}
 foreach lane $lanes {
   set lane_x [microns [[$lane getBBox] xMin]]
@@ -174,9 +181,9 @@ foreach lane $lanes {
     set x [expr {$lane_x + ($low + $high - $pair_width) / 2}]
     set x [expr {max($lane_x, min($lane_x + $lane_width - $pair_width, $x))}]
 
-    place_macro -macro_name [$west getName] -location [list $x $macro_bottom] -orientation MY
+    place_macro -macro_name [$west getName] -location [list $x $macro_bottom] -orientation R180
     place_macro -macro_name [$east getName] \
-      -location [list [expr {$x + $west_width + $pair_channel}] $macro_bottom] -orientation R0
+      -location [list [expr {$x + $west_width + $pair_channel}] $macro_bottom] -orientation MX
     foreach macro [list $west $east] {
       odb::dbBox_create $macro [to_dbu $macro_halo] [to_dbu $macro_halo] [to_dbu $macro_halo] [to_dbu $macro_halo]
       $macro setPlacementStatus FIRM
@@ -189,15 +196,19 @@ foreach lane $lanes {
 # Rows and keep-outs
 # ==================================================================
 
-# Rows stay only in the strip and the band, clear of every halo
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width [expr {4 * $site_width}]
-
-set die       [$block getDieArea]
-set lane_low  [expr {[[[lindex $lanes 0] getBBox] yMin] - [to_dbu $lane_halo]}]
-set lane_high [expr {[[[lindex $lanes 0] getBBox] yMax] + [to_dbu $lane_halo]}]
+# Rows stay only in the strip and in the slab under the macros. The
+# short row pieces between the macros would draw cells whose nets
+# cross the macros, and most of them miss the M7 straps.
+set die        [$block getDieArea]
+set lane_low   [expr {[[[lindex $lanes 0] getBBox] yMin] - [to_dbu $lane_halo]}]
+set lane_high  [expr {[[[lindex $lanes 0] getBBox] yMax] + [to_dbu $lane_halo]}]
+set macro_low  [$die yMax]
+foreach macro $macros {
+  set macro_low [expr {min($macro_low, [[$macro getBBox] yMin] - [to_dbu $macro_halo])}]
+}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] > $lane_low && [$box yMin] < $lane_high} {
+  if {([$box yMax] > $lane_low && [$box yMin] < $lane_high) || [$box yMax] > $macro_low} {
     odb::dbRow_destroy $row
   }
 }

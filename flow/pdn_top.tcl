@@ -69,8 +69,9 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 # ==================================================================
 
 # The M7 straps land on the macros' M4 supply bars through stacked
-# vias. M5 and M6 over the macros stay free for the lane pins that
-# leave upwards and for the band's horizontal buses.
+# vias. M5 and M6 over the macros stay free for the wires from the
+# macro pins down to the slab and for the corrected samples that run
+# up to the north edge.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_names \
   -halo [lrepeat 4 $macro_halo]
 

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set buffer_master [[ord::get_db] findMaster $buffer_cell]
+set gate_master   [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 set row_height    [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -20,6 +20,20 @@ proc place_near {inst bterm} {
   set y [expr {min(max([[$bterm getBBox] yMin], [$::core yMin]), [$::core yMax] - $::row_height)}]
   $inst setLocation [$::core xMin] $y
   $inst setPlacementStatus PLACED
+}
+
+# Every scan port passes an AND gate with scan_en beside its pin. With
+# scan_en at 0 in functional mode the ports then carry no path, where
+# lane 7's chains would otherwise cross the die inside the 355 and
+# 400 ps port budgets for data that nobody samples.
+set scan_enable_net [[$block findBTerm $scan_enable_port] getNet]
+
+proc port_gate {name input output bterm} {
+  set gate [odb::dbInst_create $::block $::gate_master $name]
+  [$gate findITerm A] connect $input
+  [$gate findITerm B] connect $::scan_enable_net
+  [$gate findITerm Y] connect $output
+  place_near $gate $bterm
 }
 
 proc center {inst} {
@@ -53,23 +67,28 @@ for {set chain 0} {$chain < 18} {incr chain} {
 # Lane chains
 # ==================================================================
 
-# scan_in[2l+k] already reaches u_lane_l scan_in[k]. Its scan_out[k]
-# goes out on scan_out[2l+k] through a port buffer.
+# scan_in[2l+k] already reaches u_lane_l scan_in[k], and now passes
+# its port gate. The lane's scan_out[k] leaves on scan_out[2l+k].
 for {set lane 0} {$lane < 8} {incr lane} {
   set inst [$block findInst u_lane_$lane]
   foreach k {0 1} {
-    set chain  [expr {2 * $lane + $k}]
+    set chain [expr {2 * $lane + $k}]
+    set pin   [$inst findITerm "scan_in\[$k\]"]
+    set port  [$block findBTerm "scan_in\[$chain\]"]
+    set input [$pin getNet]
+    set head  [odb::dbNet_create $block scan_chain_${chain}_head]
+    $pin disconnect
+    $pin connect $head
+    port_gate scan_input_$chain $input $head $port
+
     set pin    [$inst findITerm "scan_out\[$k\]"]
     set source [$pin getNet]
     if {$source eq "NULL"} {
       set source [odb::dbNet_create $block scan_chain_${chain}_tail]
       $pin connect $source
     }
-    set port   [$block findBTerm "scan_out\[$chain\]"]
-    set output [odb::dbInst_create $block $buffer_master scan_output_$chain]
-    [$output findITerm A] connect $source
-    [$output findITerm Y] connect [$port getNet]
-    place_near $output $port
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    port_gate scan_output_$chain $source [$port getNet] $port
   }
 }
 
@@ -192,21 +211,15 @@ proc stitch {order head name} {
 }
 
 proc chain_head {chain} {
-  set port  [$::block findBTerm "scan_in\[$chain\]"]
-  set input [odb::dbInst_create $::block $::buffer_master scan_input_$chain]
-  set head  [odb::dbNet_create $::block scan_chain_${chain}_head]
-  [$input findITerm A] connect [$port getNet]
-  [$input findITerm Y] connect $head
-  place_near $input $port
+  set port [$::block findBTerm "scan_in\[$chain\]"]
+  set head [odb::dbNet_create $::block scan_chain_${chain}_head]
+  port_gate scan_input_$chain [$port getNet] $head $port
   return $head
 }
 
 proc chain_tail {chain net} {
-  set port   [$::block findBTerm "scan_out\[$chain\]"]
-  set output [odb::dbInst_create $::block $::buffer_master scan_output_$chain]
-  [$output findITerm A] connect $net
-  [$output findITerm Y] connect [$port getNet]
-  place_near $output $port
+  set port [$::block findBTerm "scan_out\[$chain\]"]
+  port_gate scan_output_$chain $net [$port getNet] $port
 }
 
 set channel [open $report_dir/4_2_scan_chains.txt w]

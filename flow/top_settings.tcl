@@ -5,7 +5,7 @@
 
 set design            craterellus
 set build_dir         build/craterellus
-set sdc_file          constraints/craterellus_func.sdc
+set sdc_file          flow/craterellus_flow.sdc
 set scan_enable_port  scan_en
 
 # ==================================================================
@@ -47,24 +47,26 @@ set repair_growth     0.08
 set core_margin       0.54
 set tap_distance      25
 
-# South strip for the port buffers, lane halo inside it
-set strip_height      3.2
+# South strip for the port buffers, lane halo inside it. The lanes
+# stand on the 0.432 um grid of sites and of the M3 and M5 tracks in
+# x, and on the 2.16 um grid of rows and M4 tracks in y, so that every
+# copy of the one abstract meets the top's tracks in the same phase.
+set strip_height      4.32
 set lane_halo         1.0
 set lane_channel      4.0
+set lane_grid         0.432
 
-# Band above the lanes. About 470 bits cross the middle of the band
-# on M6 over the macros, which at the 64 nm pitch and 64% use of the
-# tracks needs 47 um. The band only grows beyond that for area.
-set band_minimum      47.0
+# Band above the lanes: a slab of rows along the lanes' north edge
+# and the macros along the north edge of the die. About 800 bits run
+# along the slab at its middle (exchange, sweep read bus, previous-lane
+# wraps, coefficients). In global-route trials a 31.4 um slab did not
+# converge on M2 to M7 and a 36.7 um slab did.
+set slab_minimum      36.8
 
 # Macros in mirrored pairs over each lane, pin edges facing
 set macro_halo        1.0
 set pair_channel      3.0
 set macro_pairs       {{am0 cm0} {am1 cm1}}
-
-# About 60 lane pins on M3 lie in each macro's shadow and leave it on
-# M4 below the macro, 2.9 um at 48 nm, within the two halos and rows
-set macro_gap         5.4
 
 # ==================================================================
 # Placement

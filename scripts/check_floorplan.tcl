@@ -138,6 +138,8 @@ foreach inst [$block getInsts] {
     }
     continue
   }
+  # Fillers and decaps of a routed database only fill what is left
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + [area [$inst getBBox]]}]
 }
 set lanes [lmap name [lsort -dictionary [lmap lane $lanes {$lane getName}]] {$block findInst $name}]
@@ -320,7 +322,8 @@ proc pin_edge {inst} {
 }
 
 if {[llength $lanes]} {
-  # Every macro faces a partner across the pair channel, mirrored
+  # Every macro faces a partner across the pair channel, mirrored and
+  # aligned with it on one edge
   set unpaired {}
   foreach macro $macros {
     set box     [$macro getBBox]
@@ -334,7 +337,9 @@ if {[llength $lanes]} {
       } else {
         set gap [expr {[$other_box xMin] - [$box xMax]}]
       }
-      if {abs([microns $gap] - $pair_channel) < 0.1 && [$box yMin] == [$other_box yMin]} {
+      set aligned [expr {abs([microns [expr {[$box yMin] - [$other_box yMin]}]]) < 0.1
+                         || abs([microns [expr {[$box yMax] - [$other_box yMax]}]]) < 0.1}]
+      if {abs([microns $gap] - $pair_channel) < 0.1 && $aligned} {
         set partner $other
       }
     }

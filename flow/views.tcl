@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------
-# views_lane.tcl
-# Routed lane Liberty model at one corner
+# views.tcl
+# Routed Liberty model of a level at one corner
 # ------------------------------------------------------------------
 
 source flow/platform.tcl
-source flow/lane_settings.tcl
+source flow/$::env(LEVEL)_settings.tcl
 
 set corner   [string toupper $::env(CORNER)]
 set view_dir $build_dir/views
@@ -16,6 +16,11 @@ source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 foreach tag $flavour_tags {
   foreach file [liberty_files $tag $corner] {
+    read_liberty $file
+  }
+}
+if {[info procs block_liberty] ne ""} {
+  foreach file [block_liberty [string tolower $corner]] {
     read_liberty $file
   }
 }
@@ -55,5 +60,5 @@ unset_case_analysis [get_ports $scan_enable_port]
 # Model
 # ==================================================================
 
-set name lane_[string tolower $corner]
+set name ${design}_[string tolower $corner]
 write_timing_model -library_name $name -cell_name $design $view_dir/$name.lib
