@@ -357,11 +357,13 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(LANE)/6_final.gds
 # Hand-off views
 # ==================================================================
 
-# Each level hands off its GDS, abstract, Liberty at SS and FF (one
-# session a corner), netlist, SPEF and the SDC of both modes
-LANE_HANDOFF := $(LANE_VIEWS)/lane.gds $(LANE_VIEWS)/lane_func.sdc $(LANE_VIEWS)/lane_shift.sdc
+# Each level hands off its GDS, abstract, Liberty at SS, TT and FF
+# (one session a corner), netlist, SPEF and the SDC of both modes
+# The typical corner serves the sign-off's own timing of the top only,
+# so it stays out of the views that the top is built against
+LANE_HANDOFF := $(LANE_VIEWS)/lane.gds $(LANE_VIEWS)/lane_tt.lib $(LANE_VIEWS)/lane_func.sdc $(LANE_VIEWS)/lane_shift.sdc
 TOP_VIEWS    := $(TOP)/views
-TOP_HANDOFF  := $(foreach file,craterellus.lef craterellus_ss.lib craterellus_ff.lib craterellus.v \
+TOP_HANDOFF  := $(foreach file,craterellus.lef craterellus_ss.lib craterellus_tt.lib craterellus_ff.lib craterellus.v \
                 craterellus.spef craterellus.gds craterellus_func.sdc craterellus_shift.sdc,$(TOP_VIEWS)/$(file))
 
 .PHONY: views-top handoff-lane handoff

@@ -28,6 +28,8 @@ L2    --       lane   sign-off     +22.1     0        +2.0   0         0    3,68
 L3    3ef1710  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
 K1    2c8b452  top    global rte   -48.5     -48.5    +6.6   129,328   --   --           top_back_end.rst
 K2    2c8b452  top    global rte   +11.7     0        --     60,592    --   --           top_congestion.rst
+K3    b9a5c20  top    global rte   +37.3     0        --     0         --   --           top_floorplan.rst
+L4    b9a5c20  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -41,4 +43,6 @@ committed; their records say what changed before the next run. L3 ended in
 SIGNOFF PASS for the lane. K1 was stopped in global routing, so its WNS is
 from the repair stage and its overflow from the first routing pass. K2 ran
 floorplan trials in a scratch copy of the flow; its row gives the best
-variant's placed setup and first-pass overflow.
+variant's placed setup and first-pass overflow. K3 ran more trials the same
+way; its row gives the adopted variant's placed setup and its overflow after
+nine rounds of rerouting. L4 rebuilt the lane from a clean checkout.

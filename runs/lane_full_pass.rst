@@ -186,5 +186,23 @@ The following items remain open after L3.
   die of this size. The 13,109 markers in rules that stock blocks also break
   were not judged.
 * L1 to L3 started from databases built partly by hand-run make targets
-  while the flow scripts were written, so a rebuild from a clean checkout by
-  ``make`` has not yet been shown to reproduce them.
+  while the flow scripts were written. Run L4 closed this item.
+
+8 Run L4, rebuild from a clean checkout
+=======================================
+
+L4 cloned commit b9a5c20 into an empty folder with an empty build folder and
+ran ``make signoff-lane`` on four cores at the flow's eight threads. Synthesis
+to GDS took about 40 minutes and the sign-off 15. The final netlist came out
+byte for byte equal to the one of L3, and the sign-off gave the same
+figures::
+
+    setup_slack_func_SS_ns   0.022146    hold_slack_ns      0.001952
+    ir_drop_pct              0.383       power_mw          16.92
+    clock_skew_ns            0.012       port_skew_ns       0.0066
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals
+
+The rebuild also showed a fault of the Makefile: the lane's views are taken
+from its final database only if that exists when make starts, so in one
+make from a clean checkout they came from the placed lane. ``make
+signoff-lane`` now builds the GDS in one make and the views in a second.

@@ -19,6 +19,11 @@ sdc  = ["constraints/craterellus_func.sdc"]
 name = "shift"
 sdc  = ["constraints/craterellus_shift.sdc"]
 
+[files]
+synth = "build/craterellus/1_synth.v"
+odb   = "build/craterellus/6_final.odb"
+gds   = "build/craterellus/6_final.gds"
+
 # ------------------------------------------------------------------
 # Ports the specification leaves to the implementation
 # ------------------------------------------------------------------
@@ -54,6 +59,8 @@ load_ff   = 5.0
 [[macro]]
 name = "lane"
 lef  = "build/lane/views/lane.lef"
+gds  = "build/lane/6_final.gds"
+lib  = { slow = "build/lane/views/lane_ss.lib", typical = "build/lane/views/lane_tt.lib", fast = "build/lane/views/lane_ff.lib" }
 
 [[macro]]
 name  = "fakeregfile_128x64"
