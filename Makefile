@@ -287,7 +287,7 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place $(TOP)/4_1_global_place.odb
 TOP_TREE     := $(TOP_PR) flow/tree_checkpoint.tcl
 LANE_LATENCY := $(TOP)/reports/lane_latency.txt
 
-.PHONY: scan-top cts-top repair-top global-route-top detail-route-top finish-top gds-top route-top \
+.PHONY: scan-top cts-top repair-top global-route-top detail-route-top eco-top finish-top gds-top route-top \
         clock-report clock-report-fault
 
 scan-top:         $(TOP)/4_2_scan.odb
@@ -295,6 +295,7 @@ cts-top:          $(TOP)/5_1_cts.odb
 repair-top:       $(TOP)/5_2_repair.odb
 global-route-top: $(TOP)/6_1_global_route.odb
 detail-route-top: $(TOP)/6_2_detail_route.odb
+eco-top:          $(TOP)/6_3_eco.odb
 finish-top:       $(TOP)/6_final.odb
 gds-top:          $(TOP)/6_final.gds
 route-top:        gds-top
@@ -317,26 +318,32 @@ $(TOP)/5_2_repair.odb: $(TOP)/stamps/5_2_repair $(TOP)/5_1_cts.odb
 	$(call openroad_stage,top,flow/repair.tcl,$(TOP)/logs/5_2_repair.log)
 
 $(TOP)/6_1_global_route.odb: $(TOP)/stamps/6_1_global_route $(TOP)/5_2_repair.odb
-	$(call openroad_stage,top,flow/global_route.tcl,$(TOP)/logs/6_1_global_route.log)
+	$(call openroad_stage,top,flow/global_route_top.tcl,$(TOP)/logs/6_1_global_route.log)
 
 $(TOP)/6_2_detail_route.odb: $(TOP)/stamps/6_2_detail_route $(TOP)/6_1_global_route.odb
 	$(call openroad_stage,top,flow/detail_route.tcl,$(TOP)/logs/6_2_detail_route.log)
 
-$(TOP)/6_final.odb: $(TOP)/stamps/6_final $(TOP)/6_2_detail_route.odb
-	$(call openroad_stage,top,flow/finish.tcl,$(TOP)/logs/6_final.log)
+$(TOP)/6_3_eco.odb: $(TOP)/stamps/6_3_eco $(TOP)/6_2_detail_route.odb
+	$(call openroad_stage,top,flow/eco_top.tcl,$(TOP)/logs/6_3_eco.log)
+
+$(TOP)/6_final.odb: $(TOP)/stamps/6_final $(TOP)/6_3_eco.odb
+	FINISH_FROM=6_3_eco $(call openroad_stage,top,flow/finish.tcl,$(TOP)/logs/6_final.log)
 
 # The repair, route and finish scripts are shared with the lane
 $(TOP)/stamps/5_2_repair: $(TOP)/stamps/5_1_cts FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/repair.tcl $(TOP_TREE))
 
 $(TOP)/stamps/6_1_global_route: $(TOP)/stamps/5_2_repair FORCE
-	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route.tcl $(TOP_TREE))
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_top.tcl $(TOP_TREE))
 
 $(TOP)/stamps/6_2_detail_route: $(TOP)/stamps/6_1_global_route FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/detail_route.tcl $(TOP_TREE))
 
-$(TOP)/stamps/6_final: $(TOP)/stamps/6_2_detail_route FORCE
-	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/finish.tcl $(TOP_TREE))
+$(TOP)/stamps/6_3_eco: $(TOP)/stamps/6_2_detail_route FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/eco_top.tcl $(TOP_TREE))
+
+$(TOP)/stamps/6_final: $(TOP)/stamps/6_3_eco FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE) FINISH_FROM=6_3_eco,$< flow/finish.tcl $(TOP_TREE))
 
 # The top's GDS takes the lane's own, and the macros have none
 TOP_LEFS := $(LANE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \

@@ -5,7 +5,9 @@
 
 source flow/common.tcl
 source flow/tree_checkpoint.tcl
-open_tree_checkpoint 6_2_detail_route
+# The top finishes from its repaired layout, the lane from its route
+set source_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "6_2_detail_route"}]
+open_tree_checkpoint $source_stage
 
 # ==================================================================
 # Antennas
