@@ -50,8 +50,10 @@ signoff-top:
 # Each level in a make of its own, so that the top reads the routed
 # lane's views
 signoff:
-	$(MAKE) signoff-lane
-	$(MAKE) signoff-top
+	status=0; \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	exit $$status
 
 # Each of the project's own checks on a bad input, where it must fail
 signoff-faults:
