@@ -182,6 +182,20 @@ scan-fault-lane: $(LANE)/6_final.odb
 	scripts/scan_shift.py --netlist $(LANE)/6_final.v --fault build/scan/lane_fault.v
 	! scripts/scan_shift.py --netlist build/scan/lane_fault.v
 
+# The same test of the top's 18 chains through both final netlists,
+# and of a copy with one top flop's SI rewired, which must fail on a
+# chain and not on a crash or a time-out
+.PHONY: scan-test-top scan-fault-top
+
+scan-test-top: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	scripts/scan_shift.py --level top --netlist $(TOP)/6_final.v --lane-netlist $(LANE)/6_final.v
+
+scan-fault-top: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	scripts/scan_shift.py --level top --netlist $(TOP)/6_final.v --fault build/scan/craterellus_fault.v
+	! scripts/scan_shift.py --level top --netlist build/scan/craterellus_fault.v --work build/scan/top-fault \
+	  | tee build/scan/craterellus_fault.log
+	grep -Eq '^SCAN chain 1[67]: [0-9]+ flops, [0-9]+ shifts checked, [1-9][0-9]* errors$$' build/scan/craterellus_fault.log
+
 # ==================================================================
 # Lane views for the top
 # ==================================================================

@@ -93,3 +93,12 @@ reason = "lockup latch where the sample chain passes from the root branch to the
 patch   = "tests/faults/gain_without_reset.patch"
 command = "bash scripts/xcheck.sh"
 says    = "unknown lane setting"
+
+# Sign-off traces no chain, so the shift test must catch a flop that
+# the chain skips
+[[fault]]
+name    = "scan_flop_skipped"
+build   = "python3 scripts/scan_shift.py --level top --netlist build/craterellus/6_final.v --fault build/craterellus/6_final.v"
+command = "python3 scripts/scan_shift.py --level top --netlist build/craterellus/6_final.v"
+says    = "SCAN FAIL"
+needs   = ["build/craterellus/6_final.v", "build/craterellus/reports/4_2_scan_chains.txt", "build/lane/6_final.v", "build/lane/reports/4_2_scan_chains.txt"]
