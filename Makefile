@@ -299,6 +299,10 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place $(TOP)/4_1_global_place.odb
 # ==================================================================
 
 TOP_TREE     := $(TOP_PR) flow/tree_checkpoint.tcl
+
+# The top finishes from its repaired layout. TOP_FINISH_FROM=6_2_detail_route
+# finishes it straight from the detailed route, without the repair stage.
+TOP_FINISH_FROM ?= 6_3_eco
 LANE_LATENCY := $(TOP)/reports/lane_latency.txt
 
 .PHONY: scan-top cts-top repair-top global-route-top detail-route-top eco-top finish-top gds-top route-top \
@@ -340,8 +344,8 @@ $(TOP)/6_2_detail_route.odb: $(TOP)/stamps/6_2_detail_route $(TOP)/6_1_global_ro
 $(TOP)/6_3_eco.odb: $(TOP)/stamps/6_3_eco $(TOP)/6_2_detail_route.odb
 	$(call openroad_stage,top,flow/eco_top.tcl,$(TOP)/logs/6_3_eco.log)
 
-$(TOP)/6_final.odb: $(TOP)/stamps/6_final $(TOP)/6_3_eco.odb
-	FINISH_FROM=6_3_eco $(call openroad_stage,top,flow/finish.tcl,$(TOP)/logs/6_final.log)
+$(TOP)/6_final.odb: $(TOP)/stamps/6_final $(TOP)/$(TOP_FINISH_FROM).odb
+	FINISH_FROM=$(TOP_FINISH_FROM) $(call openroad_stage,top,flow/finish.tcl,$(TOP)/logs/6_final.log)
 
 # The repair, route and finish scripts are shared with the lane
 $(TOP)/stamps/5_2_repair: $(TOP)/stamps/5_1_cts FORCE
@@ -356,8 +360,8 @@ $(TOP)/stamps/6_2_detail_route: $(TOP)/stamps/6_1_global_route FORCE
 $(TOP)/stamps/6_3_eco: $(TOP)/stamps/6_2_detail_route FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/eco_top.tcl $(TOP_TREE))
 
-$(TOP)/stamps/6_final: $(TOP)/stamps/6_3_eco FORCE
-	+@$(call stamp,$@,$(OPENROAD_RELEASE) FINISH_FROM=6_3_eco,$< flow/finish.tcl $(TOP_TREE))
+$(TOP)/stamps/6_final: $(TOP)/stamps/$(TOP_FINISH_FROM) FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE) FINISH_FROM=$(TOP_FINISH_FROM),$< flow/finish.tcl $(TOP_TREE))
 
 # The top's GDS takes the lane's own, and the macros have none
 TOP_LEFS := $(LANE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef \

@@ -95,9 +95,12 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# The first route's last rounds spent half an hour on ten stubborn
+# markers, so the reroute stops after 20 rounds and leaves the rest to
+# the sign-off's DRC
 detailed_route \
   -output_drc      $report_dir/6_3_route_drc.rpt \
-  -droute_end_iter 64 \
+  -droute_end_iter 20 \
   -verbose         1
 
 # ==================================================================
