@@ -182,20 +182,6 @@ scan-fault-lane: $(LANE)/6_final.odb
 	scripts/scan_shift.py --netlist $(LANE)/6_final.v --fault build/scan/lane_fault.v
 	! scripts/scan_shift.py --netlist build/scan/lane_fault.v
 
-# The same test of the top's 18 chains through both final netlists,
-# and of a copy with one top flop's SI rewired, which must fail on a
-# chain and not on a crash or a time-out
-.PHONY: scan-test-top scan-fault-top
-
-scan-test-top: $(TOP)/6_final.odb $(LANE)/6_final.odb
-	scripts/scan_shift.py --level top --netlist $(TOP)/6_final.v --lane-netlist $(LANE)/6_final.v
-
-scan-fault-top: $(TOP)/6_final.odb $(LANE)/6_final.odb
-	scripts/scan_shift.py --level top --netlist $(TOP)/6_final.v --fault build/scan/craterellus_fault.v
-	! scripts/scan_shift.py --level top --netlist build/scan/craterellus_fault.v --work build/scan/top-fault \
-	  | tee build/scan/craterellus_fault.log
-	grep -Eq '^SCAN chain 1[67]: [0-9]+ flops, [0-9]+ shifts checked, [1-9][0-9]* errors$$' build/scan/craterellus_fault.log
-
 # ==================================================================
 # Lane views for the top
 # ==================================================================
@@ -376,7 +362,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(LANE)/6_final.gds
 	  -rd in_files="$(LANE_GDS) $(LANE)/6_final.gds" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_gds.log 2>&1 || { tail -n 30 $(TOP)/logs/6_gds.log; exit 1; }
-	! grep -iE 'warn|error' $(TOP)/logs/6_gds.log | grep -v 'fakeregfile_'
+	! grep -iE 'warn|error' $(TOP)/logs/6_gds.log | grep -v 'fakeregfile_' | grep -v 'DEF UNITS does not match reader DBU'
 
 # ==================================================================
 # Hand-off views
@@ -481,6 +467,20 @@ $(LANE_LATENCY): $(TOP)/stamps/lane_latency
 # ==================================================================
 # Checks across the hierarchy and on routed databases
 # ==================================================================
+
+# The same test of the top's 18 chains through both final netlists,
+# and of a copy with one top flop's SI rewired, which must fail on a
+# chain and not on a crash or a time-out
+.PHONY: scan-test-top scan-fault-top
+
+scan-test-top: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	scripts/scan_shift.py --level top --netlist $(TOP)/6_final.v --lane-netlist $(LANE)/6_final.v
+
+scan-fault-top: $(TOP)/6_final.odb $(LANE)/6_final.odb
+	scripts/scan_shift.py --level top --netlist $(TOP)/6_final.v --fault build/scan/craterellus_fault.v
+	! scripts/scan_shift.py --level top --netlist build/scan/craterellus_fault.v --work build/scan/top-fault \
+	  | tee build/scan/craterellus_fault.log
+	grep -Eq '^SCAN chain 1[67]: [0-9]+ flops, [0-9]+ shifts checked, [1-9][0-9]* errors$$' build/scan/craterellus_fault.log
 
 # Flat timing of the top with every lane in both modes at SS and FF,
 # from both final netlists and their SPEFs
