@@ -286,9 +286,10 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place $(TOP)/4_1_global_place.odb
 
 TOP_TREE     := $(TOP_PR) flow/tree_checkpoint.tcl
 
-# The top finishes from its repaired layout. TOP_FINISH_FROM=6_2_detail_route
-# finishes it straight from the detailed route, without the repair stage.
-TOP_FINISH_FROM ?= 6_3_eco
+# The top finishes straight from its detailed route. The repair stage
+# on the extracted layout (TOP_FINISH_FROM=6_3_eco) stops on EST-0104,
+# since the resizer cannot work on parasitics read from a SPEF.
+TOP_FINISH_FROM ?= 6_2_detail_route
 LANE_LATENCY := $(TOP)/reports/lane_latency.txt
 
 .PHONY: scan-top cts-top repair-top global-route-top detail-route-top eco-top finish-top gds-top route-top \

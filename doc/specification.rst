@@ -568,6 +568,10 @@ is at least 36.8 um tall. The top therefore stays below its 52% limit, and
 the outline, at 2.23:1, is closer to square than the requirement's rectangle
 of about 2.5:1. That deviation is open.
 
+The RTL is frozen at commit 8c1773c, and with it this floorplan: a die of
+456.5 x 204.7 um (93,430 um2) with a core of 455.4 x 203.6 um. A later RTL
+change needs a reason from a report, a review or a failing test.
+
 8.2 Placement
 -------------
 

@@ -45,13 +45,17 @@ report_stage 6_3_eco_before
 # Repair
 # ==================================================================
 
+# The incremental route opens before repair, so that the nets that
+# repair changes are estimated from their new routes while every other
+# net keeps its extracted parasitics
 remove_fillers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+global_route -start_incremental
 set before [net_state]
 
 # Functional mode, setup at SS and hold at FF
 set setup_margin 5
 set hold_margin  5
-repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
@@ -74,8 +78,6 @@ dict for {name pins} $after {
 }
 puts [format "ECO: %d of %d nets to route again" [llength $touched] [dict size $after]]
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-global_route -start_incremental
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {

@@ -85,6 +85,57 @@ what   = "latch"
 names  = ["scan_lockup_16"]
 reason = "lockup latch where the sample chain passes from the root branch to the solver's gated branch"
 
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "HTRANS[0] tells SEQ from NONSEQ and IDLE from BUSY; the slave answers each pair alike, so only HTRANS[1] is read"
+
+# ------------------------------------------------------------------
+# Crossings between the sample and bus domains
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ack", "req"]
+reason = "request and acknowledge of the bus handshake, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["req_write", "req_wdata", "req_addr"]
+to     = ["ra_write", "ra_wdata", "ra_addr"]
+reason = "request held by the bus side until acknowledged, taken when the synchronized req arrives"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["ack_rdata"]
+to     = ["ahb_hrdata"]
+reason = "read data held by the sample side with ack, taken when the synchronized ack arrives"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_sync_rst.stage1"]
+modes  = ["func"]
+reason = "asynchronous sample reset into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_sync_rst.stage1"]
+modes  = ["shift"]
+reason = "asynchronous sample reset into its synchronizer, clocked by scan_clk in shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_sync_hresetn.stage1"]
+reason = "the bus reset's copy into the sample domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fanout_n"]
+reason = "the sample domain's reset state into the bus side's ready synchronizer"
+
 # ------------------------------------------------------------------
 # Faults for the project's own checks
 # ------------------------------------------------------------------

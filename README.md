@@ -10,26 +10,26 @@ window a solver steps each lane's gain, offset and delay towards the
 eight-lane ensemble, with steps that sum to zero. It is built in ASAP7 as
 eight hardened `lane` partitions under the `craterellus` top.
 
-![Placed top: eight lanes along the south edge, 32 macros and the top band](runs/pictures/top_place.png)
+![Routed top: eight lanes along the south edge, the slab of top cells above them and the 32 macros along the north edge](runs/pictures/top_final.png)
 
-The picture shows the placed top (run P7, commit 8c1773c): the eight lane blocks along the
-south edge, each lane's four histogram macros above it in two facing pairs,
-and the band of top cells (solver and register file in the middle).
+The picture shows the routed top of run K4 (commit c4dcf4f): the eight lane
+blocks along the south edge, the slab of top cells above them (solver and
+register file in the middle), and each lane's four histogram macros in two
+facing pairs along the north edge.
 
 ## Status
 
 The **lane partition is signed off**: the installed `signoff` gave
-`SIGNOFF PASS lane` on commit 3ef1710 (run L3, 28 checks passed, the rest
-not applicable). The **top level is not signed off**. It stands placed with
-its scan chains, clock trunk and trees and timing repair, but its global
-routing overflowed at the lanes' north edge and under the macros and was
-stopped (run K1), so the top has no GDS and no sign-off run yet.
+`SIGNOFF PASS lane` on commit 3ef1710 (run L3), and again after a rebuild
+from a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
+byte). The **top level is not signed off**. It is routed to GDS for the
+first time (run K4), and its sign-off run failed eight checks, each listed
+in `signoff/pending` with its figure. The clock meets its skew limit but not
+its insertion limit. The RTL is frozen at commit 8c1773c (section Freeze).
 
 The following table compares the specification's targets with the figures
 measured so far. Each figure names its run, and the run table
-(runs/README.rst) gives the commit of each run: 3ef1710 for the lane's
-sign-off, 2c8b452 for the top's back end and 8c1773c or 9048b40 for the
-bench, coverage and mutants.
+(runs/README.rst) gives the commit of each run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,55 +38,77 @@ bench, coverage and mutants.
 | Solve time, end of accumulation to apply | at most 4,096 cycles | 1,278 cycles | B1, L3 |
 | Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
-| Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3 |
-| Top setup and hold | 888.9 ps | setup -48.5 ps (one scan path), hold +6.6 ps after the tree, placement parasitics | K1 |
-| Insertion delay from the corner pin | at most 600 ps | 602 to 628 ps on placement parasitics (lane's own tree 143 to 158 ps extracted) | K1, L3 |
-| Skew across a lane and its macros | at most 100 ps | 17 to 33 ps on placement parasitics | K1 |
-| Utilization | lanes 58%, top 52% | lane 55.5% placed (59.5% with tree and repair), top 50.3% placed | P3, L3, P7 |
-| Channels between lanes | at most 12 um | 4 um | P7 |
-| SLVT share | at most 28% of cells | lane 2.9% | L3 |
-| Routing layers | lanes M1 to M6, top to M7 | lane within M6 (sign-off routing check) | L3 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.38% | L3 |
-| DRC and LVS | clean | lane clean (36 of 78 windows, as the sign-off checks) | L3 |
-| Coverage of the RTL | 90% lines and branches | 98.3% lines, 97.4% branches | C1 |
+| Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3, L4 |
+| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -345.5 ps (func, SS), hold -12.5 ps (func, FF), -316 ps (shift) | K4 |
+| Flat timing across the hierarchy | 888.9 ps | setup -574.3 ps, hold -12.5 ps (func); hold -317.4 ps (shift) | K4 |
+| Insertion delay from the corner pin | at most 600 ps | lanes 597 to 641 ps, top registers up to 672 ps (extracted) | K4 |
+| Skew across a lane and its macros | at most 100 ps | 12 to 25 ps (extracted) | K4 |
+| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 44.7% | L3, K4 |
+| Channels between lanes | at most 12 um | 3.9 to 4 um | K4 |
+| Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K4 |
+| SLVT share | at most 28% of cells | lane 2.9%, top 0.0% | L3, K4 |
+| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K4 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 2.57% VDD, 2.71% VSS | L3, K4 |
+| DRC and LVS | clean | lane clean; top LVS clean, 3 routing markers on M6 | L3, K4 |
+| Coverage of the RTL | 90% lines and branches | 98.3% lines, 97.4% branches | C1, K4 |
+| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K4 |
 
 ### Closed
 
 - Interface and design specifications, integration notes, and the design
-  review table with the second review of the changed plan.
+  review table with the reviews of the changed plan and of the macros along
+  the north edge.
 - Bit-exact Python reference model and the test cases it writes.
 - Full RTL of both levels, with T = 6 chosen by trial synthesis.
 - Self-checking testbench of ten runs, passing at both levels with
   coverage and mutants.
 - SBY proofs of the histogram engine's word forwarding and of the bin rule.
-- Constraints of both levels in both modes, and the flow through placement
-  at both levels on a floorplan derived from the measured areas.
-- The lane from placement to GDS and views, with its scan shift test, and
-  its sign-off (SIGNOFF PASS).
-- The floorplan check, the four-state reset check and the lane's scan shift
-  test, each shown to fail on a bad input.
+- Constraints of both levels in both modes.
+- The lane from synthesis to GDS and views, with its scan shift test, and
+  its sign-off (SIGNOFF PASS), reproduced from a clean checkout.
+- The top's floorplan with the macros along the north edge, which routes
+  (0 overflow), and the top from synthesis to GDS with its scan chains,
+  trunk and H-tree, and per-lane clock report.
+- Own checks in `make signoff`, each shown to fail on a bad input: scan
+  shift test of both levels, four-state reset check, floorplan targets on
+  placed and final databases, routed-database check (SLVT share, layers),
+  flat timing, clock report.
 
 ### Open
 
-- Top: global routing overflow (129,328 on the first pass of run K1). The
-  trials of run K2 show it is horizontal demand over the macros, where only
-  M6 runs horizontally within the top's M7 limit; a row-free gap on a track
-  grid halves it (60,592) but does not converge. The band's horizontal
-  buses must move above the macros. Insertion is 8 to 28 ps over 600 ps on
-  placement parasitics. Detailed routing, GDS, views and the top's sign-off
-  have not run.
-- Lane origins at the top lie off the site and track grid (review R3-4),
-  which adds to the pin access problem at the lanes' north edge.
+- Top sign-off (run K4): setup -345.5 ps on the sequencer and register file
+  paths to the far lanes, hold in shift mode between the sample and bus
+  trees (-316 ps), slew behind the unbuffered `scan_clk` net to the bus
+  clock mux (747 pins), IR drop 2.6 to 2.7% at the northwest macros, the
+  scan port gates that the RTL does not hold (equivalence and RTL check),
+  245 register names lost in synthesis, three routing markers at the
+  `clk_smp` pin, and the crossing entries and unread-input entry added after
+  the run. The design rule check of the top's GDS had not finished for this
+  record. Every item stands in `signoff/pending`.
+- The repair stage on the extracted layout (`flow/eco_top.tcl`) stops on
+  EST-0104 and is not in the default flow.
+- Insertion is 5 to 72 ps over 600 ps: the trunk's extracted stages take 50
+  to 86 ps each.
+- The outline is 2.23:1 against about 2.5:1 (review R4-4), and the lane's
+  utilization after repair is 59.5% against 58%.
 - The converter input's reference (review R3-1): the block relies on the
   chip balancing the converter's launch to the port registers' mean
   arrival.
-- Flat timing across the hierarchy and the scan shift test of the top's
-  chains have not run.
-- The top synthesizes to 44,369 logic cells against the size check's 45,000
-  (1.5 times the planned 30,000), three times the plan's estimate, mostly in
-  the register file and solver.
+- `make signoff` from a clean checkout was run in full for the lane only
+  (L4). The top's part ran in the working build of K4, stage by stage with
+  make; a clean rebuild of the top was started but not finished.
 - Mutant survivors that no port-level test could separate are listed in
   runs/function.rst and runs/lane_full_pass.rst.
+
+### Freeze
+
+The RTL is frozen at commit 8c1773c, the last commit that changed `rtl/`.
+Coverage (90% of lines and branches) and mutants run in CI on every landing.
+The frozen floorplan, derived from the utilization targets and the band's
+wiring (design specification, section 8.1), has a die of 456.5 x 204.7 um
+(93,430 um2), lanes of 52.6 x 126.4 um and a core of 455.4 x 203.6 um. Later
+RTL changes need a reason from a report, a review or a failing test; the
+scan port gates of the open list are the first such change.
 
 ## Repository
 
@@ -118,10 +140,15 @@ in `signoff/` and never copies or wraps.
 | `bash .ci/run` | the test command: checks the tools and runs `make ci` |
 | `make ci` | model self-tests, `signoff run --only lock,design,bench` at both levels (coverage and mutants at the top), the four-state reset check, the lane flow through global placement with its floorplan check, top synthesis and `signoff run --early` at both levels |
 | `make place-lane`, `make place-top` | the flow through detailed placement |
-| `make gds-lane`, `make views-lane` | the lane through routing to GDS, and its abstract, Liberty per corner, netlist and SPEF |
-| `make scan-test-lane` | shifts a pattern through both lane chains of the final netlist |
-| `make route-top`, `make clock-report` | the top's scan, tree, repair and routing, and the per-lane clock report (both fail at present) |
-| `make signoff` | every level to GDS and the installed sign-off; the lane's part passes, the top's fails at routing |
+| `make gds-lane`, `make gds-top` | each level through routing to GDS |
+| `make handoff` | hand-off views of both levels: GDS, abstract, Liberty at SS, TT and FF, netlist, SPEF and the SDC of both modes |
+| `make clock-report` | insertion and skew per lane and branch on the latest top database |
+| `make scan-test-lane`, `make scan-test-top` | shifts a pattern through every chain of the final netlist |
+| `make flat-timing` | flat timing of the top with every lane, both modes, SS and FF |
+| `make check-routed-lane`, `make check-routed-top` | SLVT share and signal layers of a routed level |
+| `make check-final-lane`, `make check-final-top` | floorplan targets on a final database |
+| `make signoff` | every level to GDS, every own check and the installed sign-off, each level in a make of its own |
+| `make signoff-faults` | every own check on a bad input, where each must fail |
 | `make check-floorplan-lane`, `make check-floorplan-top` | floorplan and scan targets on a placed database |
 | `make xcheck` | four-state reset check in Icarus |
 | `make formal` | SBY proofs |
