@@ -69,8 +69,8 @@ the trunk on those layers or add repeaters where the wire dominates.
 3 Sign-off
 ==========
 
-``signoff run signoff/craterellus.toml`` on eight cores took 25 minutes up
-to the design rule check. Its failing checks were::
+``signoff run signoff/craterellus.toml`` on eight cores took 28 minutes, of
+which the design rule check took 7. Its failing checks were::
 
     FAIL  structure    ahb_htrans[0] unread
     FAIL  crossings    81 crossings with no [[crossing]] entry
@@ -81,10 +81,11 @@ to the design rule check. Its failing checks were::
     FAIL  routing      3 Rect_Only markers on M6 at clk_smp
     FAIL  ir           2.57 % on VDD, 2.71 % on VSS (at most 2), at u_mem_cm0_0
     FAIL  rtl          616 of 8859 registers' next states differ; 16 macro inputs
+    FAIL  drc          56711 of 'Min. spacing between V6 : 45nm' (V6.S.1-2-3), 194 of 966 windows
 
 Placement, size, design, grid, bench, parasitics, corners, coverage,
 macros, power, clocks (slew at clock pins and port skew), constrained,
-exceptions, LVS, sdc, gatesim and mutants passed. Each failure stands in
+exceptions, LVS, sdc, gatesim, mutants, levels and goals passed. Each failure stands in
 ``signoff/pending`` with its figure. The causes, as far as they were traced:
 
 - Setup: the sequencer's ``hist_addr`` and the register file's
@@ -104,6 +105,10 @@ exceptions, LVS, sdc, gatesim and mutants passed. Each failure stands in
   lost their names in synthesis, and 616 next states could not be paired.
 - Drop: the northwest macros, on the die's edge, reach the M7 straps only
   through their M4 bars.
+- DRC: the core grid's stacked vias from the M2 rails to the M7 straps were
+  made without a cut pitch, so their V6 cuts stand 34 nm apart against
+  45 nm. The lane and macro grids already set one; the core grid needs the
+  same.
 
 4 Own checks
 ============
@@ -134,5 +139,4 @@ The repair stage on the extracted layout (``flow/eco_top.tcl``, stage
 read from a SPEF, and estimating them again from the routes would bring
 back the clock estimate that misled the global-route repair. The top's
 hand-off Liberty, abstract and SPEF copies (``make views-top``) were not
-made in K4. The sign-off's design rule check of the top had not finished
-when this record was written; its figure is in the README when known.
+made in K4 and were made afterwards from the same database.

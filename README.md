@@ -23,7 +23,7 @@ The **lane partition is signed off**: the installed `signoff` gave
 `SIGNOFF PASS lane` on commit 3ef1710 (run L3), and again after a rebuild
 from a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
 byte). The **top level is not signed off**. It is routed to GDS for the
-first time (run K4), and its sign-off run failed eight checks, each listed
+first time (run K4), and its sign-off run failed nine checks, each listed
 in `signoff/pending` with its figure. The clock meets its skew limit but not
 its insertion limit. The RTL is frozen at commit 8c1773c (section Freeze).
 
@@ -49,7 +49,7 @@ measured so far. Each figure names its run, and the run table
 | SLVT share | at most 28% of cells | lane 2.9%, top 0.0% | L3, K4 |
 | Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K4 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 2.57% VDD, 2.71% VSS | L3, K4 |
-| DRC and LVS | clean | lane clean; top LVS clean, 3 routing markers on M6 | L3, K4 |
+| DRC and LVS | clean | lane clean; top LVS clean, DRC 56,711 V6 spacing markers in the grid's vias, 3 routing markers on M6 | L3, K4 |
 | Coverage of the RTL | 90% lines and branches | 98.3% lines, 97.4% branches | C1, K4 |
 | Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K4 |
 
@@ -82,9 +82,9 @@ measured so far. Each figure names its run, and the run table
   clock mux (747 pins), IR drop 2.6 to 2.7% at the northwest macros, the
   scan port gates that the RTL does not hold (equivalence and RTL check),
   245 register names lost in synthesis, three routing markers at the
-  `clk_smp` pin, and the crossing entries and unread-input entry added after
-  the run. The design rule check of the top's GDS had not finished for this
-  record. Every item stands in `signoff/pending`.
+  `clk_smp` pin, V6 spacing in the core grid's stacked vias (56,711 DRC
+  markers), and the crossing entries and unread-input entry added after
+  the run. Every item stands in `signoff/pending`.
 - The repair stage on the extracted layout (`flow/eco_top.tcl`) stops on
   EST-0104 and is not in the default flow.
 - Insertion is 5 to 72 ps over 600 ps: the trunk's extracted stages take 50
