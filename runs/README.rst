@@ -31,6 +31,7 @@ K2    2c8b452  top    global rte   +11.7     0        --     60,592    --   --  
 K3    b9a5c20  top    global rte   +37.3     0        --     0         --   --           top_floorplan.rst
 L4    b9a5c20  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
 K4    c4dcf4f  top    sign-off     -345.5    -58,730  -316   0         3    15,978       top_full_pass.rst
+K5    ab0c64f  top    sign-off     -345.5    -58,730  -316   0         3    15,978       top_full_pass.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -49,4 +50,5 @@ way; its row gives the adopted variant's placed setup and its overflow after
 nine rounds of rerouting. L4 rebuilt the lane from a clean checkout. K4 is the first routed top: its
 timing is the sign-off's (setup at SS in func, hold in shift), its DRC
 figure the router's last markers, and its area the cells and macros
-without fill.
+without fill. K5 ran the sign-off again on K4's database with the crossing
+and unread-input entries, and recorded its figures in runs/signoff.csv.

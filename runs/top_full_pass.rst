@@ -131,6 +131,14 @@ Flat timing is worse than the sign-off's setup because it times the paths
 inside the lanes with the top's late clock, where the sign-off stops at the
 lane's Liberty view.
 
+Each of these checks was also run once on a bad input made from the K4
+database (``make signoff-faults``), and each failed as it must: the scan test
+with one top flop's SI rewired (chain 16 in error), the routed check with
+SLVT forced on a third of the cells (33.3%) and with one wire moved to M8,
+the clock report with 150 ps added to each lane's ``clk_acc`` (skew up to
+165.9 ps), and flat timing with 150 ps added on lane 3's ``clk_acc`` and
+with the lane SPEF cut to 5,000 nets.
+
 5 Not done
 ==========
 
@@ -140,3 +148,23 @@ read from a SPEF, and estimating them again from the routes would bring
 back the clock estimate that misled the global-route repair. The top's
 hand-off Liberty, abstract and SPEF copies (``make views-top``) were not
 made in K4 and were made afterwards from the same database.
+
+6 Run K5
+========
+
+K5 ran the sign-off again on the same database with ``--record``, after the
+crossing entries and the entry for ``ahb_htrans[0]`` had been added, and
+wrote the top's figures to ``runs/signoff.csv``::
+
+    OPEN  crossings    10 of 11 items passed (shift: 8 crossings from hresetn)
+    PASS  faults       2 of 2 items passed (reset check, scan shift test)
+    SIGNOFF FAIL craterellus (not signed off): 21 passed; failed: structure;
+      open: equiv, rtl, crossings, routing, ir, drc, slack, electrical
+
+Structure now passed, and failed only because its pending row had nothing
+left under it; the row was removed. The functional crossings are clean.
+In shift mode the reset entry for ``hresetn`` made that input asynchronous,
+so its paths into the bus registers became crossings; the entry now
+applies in functional mode only, which has not been run. The top's power
+at SS in the workload is 324.3 mW, with the macros at the specification's
+1.8 and 1.1 mW each.

@@ -125,10 +125,13 @@ to     = ["u_sync_rst.stage1"]
 modes  = ["shift"]
 reason = "asynchronous sample reset into its synchronizer, clocked by scan_clk in shift"
 
+# In shift mode hresetn is timed against scan_clk like the bus inputs,
+# so it is a crossing in functional mode only
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
 to     = ["u_sync_hresetn.stage1"]
+modes  = ["func"]
 reason = "the bus reset's copy into the sample domain"
 
 [[crossing]]

@@ -23,8 +23,10 @@ The **lane partition is signed off**: the installed `signoff` gave
 `SIGNOFF PASS lane` on commit 3ef1710 (run L3), and again after a rebuild
 from a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
 byte). The **top level is not signed off**. It is routed to GDS for the
-first time (run K4), and its sign-off run failed nine checks, each listed
-in `signoff/pending` with its figure. The clock meets its skew limit but not
+first time (run K4). Its sign-off, run again with the figures recorded
+(run K5), ends in SIGNOFF FAIL with eight checks open on `signoff/pending`,
+each with its figure, and one pending row left with nothing under it,
+which was then removed. The clock meets its skew limit but not
 its insertion limit. The RTL is frozen at commit 8c1773c (section Freeze).
 
 The following table compares the specification's targets with the figures
@@ -51,6 +53,7 @@ measured so far. Each figure names its run, and the run table
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 2.57% VDD, 2.71% VSS | L3, K4 |
 | DRC and LVS | clean | lane clean; top LVS clean, DRC 56,711 V6 spacing markers in the grid's vias, 3 routing markers on M6 | L3, K4 |
 | Coverage of the RTL | 90% lines and branches | 98.3% lines, 97.4% branches | C1, K4 |
+| Power at SS in the workload | none | lane 16.9 mW, top 324.3 mW with the macros' 46.4 mW | L3, K5 |
 | Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K4 |
 
 ### Closed
