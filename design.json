@@ -11,6 +11,7 @@
     "rtl/lane/lane_window.sv",
     "rtl/common/crt_clock_gate.sv",
     "rtl/common/crt_clock_mux.sv",
+    "rtl/common/crt_scan_gate.sv",
     "rtl/common/crt_sync.sv",
     "rtl/top/craterellus.sv",
     "rtl/top/crt_ahb_bridge.sv",

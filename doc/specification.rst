@@ -80,6 +80,7 @@ Module                   Clock            Function
 ``crt_sync``             any              two-flop synchronizer without reset
 ``crt_clock_gate``       --               regional gate (ICG cell)
 ``crt_clock_mux``        --               scan clock mux
+``crt_scan_gate``        --               scan input gate (AND cell)
 =======================  ===============  ==========================================
 
 "Root" is the ungated sample clock after the scan clock mux, balanced to the
@@ -437,9 +438,13 @@ which selects ``scan_clk`` when ``test_mode`` is high. A balanced trunk climbs
 to the band, runs east to the middle of the die and ends in a three-level
 H-tree with one tap above each lane, about 590 um from the pin to the farthest tap on the measured die.
 The trunk is built by script from placed buffers on M6 and M7 with double
-width and double spacing. The tree builder builds only the leaf nets below
-the taps. ``hclk`` has its own local tree behind a second mux, which also
-selects ``scan_clk`` when ``test_mode`` is high.
+width and double spacing, and the global router keeps every clock net that
+drives no register pin on those two layers. The tree builder builds only the
+leaf nets below the taps. ``hclk`` has its own local tree behind a second
+mux. When ``test_mode`` is high that mux takes the sample root, tapped from
+the east H-tree branch, so that in shift the ``hclk`` registers are clocked
+about as late as the sample registers and the paths between the two domains
+hold.
 
 At each tap the top places the lane's regional gate, which drives ``clk_acc``
 to the lane's port and to its four macros, and a buffer matched to the gate,
@@ -662,6 +667,10 @@ top      AHB domain                 ``hclk``        1
 =======  =========================  ==============  ======
 
 The 18 chains use ``scan_in[17:0]`` and ``scan_out[17:0]`` on the west edge.
+Each scan port passes an AND gate with ``scan_en`` beside its pin, so that no
+scan port carries a path in functional mode. The 16 gates into the lanes'
+``scan_in`` pins are ``crt_scan_gate`` cells in the RTL, and the flow adds
+the gates of the top's own chains and of every ``scan_out`` as it stitches.
 ``test_mode`` selects ``scan_clk`` for every clock, and ``scan_en`` shifts,
 forces every regional gate on and holds the macro enables low. Lockup latches
 go where a chain changes clock branch, and no chain ends on the first stage of

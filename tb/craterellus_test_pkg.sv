@@ -302,9 +302,10 @@ package craterellus_test_pkg;
         bench_fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
     endtask
 
-    task expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size, input string what);
+    task expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size, input string what,
+                      input logic [31:0] data = 32'hFFFF_FFFF);
       ahb_xfer_t item;
-      item = xfer(write, addr, 32'hFFFF_FFFF, size);
+      item = xfer(write, addr, data, size);
       master.single(item);
       if (item.resp != RESP_ERROR)
         bench_fail($sformatf("%s: %s of 0x%03h size %0d ended with response %0d, expected ERROR",
@@ -1683,6 +1684,7 @@ package craterellus_test_pkg;
       logic [11:0] unmapped [$];
       logic [11:0] readonly [$];
       logic [31:0] status;
+      logic [31:0] stray;
       int          landings [2];
       set_impairments();
       use_tone(0.0191, 1300.0, 0.8, 30);
@@ -1737,6 +1739,29 @@ package craterellus_test_pkg;
       end
       check_settings("after ERROR writes");
       check_coefficients("after ERROR writes");
+
+      // Stray writes outside the lane space and to the globals. The word
+      // sets HOLD and a field value that no lane register holds here, so a
+      // write that leaks into a lane shows on read-back.
+      stray = 32'h8000_1555;
+      for (int lane = 0; lane < LANES; lane++)
+        for (int offset = LREG_GAIN; offset <= LREG_MU; offset += 4) begin
+          expect_error(1, 12'(lane_reg(lane, offset) + 'h200), 3'd2, "lane alias", stray);
+          expect_error(1, 12'(lane_reg(lane, offset) + 'h400), 3'd2, "lane alias", stray);
+          expect_error(1, 12'(lane_reg(lane, offset) + 'h800), 3'd2, "lane alias", stray);
+          if (lane >= 1 && lane <= 3)
+            expect_error(1, 12'(lane_reg(lane, offset) - 'h100), 3'd2, "lane alias", stray);
+        end
+      bus_write(REG_ID, stray);
+      bus_write(REG_STATUS, stray);
+      bus_write(REG_SOLVE_CYCLES, stray);
+      write_setting(REG_CTRL, stray & ~32'h1);
+      write_setting(REG_STEP_GAIN, stray);
+      write_setting(REG_STEP_OFFSET, stray);
+      write_setting(REG_STEP_MU, stray);
+      write_setting(REG_XMIN, stray);
+      check_settings("after stray writes");
+      check_coefficients("after stray writes");
 
       // IDLE and BUSY get a zero-wait OKAY and do nothing
       list = '{xfer(1, REG_XMIN, 32'h1111), xfer(1, REG_STEP_GAIN, 32'h2222), xfer(0, REG_CTRL), xfer(1, lane_reg(0, LREG_GAIN), 32'h0)};

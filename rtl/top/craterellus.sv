@@ -46,9 +46,11 @@ module craterellus (
     .clk_out (clk_root)
   );
 
+  // In test mode the bus branch takes scan_clk from the sample root,
+  // so that both branches see the same trunk latency during shift
   crt_clock_mux u_mux_ahb (
     .clk0    (hclk),
-    .clk1    (scan_clk),
+    .clk1    (clk_root),
     .select  (test_mode),
     .clk_out (hclk_root)
   );
@@ -184,6 +186,18 @@ module craterellus (
   logic [15:0]          lane_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Lane chain inputs pass a gate that scan_en opens, so that the scan
+  // ports carry no path in functional mode
+  logic [15:0]          lane_scan_in;
+
+  for (genvar chain = 0; chain < 16; chain++) begin : g_scan_gate
+    crt_scan_gate u_gate (
+      .data   (scan_in[chain]),
+      .enable (scan_en),
+      .gated  (lane_scan_in[chain])
+    );
+  end
+
   // Memory ports
   logic [6:0]           am0_raddr [8];
   logic [7:0]           am0_ren;
@@ -264,7 +278,7 @@ module craterellus (
     .cm1_wmask (cm1_wmask[0]),
     .cm1_rdata (cm1_rdata[64*0 +: 64]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[2*0 +: 2]),
+    .scan_in   (lane_scan_in[2*0 +: 2]),
     .scan_out  (lane_scan_out[2*0 +: 2])
   );
 
@@ -363,7 +377,7 @@ module craterellus (
     .cm1_wmask (cm1_wmask[1]),
     .cm1_rdata (cm1_rdata[64*1 +: 64]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[2*1 +: 2]),
+    .scan_in   (lane_scan_in[2*1 +: 2]),
     .scan_out  (lane_scan_out[2*1 +: 2])
   );
 
@@ -462,7 +476,7 @@ module craterellus (
     .cm1_wmask (cm1_wmask[2]),
     .cm1_rdata (cm1_rdata[64*2 +: 64]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[2*2 +: 2]),
+    .scan_in   (lane_scan_in[2*2 +: 2]),
     .scan_out  (lane_scan_out[2*2 +: 2])
   );
 
@@ -561,7 +575,7 @@ module craterellus (
     .cm1_wmask (cm1_wmask[3]),
     .cm1_rdata (cm1_rdata[64*3 +: 64]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[2*3 +: 2]),
+    .scan_in   (lane_scan_in[2*3 +: 2]),
     .scan_out  (lane_scan_out[2*3 +: 2])
   );
 
@@ -660,7 +674,7 @@ module craterellus (
     .cm1_wmask (cm1_wmask[4]),
     .cm1_rdata (cm1_rdata[64*4 +: 64]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[2*4 +: 2]),
+    .scan_in   (lane_scan_in[2*4 +: 2]),
     .scan_out  (lane_scan_out[2*4 +: 2])
   );
 
@@ -759,7 +773,7 @@ module craterellus (
     .cm1_wmask (cm1_wmask[5]),
     .cm1_rdata (cm1_rdata[64*5 +: 64]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[2*5 +: 2]),
+    .scan_in   (lane_scan_in[2*5 +: 2]),
     .scan_out  (lane_scan_out[2*5 +: 2])
   );
 
@@ -858,7 +872,7 @@ module craterellus (
     .cm1_wmask (cm1_wmask[6]),
     .cm1_rdata (cm1_rdata[64*6 +: 64]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[2*6 +: 2]),
+    .scan_in   (lane_scan_in[2*6 +: 2]),
     .scan_out  (lane_scan_out[2*6 +: 2])
   );
 
@@ -957,7 +971,7 @@ module craterellus (
     .cm1_wmask (cm1_wmask[7]),
     .cm1_rdata (cm1_rdata[64*7 +: 64]),
     .scan_en   (scan_en),
-    .scan_in   (scan_in[2*7 +: 2]),
+    .scan_in   (lane_scan_in[2*7 +: 2]),
     .scan_out  (lane_scan_out[2*7 +: 2])
   );
 

@@ -204,9 +204,9 @@ module crt_calib_regs (
     end
   end
 
-  logic [16:0]        gain_acc   [8];
-  logic signed [14:0] offset_acc [8];
-  logic signed [12:0] mu_acc     [8];
+  logic [7:0][16:0]        gain_acc;
+  logic [7:0][14:0]        offset_acc;
+  logic [7:0][12:0]        mu_acc;
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
     logic               lane_write;
@@ -226,8 +226,8 @@ module crt_calib_regs (
     assign mu_write     = lane_write && lane_index == MU;
 
     assign gain_sum   = $signed({5'd0, gain_acc[lane]}) + 22'($signed(delta_gain[21*lane +: 21]));
-    assign offset_sum = 22'(offset_acc[lane]) + 22'($signed(delta_offset[21*lane +: 21]));
-    assign mu_sum     = 22'(mu_acc[lane]) + 22'($signed(delta_mu[21*lane +: 21]));
+    assign offset_sum = 22'($signed(offset_acc[lane])) + 22'($signed(delta_offset[21*lane +: 21]));
+    assign mu_sum     = 22'($signed(mu_acc[lane])) + 22'($signed(delta_mu[21*lane +: 21]));
 
     // Saturate. Every apply saturates a lane that is not held, so a gain
     // written out of range is pulled back even when no step was made.
@@ -299,12 +299,12 @@ module crt_calib_regs (
   // ------------------------------------------------------------------
   // Results
   // ------------------------------------------------------------------
-  logic [32:0] acount    [8];
-  logic [41:0] asum      [8];
-  logic [40:0] msum      [8];
-  logic [32:0] xcount    [8];
-  logic [39:0] xsum      [8];
-  logic [14:0] xmean     [8];
+  logic [7:0][32:0] acount;
+  logic [7:0][41:0] asum;
+  logic [7:0][40:0] msum;
+  logic [7:0][32:0] xcount;
+  logic [7:0][39:0] xsum;
+  logic [7:0][14:0] xmean;
   logic [7:0]  qualified;
   logic [15:0] windows;
   logic [15:0] solve_cycles;
@@ -351,7 +351,7 @@ module crt_calib_regs (
   logic [31:0] global_data;
   logic [31:0] global_data_q;
   logic [31:0] lane_data   [8];
-  logic [31:0] lane_data_q [8];
+  logic [7:0][31:0] lane_data_q;
   logic        global_space_q;
   logic        lane_space_q;
   logic [2:0]  access_lane_q;

@@ -30,9 +30,9 @@ module crt_read_bus #(
   // READ_DELAY is the number of cycles from a sweep word leaving the
   // sequencer to its data at the macro outputs: the lane's hist port
   // register, its raddr register and the macro read.
-  logic [7:0] select_q [READ_DELAY];
-  logic [2:0] lane_q   [READ_DELAY];
-  logic [6:0] word_q   [READ_DELAY];
+  logic [READ_DELAY-1:0][7:0] select_q;
+  logic [READ_DELAY-1:0][2:0] lane_q;
+  logic [READ_DELAY-1:0][6:0] word_q;
   logic [7:0] select_next;
 
   always_comb begin

@@ -41,7 +41,7 @@ module crt_solver_ensemble #(
   logic                            operand_member;
   logic signed [SUM_WIDTH-1:0]     sum;
   logic signed [BALANCE_WIDTH-1:0] balance;
-  logic signed [1:0]               sign [8];
+  logic [7:0][1:0]                 sign;
   logic signed [4:0]               total;
   logic signed [5:0]               weight;
 
@@ -71,9 +71,9 @@ module crt_solver_ensemble #(
   // |P| s(l) - S
   always_comb begin
     lane_weight = -6'(total);
-    if (sign[lane] == 2'sd1) begin
+    if ($signed(sign[lane]) == 2'sd1) begin
       lane_weight = $signed({2'b00, count}) - 6'(total);
-    end else if (sign[lane] == -2'sd1) begin
+    end else if ($signed(sign[lane]) == -2'sd1) begin
       lane_weight = -$signed({2'b00, count}) - 6'(total);
     end
   end
@@ -198,8 +198,8 @@ module crt_solver_ensemble #(
       end
 
       TOTAL: begin
-        total <= 5'(sign[0]) + 5'(sign[1]) + 5'(sign[2]) + 5'(sign[3])
-               + 5'(sign[4]) + 5'(sign[5]) + 5'(sign[6]) + 5'(sign[7]);
+        total <= 5'($signed(sign[0])) + 5'($signed(sign[1])) + 5'($signed(sign[2])) + 5'($signed(sign[3]))
+               + 5'($signed(sign[4])) + 5'($signed(sign[5])) + 5'($signed(sign[6])) + 5'($signed(sign[7]));
       end
 
       WEIGHT: begin

@@ -35,3 +35,11 @@ module INVx2_ASAP7_75t_L (Y, A);
 
   assign Y = ~A;
 endmodule
+
+module AND2x2_ASAP7_75t_L (Y, A, B);
+  output Y;
+  input  A;
+  input  B;
+
+  assign Y = A & B;
+endmodule

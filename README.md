@@ -110,8 +110,19 @@ Coverage (90% of lines and branches) and mutants run in CI on every landing.
 The frozen floorplan, derived from the utilization targets and the band's
 wiring (design specification, section 8.1), has a die of 456.5 x 204.7 um
 (93,430 um2), lanes of 52.6 x 126.4 um and a core of 455.4 x 203.6 um. Later
-RTL changes need a reason from a report, a review or a failing test; the
-scan port gates of the open list are the first such change.
+RTL changes need a reason from a report, a review or a failing test. The
+changes since the freeze are listed below.
+
+| Change | Reason |
+|---|---|
+| the lanes' `scan_in` pins pass `crt_scan_gate` cells (AND with `scan_en`) | equivalence and RTL check of run K4: the gates existed only in the layout |
+| the register arrays of `crt_calib_regs`, `crt_read_bus` and `crt_solver_ensemble` are packed | RTL check of run K4: synthesis inferred memories from them and widened their words, so 245 register names did not match the RTL |
+| the bus clock mux takes the sample root on its test leg, not the `scan_clk` port | shift-mode hold of run K4 (-316 ps between the bus and sample domains) and slew on the 450 um `scan_clk` net to the mux |
+
+The packed arrays were proved equivalent to the frozen modules with Yosys
+(`equiv_make`, `equiv_simple`, `equiv_induct`): 1,318 of 1,318 points in
+`crt_read_bus`, 4,488 of 4,488 in `crt_calib_regs`, and every point of the
+three `crt_solver_ensemble` instances.
 
 ## Repository
 
