@@ -37,6 +37,11 @@ set_timing_derate -late  1.10 -cell_delay $macro_cells
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# The bus mux takes the sample root on its test leg, which test_mode
+# at 0 closes. The leg is also disabled by name, because the flow's
+# placement stage clocked the hclk registers with clk_smp as well.
+set_disable_timing -from B1 -to Y [get_cells u_mux_ahb.u_ao]
+
 # ==================================================================
 # Port groups
 # ==================================================================

@@ -280,3 +280,64 @@ in the following table.
      - The slab is now taken from the global-route trials of run K3, in
        which a 31.5 um slab did not converge and a 36.7 um slab did.
      - run K3
+
+Review of the test-mode clocking and the packed register arrays
+===============================================================
+
+After run K4 the bus clock mux took the sample root on its test leg, the
+lanes' scan gates moved into the RTL, and the register arrays of the top were
+packed. The change was reviewed against the specification, the constraints
+and the routed database of run K5, with a static timing run of the K5 netlist
+rewired as the change wires it. The findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 10 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R5-1
+     - Taken straight from the east H-tree branch, the test leg clocks the
+       ``hclk`` registers at about 587 ps in shift, against 664 to 760 ps at
+       the sample registers that capture from them. ``req`` to
+       ``u_bridge.u_req_sync.stage1`` misses hold by 37 ps at SS, and 44
+       endpoints fail at every corner.
+     - serious
+     - The tree script balances the ``hclk`` registers in shift terms, with
+       delay buffers on the test leg up to the sample target. A flow stage
+       repairs hold with the shift constraints before global routing.
+     - top sign-off, shift hold
+   * - R5-2
+     - ``test_mode`` reaches the bus mux at the east end on one held,
+       unbuffered net: 1.5 ns of slew at ``u_mux_ahb.u_inv/A`` against
+       0.32 ns in run K5.
+     - serious
+     - The tree script gives the mux's select pins a chain of repeaters
+       along the slab.
+     - top sign-off, electrical
+   * - R5-3
+     - The comment on the disabled test leg in the functional constraints
+       said that the timer cannot derive the closed leg from the mux's
+       function, which a standalone timing run disproves.
+     - minor
+     - Comment corrected. The arc stays disabled by name, because the flow's
+       placement stage clocked the ``hclk`` registers with ``clk_smp`` as
+       well.
+     - constraints report of the placement stage
+   * - R5-4
+     - The record of run K4 had the two shift-mode arrivals the wrong way
+       round (the bus registers were late, not early).
+     - minor
+     - Record corrected.
+     - none
+   * - R5-5
+     - No fault found in the packed arrays. The packed modules were proved
+       equivalent to the frozen ones, and removing one of the added
+       ``$signed`` casts leaves points unproved.
+     - --
+     - --
+     - Yosys equivalence run on the three modules

@@ -102,7 +102,9 @@ proc new_buffer {name cell input output x y} {
 # A net never takes the name of a cell, since a SPEF reader takes
 # NAME:1 for a pin of cell NAME when both exist
 proc new_net {name} {
-  return [odb::dbNet_create $::block ${name}_net]
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  return $net
 }
 
 proc move_pin {iterm net} {
@@ -155,7 +157,10 @@ set root_x   [expr {[microns $core_x] + 1.0}]
 place_at [$block findInst u_mux_smp.u_ao]  $root_x $strip_y
 place_at [$block findInst u_mux_smp.u_inv] $root_x [expr {$strip_y + 0.27}]
 
-# Every sink leaves clk_root, which keeps the mux and the root buffer
+# Every sink leaves clk_root, which keeps the mux and the root buffer.
+# The bus mux, held since the power grid, is released for the move.
+set bus_mux [$block findInst u_mux_ahb.u_ao]
+$bus_mux setDoNotTouch 0
 set root_sinks {}
 foreach iterm [$clk_root getITerms] {
   if {[$iterm isInputSignal]} {
@@ -163,7 +168,9 @@ foreach iterm [$clk_root getITerms] {
     $iterm disconnect
   }
 }
-lappend trunk_nets [$block findNet clk_smp] $clk_root
+# The port net keeps the plain rule, since a double-width wire on the
+# M6 pin merges into a shape that is not a rectangle
+lappend trunk_nets $clk_root
 
 # ==================================================================
 # Trunk and H-tree
@@ -215,6 +222,57 @@ foreach x $tap_x index {0 1 2 3 4 5 6 7} {
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
+
+# ==================================================================
+# Bus branch in test mode
+# ==================================================================
+
+# In test mode the bus mux takes the sample root, here from the east
+# H-tree branch through a buffer of its own, so that scan_clk reaches
+# the bus registers about as late as the sample registers
+set bus_pin [$bus_mux findITerm B1]
+if {$bus_pin ni $root_sinks} {
+  error "u_mux_ahb does not take clk_root"
+}
+set root_sinks [lsearch -all -inline -not -exact $root_sinks $bus_pin]
+set bus_net    [new_net clock_bus]
+lappend clock_cells [new_buffer clock_bus $match_cell [lindex $h2_nets 3] $bus_net \
+  [expr {[lindex $level2_x 3] + 1.5}] $trunk_y]
+$bus_pin connect $bus_net
+$bus_mux setDoNotTouch 1
+
+# test_mode enters on the west edge, and its net is held as
+# instantiated, so the bus mux at the east end takes its select through
+# a chain of repeaters along the slab instead
+set select_net [[$block findBTerm test_mode] getNet]
+set select_inv [$block findInst u_mux_ahb.u_inv]
+set select_pins [list [$select_inv findITerm A] [$bus_mux findITerm B2]]
+$select_net setDoNotTouch 0
+$select_inv setDoNotTouch 0
+$bus_mux setDoNotTouch 0
+foreach iterm $select_pins {
+  $iterm disconnect
+}
+
+set select_y [microns [lindex $band_rows 3 0]]
+set start_x  [microns [$core xMin]]
+set mux_x    [microns [[$bus_mux getBBox] xMin]]
+set count    [expr {max(1, int(ceil(($mux_x - $start_x) / 80.0)))}]
+set input    $select_net
+set select_cells {}
+for {set index 0} {$index < $count} {incr index} {
+  set name  test_mode_repeater_$index
+  set x     [expr {$start_x + ($mux_x - $start_x) * ($index + 1) / $count}]
+  set net   [odb::dbNet_create $block ${name}_net]
+  lappend select_cells [new_buffer $name $match_cell $input $net $x $select_y]
+  set input $net
+}
+foreach iterm $select_pins {
+  $iterm connect $input
+}
+$select_net setDoNotTouch 1
+$select_inv setDoNotTouch 1
+$bus_mux setDoNotTouch 1
 
 # ==================================================================
 # Lane taps
@@ -387,10 +445,27 @@ foreach index {0 1 2 3 4 5 6 7} {
 }
 set root(sol) clk_sol
 set spot(sol) [list [expr {$level0_x + 2.0}] [expr {$trunk_y + 0.54}]]
+
+# The bus registers are balanced in shift terms, because only there
+# does the sample root reach them
+set groups(bus) [all_registers -clock hclk -clock_pins]
+set root(bus)   clock_bus_net
+set spot(bus)   [list [expr {[lindex $level2_x 3] + 3.0}] [expr {$trunk_y + 0.27}]]
 foreach group [array names root] {
   if {![info exists groups($group)] || ![llength $groups($group)]} {
     error "clock group $group has no sinks"
   }
+}
+
+# In shift, scan_clk reaches a bus register at the sample root's
+# arrival at the mux's test leg plus the local tree behind the mux
+proc shift_mean {group} {
+  if {$group ne "bus"} {
+    return [group_mean $group]
+  }
+  set leg  [clock_arrival_ps [get_pins u_mux_ahb.u_ao/B1] ss]
+  set port [clock_arrival_ps [get_pins u_mux_ahb.u_ao/A1] ss]
+  return [expr {$leg + [group_mean bus] - $port}]
 }
 
 proc lane_target {} {
@@ -431,7 +506,7 @@ foreach group [array names groups] {
 foreach pass {1 2} {
   set target [lane_target]
   foreach group [lsort [array names groups]] {
-    set before [group_mean $group]
+    set before [shift_mean $group]
     set gap    [expr {$target - $before}]
     if {$pass == 1} {
       set count [expr {max(0, int(floor($gap / $guess)))}]
@@ -474,7 +549,7 @@ foreach gate [concat [lmap index {0 1 2 3 4 5 6 7} {$block findInst u_gate_acc_$
 # size and place from here on. The global connection skips held
 # cells, so their supplies are connected first.
 global_connect
-foreach inst [concat $clock_cells $delays] {
+foreach inst [concat $clock_cells $delays $select_cells] {
   $inst setDoNotTouch 1
 }
 foreach net [concat $trunk_nets $tap_nets] {
@@ -500,7 +575,7 @@ puts $channel [format "Target at SS %.1f ps, %d delay buffers" [lane_target] [ll
 puts $channel ""
 puts $channel [format "%-10s %6s %8s %9s" group sinks buffers mean_ps]
 foreach group [lsort -dictionary [array names groups]] {
-  puts $channel [format "%-10s %6d %8d %9.1f" $group [llength $groups($group)] $added($group) [group_mean $group]]
+  puts $channel [format "%-10s %6d %8d %9.1f" $group [llength $groups($group)] $added($group) [shift_mean $group]]
 }
 foreach index {0 1 2 3 4 5 6 7} {
   foreach branch {clk_dp clk_acc} {

@@ -279,10 +279,12 @@ place_group right $side_low $side_high {M4} [concat \
   hclk hresetn ahb_hsel [bus_pins ahb_haddr] [bus_pins ahb_htrans] ahb_hwrite [bus_pins ahb_hsize] \
   [bus_pins ahb_hwdata] ahb_hready ahb_hreadyout ahb_hresp [bus_pins ahb_hrdata]]
 place_group left $side_low $side_high {M4} [concat \
-  rst_n test_mode scan_clk scan_en [bus_pins scan_in] [bus_pins scan_out]]
+  rst_n test_mode scan_en [bus_pins scan_in] [bus_pins scan_out]]
 
-# The sample clock enters low on the west edge, in the port strip
+# Both clocks of the sample mux enter low on the west edge, in the
+# port strip beside the mux
 place_one left M6 [expr {$strip_height / 2}] clk_smp
+place_one left M6 [expr {$strip_height / 2 + 1.08}] scan_clk
 
 # ==================================================================
 # Results

@@ -1,32 +1,67 @@
 # ------------------------------------------------------------------
 # global_route_top.tcl
-# Top global route on M2 to M7
+# Top global route on M2 to M7, with repair on routed wires
 # ------------------------------------------------------------------
 
 source flow/common.tcl
 source flow/tree_checkpoint.tcl
-open_tree_checkpoint 5_2_repair
+open_tree_checkpoint 5_3_shift_hold
 
 # ==================================================================
 # Layers
 # ==================================================================
 
-# Clock wires were estimated on M5, so the tree keeps to M4 and above
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+# The trunk, the H-tree and the upper levels of the leaf trees keep to
+# M6 and M7, where the trunk rule doubles width and spacing. On M4 and
+# M5, where the router left them in run K4, its stages took 50 to
+# 86 ps each. Nets into register clock pins route like signals.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # ==================================================================
 # Global route
 # ==================================================================
 
-# The top is not repaired on routed wires here. Its trunk runs on M6
-# and M7 at double width, which the estimate from routing guides reads
-# about 300 ps faster than the estimate from placement, so the repair
-# waits for the extracted layout (stage 6_3_eco).
+# Long wires of the band lost up to 330 ps on a single net in run K6's
+# first route, so the router takes the resistance of each layer into
+# account and gives the worst tenth of the nets by slack the first pick
 global_route \
   -congestion_iterations 50 \
   -congestion_report_file $report_dir/6_1_congestion.rpt \
+  -resistance_aware \
+  -critical_nets_percentage 10 \
   -verbose
+estimate_parasitics -global_routing
+report_stage 6_1_global_route_before_repair
+
+# ==================================================================
+# Repair on routed wires
+# ==================================================================
+
+# Nets that the placement estimate read short came out long once
+# routed: in run K4 one buffer drove hist_addr to five lanes through
+# 118 fF and 0.8 ns of wire. Slew, capacitance and setup are repaired
+# on the routed wires, and hold with the flow's margin.
+use_flavours {L SL}
+
+set setup_margin 5
+set hold_margin  10
+
+# The rerouted nets of a round can come out longer than their
+# estimate, so a second round takes up what the first left
+foreach round {1 2} {
+  if {$round > 1 && [sta::worst_slack_cmd max] >= 0} break
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_round_$round.rpt
+  estimate_parasitics -global_routing
+  puts [format "Setup after round %d: %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+}
 write_guides $build_dir/6_1_global_route.guide
 
 estimate_parasitics -global_routing

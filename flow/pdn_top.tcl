@@ -47,10 +47,10 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4  -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
 
-# The default via arrays break the cut spacing between M8 and M9, so
-# their cut pitch is given
+# The default via arrays break the cut spacing of V6 (34 nm against
+# 45 nm) and between M8 and M9, so their cut pitch is given
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -71,11 +71,13 @@ add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 # The M7 straps land on the macros' M4 supply bars through stacked
 # vias. M5 and M6 over the macros stay free for the wires from the
 # macro pins down to the slab and for the corrected samples that run
-# up to the north edge.
+# up to the north edge. Each stack takes a cut every 80 nm, since the
+# stacks carry each macro's whole current and a 0.34 um pitch left the
+# northwest macro 2.6% down (run K4).
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells $macro_names \
   -halo [lrepeat 4 $macro_halo]
 
-add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.08 0.08}
 
 pdngen
 

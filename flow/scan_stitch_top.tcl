@@ -67,19 +67,24 @@ for {set chain 0} {$chain < 18} {incr chain} {
 # Lane chains
 # ==================================================================
 
-# scan_in[2l+k] already reaches u_lane_l scan_in[k], and now passes
-# its port gate. The lane's scan_out[k] leaves on scan_out[2l+k].
+# scan_in[2l+k] already reaches u_lane_l scan_in[k] through the RTL's
+# gate, which moves beside its pin. The lane's scan_out[k] leaves on
+# scan_out[2l+k] through a port gate.
 for {set lane 0} {$lane < 8} {incr lane} {
   set inst [$block findInst u_lane_$lane]
   foreach k {0 1} {
     set chain [expr {2 * $lane + $k}]
-    set pin   [$inst findITerm "scan_in\[$k\]"]
     set port  [$block findBTerm "scan_in\[$chain\]"]
-    set input [$pin getNet]
-    set head  [odb::dbNet_create $block scan_chain_${chain}_head]
-    $pin disconnect
-    $pin connect $head
-    port_gate scan_input_$chain $input $head $port
+    set gate  ""
+    foreach iterm [[[$inst findITerm "scan_in\[$k\]"] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || [$gate getMaster] ne $gate_master} {
+      error "[$inst getName] scan_in\[$k\] has no scan gate"
+    }
+    place_near $gate $port
 
     set pin    [$inst findITerm "scan_out\[$k\]"]
     set source [$pin getNet]

@@ -93,9 +93,11 @@ exceptions, LVS, sdc, gatesim, mutants, levels and goals passed. Each failure st
   They met timing on placement parasitics and fail by up to 345 ps on the
   extracted layout, where the clock also arrives later than estimated. No
   repair has run on the routed layout.
-- Hold in shift: ``scan_clk`` drives the sample tree (about 620 ps) and the
-  bus tree (about 110 ps), so the functional paths between the two domains
-  become single-clock paths with 500 ps of skew.
+- Hold in shift: ``scan_clk`` reached the bus registers through one
+  unbuffered net at about 980 ps, and the sample registers at about 660 ps,
+  so the paths from the sample domain into the bus synchronizers missed by
+  up to 316 ps. (An earlier version of this record had the two arrivals the
+  wrong way round.)
 - Slew: ``scan_clk`` enters on the west edge and reaches the bus clock mux
   at the east end on one unbuffered net, held as instantiated.
 - Equivalence: the scan port gates added in the layout hold the lanes'
