@@ -84,11 +84,29 @@ Item   Survivor                                          Finding
                                                          phase, where the values agree
 =====  ================================================  ============================================
 
+After the RTL changes of run K6 (commit 7721f4d) the draw changed, and run
+M4 caught 28 of 30 mutants and 17 of 20 in control logic (bench, coverage and
+mutants, 476 s with 4 jobs). Survivors 7 and 28 are the items above, 95 and
+98 are items 97 and 102 under new numbers, and one is new:
+
+=====  ================================================  ============================================
+Item   Survivor                                          Finding
+=====  ================================================  ============================================
+107    ``lane_space`` stuck at 1 in lane 5's write       the AHB slave answers every address outside
+       decode                                            the map with ERROR and passes none of them
+                                                         on, and the global registers decode to lane
+                                                         0, so no write with lane 5 selected lies
+                                                         outside the lane space; the registers run
+                                                         now writes each lane register's aliases and
+                                                         every global register with a value that no
+                                                         lane holds, and passes on the mutated RTL
+=====  ================================================  ============================================
+
 4 Four-state reset check
 ========================
 
 ``scripts/xcheck.sh`` runs the top in Icarus from reset with its own
-four-state models of the three kit cells that the RTL instantiates, and
+four-state models of the four kit cells that the RTL instantiates, and
 checks the bus and scan outputs, the memory enables, the lane settings, the
 sequencer outputs and the corrected stream for unknown values. It passes,
 640 cycles checked (commit 42d4d19). With the planted fault
