@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # eco_top.tcl
-# Top timing repair on the extracted routed layout
+# Top hold repair on the extracted routed layout
 # ------------------------------------------------------------------
 
 source flow/common.tcl
@@ -49,14 +49,13 @@ report_stage 6_3_eco_before
 # repair changes are estimated from their new routes while every other
 # net keeps its extracted parasitics
 remove_fillers
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 global_route -start_incremental
 set before [net_state]
 
-# Functional mode, setup at SS and hold at FF
-set setup_margin 5
-set hold_margin  5
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Hold at FF in functional mode. Setup repair stops on EST-0104 with
+# parasitics read from a SPEF (run K4), and hold repair does not.
+set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 detailed_placement
