@@ -33,6 +33,7 @@
     "files": [
       "rtl/common/crt_clock_gate.sv",
       "rtl/common/crt_clock_mux.sv",
+      "rtl/common/crt_scan_gate.sv",
       "rtl/common/crt_sync.sv",
       "rtl/top/craterellus.sv",
       "rtl/top/crt_ahb_bridge.sv",
