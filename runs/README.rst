@@ -32,12 +32,17 @@ K3    b9a5c20  top    global rte   +37.3     0        --     0         --   --  
 L4    b9a5c20  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
 K4    c4dcf4f  top    sign-off     -345.5    -58,730  -316   0         3    15,978       top_full_pass.rst
 K5    ab0c64f  top    sign-off     -345.5    -58,730  -316   0         3    15,978       top_full_pass.rst
+L5    cd1a6f1  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
+K6a   --       top    global rte   -262.5    -24,897  -1.1   0         --   16,058       top_k6.rst
+K6    1d27950  top    detail rte   +4.3      0        +10.0  0         949  16,099       top_k6.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
 M2    8c1773c  top    mutants      --        --       --     --        --   --           function.rst
 M3    9048b40  top    mutants      --        --       --     --        --   --           function.rst
 X1    42d4d19  top    xcheck       --        --       --     --        --   --           function.rst
+M4    7721f4d  top    mutants      --        --       --     --        --   --           function.rst
+X2    7721f4d  top    xcheck       --        --       --     --        --   --           function.rst
 ====  =======  =====  ===========  ========  =======  =====  ========  ===  ===========  ==================
 
 P1, P4, L1 and L2 ran on RTL, flow scripts or settings that were not yet
@@ -52,3 +57,9 @@ timing is the sign-off's (setup at SS in func, hold in shift), its DRC
 figure the router's last markers, and its area the cells and macros
 without fill. K5 ran the sign-off again on K4's database with the crossing
 and unread-input entries, and recorded its figures in runs/signoff.csv.
+L5 ran the lane's sign-off again on the L3 database after the top's RTL
+changes, which the lane's testbench reaches, and ended in SIGNOFF PASS.
+K6a is K6's first global route with an earlier version of its script (see
+its record). K6's timing and area are from the routed estimate after the
+repair rounds, and its DRC figure is the router's markers when it was
+stopped after 14 rounds, so it has no sign-off.

@@ -109,7 +109,7 @@ Item   Survivor                                          Finding
 four-state models of the four kit cells that the RTL instantiates, and
 checks the bus and scan outputs, the memory enables, the lane settings, the
 sequencer outputs and the corrected stream for unknown values. It passes,
-640 cycles checked (commit 42d4d19). With the planted fault
+640 cycles checked (commit 7721f4d). With the planted fault
 ``tests/faults/gain_without_reset.patch`` it fails::
 
     XCHECK unknown lane setting or sequencer output at                39000

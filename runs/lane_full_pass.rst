@@ -206,3 +206,15 @@ The rebuild also showed a fault of the Makefile: the lane's views are taken
 from its final database only if that exists when make starts, so in one
 make from a clean checkout they came from the placed lane. ``make
 signoff-lane`` now builds the GDS in one make and the views in a second.
+
+9 Run L5, sign-off after the top's RTL changes
+==============================================
+
+The lane's testbench runs the lane inside the top, so the top's RTL changes
+of commit 7721f4d reach it. Its bench first failed to build, because the
+new scan gate wrapper was missing from the lane's bench file list. With the
+list fixed (commit cd1a6f1), ``signoff run signoff/lane.toml`` on the L3
+database gave the L3 figures again::
+
+    setup_slack_ns  0.022146    hold_slack_ns  0.001952    cell_area_um2  3689.1
+    SIGNOFF PASS lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals

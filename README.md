@@ -20,14 +20,18 @@ facing pairs along the north edge.
 ## Status
 
 The **lane partition is signed off**: the installed `signoff` gave
-`SIGNOFF PASS lane` on commit 3ef1710 (run L3), and again after a rebuild
-from a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
-byte). The **top level is not signed off**. It is routed to GDS for the
-first time (run K4). Its sign-off, run again with the figures recorded
-(run K5), ends in SIGNOFF FAIL with eight checks open on `signoff/pending`,
-each with its figure, and one pending row left with nothing under it,
-which was then removed. The clock meets its skew limit but not
-its insertion limit. The RTL is frozen at commit 8c1773c (section Freeze).
+`SIGNOFF PASS lane` on commit 3ef1710 (run L3), again after a rebuild from
+a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
+byte), and again on commit cd1a6f1 after the top's RTL changes (run L5).
+The **top level is not signed off**. Its only routed database is that of
+run K4, whose sign-off (run K5) ended in SIGNOFF FAIL with eight checks
+open on `signoff/pending`, each with its figure. The clock meets its skew
+limit but not its insertion limit. Run K6 rebuilt the top with a fix for
+each of those misses and met setup and hold on the routed estimate, but its
+detailed route stalled at 949 markers and was stopped, so none of the fixes
+has been through an extracted sign-off yet (runs/top_k6.rst). The RTL was
+frozen at commit 8c1773c and changed since for three reasons from the
+sign-off (section Freeze).
 
 The following table compares the specification's targets with the figures
 measured so far. Each figure names its run, and the run table
@@ -41,7 +45,7 @@ measured so far. Each figure names its run, and the run table
 | Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
 | Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3, L4 |
-| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -345.5 ps (func, SS), hold -12.5 ps (func, FF), -316 ps (shift) | K4 |
+| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -345.5 ps (func, SS), hold -12.5 ps (func, FF), -316 ps (shift); routed estimate of K6 setup +4.3 ps, hold +10.0 ps | K4, K6 |
 | Flat timing across the hierarchy | 888.9 ps | setup -574.3 ps, hold -12.5 ps (func); hold -317.4 ps (shift) | K4 |
 | Insertion delay from the corner pin | at most 600 ps | lanes 597 to 641 ps, top registers up to 672 ps (extracted) | K4 |
 | Skew across a lane and its macros | at most 100 ps | 12 to 25 ps (extracted) | K4 |
@@ -52,7 +56,7 @@ measured so far. Each figure names its run, and the run table
 | Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K4 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 2.57% VDD, 2.71% VSS | L3, K4 |
 | DRC and LVS | clean | lane clean; top LVS clean, DRC 56,711 V6 spacing markers in the grid's vias, 3 routing markers on M6 | L3, K4 |
-| Coverage of the RTL | 90% lines and branches | 98.3% lines, 97.4% branches | C1, K4 |
+| Coverage of the RTL | 90% lines and branches | 98.4% lines, 97.5% branches | M4 |
 | Power at SS in the workload | none | lane 16.9 mW, top 324.3 mW with the macros' 46.4 mW | L3, K5 |
 | Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K4 |
 
@@ -79,6 +83,10 @@ measured so far. Each figure names its run, and the run table
 
 ### Open
 
+- The top's detailed route with the changes of run K6 (949 markers, mostly
+  M3 shorts, when it was stopped after 14 rounds). Either the clock nets
+  kept on M6 and M7 or the resistance-aware global route crowded M3; the
+  two were not separated.
 - Top sign-off (run K4): setup -345.5 ps on the sequencer and register file
   paths to the far lanes, hold in shift mode between the sample and bus
   trees (-316 ps), slew behind the unbuffered `scan_clk` net to the bus
@@ -88,8 +96,11 @@ measured so far. Each figure names its run, and the run table
   `clk_smp` pin, V6 spacing in the core grid's stacked vias (56,711 DRC
   markers), and the crossing entries and unread-input entry added after
   the run. Every item stands in `signoff/pending`.
-- The repair stage on the extracted layout (`flow/eco_top.tcl`) stops on
-  EST-0104 and is not in the default flow.
+- Setup repair on the extracted layout stops on EST-0104. The post-route
+  stage (`flow/eco_top.tcl`) now repairs hold only, which works on the
+  extracted parasitics (run K4's database, -12.5 ps to +5.0 ps with 116
+  buffers, before rerouting), but it is not in the default flow and has not
+  been routed.
 - Insertion is 5 to 72 ps over 600 ps: the trunk's extracted stages take 50
   to 86 ps each.
 - The outline is 2.23:1 against about 2.5:1 (review R4-4), and the lane's
@@ -105,7 +116,7 @@ measured so far. Each figure names its run, and the run table
 
 ### Freeze
 
-The RTL is frozen at commit 8c1773c, the last commit that changed `rtl/`.
+The RTL was frozen at commit 8c1773c.
 Coverage (90% of lines and branches) and mutants run in CI on every landing.
 The frozen floorplan, derived from the utilization targets and the band's
 wiring (design specification, section 8.1), has a die of 456.5 x 204.7 um
@@ -120,7 +131,8 @@ changes since the freeze are listed below.
 | the bus clock mux takes the sample root on its test leg, not the `scan_clk` port | shift-mode hold of run K4 (-316 ps between the bus and sample domains) and slew on the 450 um `scan_clk` net to the mux |
 
 The packed arrays were proved equivalent to the frozen modules with Yosys
-(`equiv_make`, `equiv_simple`, `equiv_induct`): 1,318 of 1,318 points in
+(`equiv_make`, `equiv_simple`, `equiv_induct`) in a scratch run for review
+R5, whose scripts are not kept in the repository: 1,318 of 1,318 points in
 `crt_read_bus`, 4,488 of 4,488 in `crt_calib_regs`, and every point of the
 three `crt_solver_ensemble` instances.
 
@@ -129,7 +141,7 @@ three `crt_solver_ensemble` instances.
 | Folder | Contents |
 |---|---|
 | `doc/` | design specification, interface specification, design review, integration notes |
-| `rtl/` | SystemVerilog RTL: `lane/`, `top/`, `common/` (clock gate, clock mux and synchronizer wrappers), `macros/` (memory models) |
+| `rtl/` | SystemVerilog RTL: `lane/`, `top/`, `common/` (clock gate, clock mux, scan gate and synchronizer wrappers), `macros/` (memory models) |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact Python reference model and the generator of `tests/cases/` |
 | `tests/` | test cases, the four-state reset check, scan test and planted faults |
