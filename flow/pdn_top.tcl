@@ -48,9 +48,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6  -pitch 21.6 -offs
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6  -pitch 21.6 -offset 4.0
 
 # The default via arrays break the cut spacing of V6 (34 nm against
-# 45 nm) and between M8 and M9, so their cut pitch is given
+# 45 nm) and between M8 and M9. V6 takes single cuts 80 nm apart. A cut
+# pitch for the whole M2 to M7 stack moved the V2 and V3 cuts off the M3
+# tracks, and detailed routing then stalled on M3 shorts (run K6).
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M2 M7} -split_cuts {M6 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
