@@ -35,6 +35,7 @@ K5    ab0c64f  top    sign-off     -345.5    -58,730  -316   0         3    15,9
 L5    cd1a6f1  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
 K6a   --       top    global rte   -262.5    -24,897  -1.1   0         --   16,058       top_k6.rst
 K6    1d27950  top    detail rte   +4.3      0        +10.0  0         949  16,099       top_k6.rst
+K6c   --       top    detail rte   -10.0     -16.2    +10.0  0         --   16,097       top_k6.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -62,4 +63,7 @@ changes, which the lane's testbench reaches, and ended in SIGNOFF PASS.
 K6a is K6's first global route with an earlier version of its script (see
 its record). K6's timing and area are from the routed estimate after the
 repair rounds, and its DRC figure is the router's markers when it was
-stopped after 14 rounds, so it has no sign-off.
+stopped after 14 rounds, so it has no sign-off. K6c repeated K6's global
+and detailed route in a scratch copy with the clock nets on M4 to M7, and
+was stopped after the router's first pass (65,438 markers), so its DRC
+column is empty.

@@ -100,11 +100,28 @@ stalled, with each round taking about eight minutes::
     Metal Spacing        2      0    149      0      1      1      6
     Short                0      3    684      0      1      1      2
 
-The run was stopped there. Two changes of K6 could have crowded M3, and
-neither was separated from the other. Clock nets that drive no register pin
-now climb to M6 from every clock buffer's pin, where they climbed to M4,
-and the resistance-aware route takes more signal wires up through M3. The
-markers were not located, because the router writes them only at its end.
+The run was stopped there. The markers were not located, because the
+router writes them only at its end, so the cause was narrowed down by two
+more routes from the same shift-hold database and a look at the grid.
+
+- K6c, clock nets above the leaves back on M4 to M7, the router still
+  resistance-aware: global routing converged in 19 rounds (17 minutes) at
+  -14.5 ps, -10.0 ps after the two repair rounds, and detailed routing
+  started from 65,438 markers with 10,210 shorts on M3. The clock layers
+  are therefore not the cause. It was stopped after its first pass.
+- K6d, clock nets on M6 and M7 without the resistance-aware route, was
+  stopped in global routing to give K6c the cores.
+- The grid of K6 and the grid of K4 were built from one netlist and their
+  vias counted. K4's stacks from the M2 rails to the M7 straps have V2 and
+  V3 arrays with cuts on the 36 nm M3 track pitch (``VIA23_1_15_36_36``)
+  and an M3 patch at each stack. With the cut pitch of K6 on the whole
+  stack, V2 to V5 came out at 80 nm (``VIA23_1_7_80_80``), off the M3
+  tracks, at each of the 12,432 stacks.
+
+Of the differences between K4 and both K6 routes, the grid change is the
+one that puts fixed shapes on M3 and its vias across the whole die, so the cut pitch is now given to V6 alone, as single cuts 80 nm
+apart (``-split_cuts {M6 0.08}``), and V2 to V5 are built as in K4. That
+grid has been built and its vias counted, but not routed.
 
 4 Not checked
 =============

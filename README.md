@@ -84,9 +84,11 @@ measured so far. Each figure names its run, and the run table
 ### Open
 
 - The top's detailed route with the changes of run K6 (949 markers, mostly
-  M3 shorts, when it was stopped after 14 rounds). Either the clock nets
-  kept on M6 and M7 or the resistance-aware global route crowded M3; the
-  two were not separated.
+  M3 shorts, when it was stopped after 14 rounds). A second route with the
+  old clock layers started the same way, and the cause found is the grid's
+  new via pitch, which moved the V2 and V3 cuts of 12,432 stacks off the M3
+  tracks. The grid now gives V6 alone its pitch (commit 4178bad). That grid
+  has not been routed.
 - Top sign-off (run K4): setup -345.5 ps on the sequencer and register file
   paths to the far lanes, hold in shift mode between the sample and bus
   trees (-316 ps), slew behind the unbuffered `scan_clk` net to the bus
