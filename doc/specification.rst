@@ -646,6 +646,11 @@ top    M1 and M2 rails in its own rows,    bump points on M9,      2.0%
        bars, mesh on M7, M8 and M9
 =====  ==================================  ======================  ==========
 
+The top's stacks from the rails to the M7 straps take single V6 cuts 80 nm
+apart, since the default V6 arrays break the 45 nm cut spacing. Their V2 to
+V5 cuts keep the default arrays, which stand on the M3 tracks. The stacks
+onto the macros' bars take a cut every 80 nm.
+
 Only the bump points are given to the drop analysis as supplies. The
 macros draw 1.8 mW (128x64) and 1.1 mW (64x64) while accumulating, 46.4 mW for
 all 32. The kit's macro Liberty carries about 6 mW of its own per macro, so
