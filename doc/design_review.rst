@@ -243,10 +243,13 @@ in the following table.
        parasitics, against 330 ps budgeted to that point, and sinks reach
        596 to 628 ps, over the 600 ps limit.
      - serious
-     - Open. The trunk is double width on M6 and M7, whose resistance is
+     - Open. The trunk was double width on M6 and M7, whose resistance is
        about a third of the M5 figure that the placement estimate uses, so
-       the routed figure decides. The insertion table of the specification
-       is to be rebased on the routed run.
+       the routed figure decides. Run K7 measured 622 to 703 ps extracted:
+       the wide trunk dropped to M4 under the grid's M6 pads at a dozen
+       places on each net, and its width is not one that M6 and M7 allow.
+       The trunk takes the plain rule since then, a change of the plan that
+       has not been reviewed or routed.
      - clock report on the routed top
    * - R4-4
      - The outline is 456.5 x 204.7 um, 2.23:1 against the requirement's

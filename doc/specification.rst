@@ -437,9 +437,11 @@ timed both ways. ``hclk`` is asynchronous to ``clk_smp``.
 which selects ``scan_clk`` when ``test_mode`` is high. A balanced trunk climbs
 to the band, runs east to the middle of the die and ends in a three-level
 H-tree with one tap above each lane, about 590 um from the pin to the farthest tap on the measured die.
-The trunk is built by script from placed buffers on M6 and M7 with double
-width and double spacing, and the global router keeps every clock net that
-drives no register pin on those two layers. The tree builder builds only the
+The trunk is built by script from placed buffers on M6 and M7 at the
+plain width and spacing, and the global router keeps every clock net that
+drives no register pin on those two layers. The layers allow only widths of
+32, 160, 288, 416 and 544 nm, and the grid's M6 pads leave 216 nm between
+rows, through which only a minimum-width wire passes in every row. The tree builder builds only the
 leaf nets below the taps. ``hclk`` has its own local tree behind a second
 mux. When ``test_mode`` is high that mux takes the sample root, tapped from
 the east H-tree branch, so that in shift the ``hclk`` registers are clocked

@@ -137,8 +137,12 @@ proc driver_chain {net} {
 # Trunk rule
 # ==================================================================
 
-create_ndr -name clock_trunk -spacing {M6:M7 *2} -width {M6:M7 *2}
-
+# The trunk takes the plain rule. M6 and M7 allow only widths of 32,
+# 160, 288, 416 and 544 nm, so the double-width rule of run K7 broke
+# M6.W.3 and M7.W.3. The grid's M6 pads stand 216 nm apart across the
+# band, and only a minimum-width wire at the plain spacing finds a track
+# between them in every row: K7's wide trunk dropped to M4 under the pads
+# at about a dozen places on each net.
 set trunk_nets {}
 proc trunk_net {name} {
   set net [new_net $name]
@@ -217,10 +221,6 @@ foreach x $tap_x index {0 1 2 3 4 5 6 7} {
   set net [trunk_net clock_tap_$index]
   lappend clock_cells [new_buffer clock_tap_$index $trunk_cell [lindex $h2_nets [expr {$index / 2}]] $net $x $tap_y]
   lappend tap_nets $net
-}
-
-foreach net $trunk_nets {
-  assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # ==================================================================

@@ -84,6 +84,59 @@ add_pdn_connect -grid memories -layers {M4 M7} -cut_pitch {0.08 0.08}
 pdngen
 
 # ==================================================================
+# M6 pads of the split cuts
+# ==================================================================
+
+# Each split V6 cut brings its own M6 pad, and pdngen adds M6 pieces
+# between them, so that the pads of one stack stand 10 to 26 nm apart
+# against the 40 nm of M6.S.2 (run K7). One M6 rectangle over each row
+# of pads closes the gaps and keeps the shape a rectangle.
+proc merge_m6_pads {net_name} {
+  set block [ord::get_db_block]
+  set m6    [[ord::get_db_tech] findLayer M6]
+  set count 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set rows {}
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || ![string match via6_7_* [$via getName]]} continue
+      } elseif {[$box getTechLayer] ne $m6} {
+        continue
+      }
+      dict lappend rows [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    dict for {center boxes} $rows {
+      set boxes [lsort -integer -index 0 $boxes]
+      set group {}
+      foreach box [concat $boxes [list {}]] {
+        if {[llength $group] && ([llength $box] == 0 || [lindex $box 0] > [lindex $group 2] + 100)} {
+          if {[lindex $group 4] > 1} {
+            lassign $group x1 y1 x2 y2
+            odb::dbSBox_create $swire $m6 $x1 $y1 $x2 $y2 STRIPE
+            incr count
+          }
+          set group {}
+        }
+        if {[llength $box] == 0} break
+        lassign $box x1 y1 x2 y2
+        if {![llength $group]} {
+          set group [list $x1 $y1 $x2 $y2 1]
+        } else {
+          lassign $group gx1 gy1 gx2 gy2 n
+          set group [list [expr {min($gx1, $x1)}] [expr {min($gy1, $y1)}] \
+            [expr {max($gx2, $x2)}] [expr {max($gy2, $y2)}] [expr {$n + 1}]]
+        }
+      }
+    }
+  }
+  puts "M6 pad rows merged on $net_name: $count"
+}
+merge_m6_pads VDD
+merge_m6_pads VSS
+
+# ==================================================================
 # Checks
 # ==================================================================
 
