@@ -287,8 +287,9 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place $(TOP)/4_1_global_place.odb
 TOP_TREE     := $(TOP_PR) flow/tree_checkpoint.tcl
 
 # The top finishes straight from its detailed route. The repair stage
-# on the extracted layout (TOP_FINISH_FROM=6_3_eco) stops on EST-0104,
-# since the resizer cannot work on parasitics read from a SPEF.
+# on the extracted layout (TOP_FINISH_FROM=6_3_eco) sizes cells and adds
+# hold buffers, but its detailed route of the changed nets stopped on
+# broken connections of nets that it had not touched (run K7 trials).
 TOP_FINISH_FROM ?= 6_2_detail_route
 LANE_LATENCY := $(TOP)/reports/lane_latency.txt
 

@@ -1,11 +1,30 @@
 # ------------------------------------------------------------------
 # eco_top.tcl
-# Top hold repair on the extracted routed layout
+# Top timing repair on the extracted routed layout
 # ------------------------------------------------------------------
 
 source flow/common.tcl
 source flow/tree_checkpoint.tcl
-open_tree_checkpoint 6_2_detail_route
+
+# As open_tree_checkpoint, without the placement estimate. Setup
+# repair stops on EST-0104 once that estimate has been made, even with
+# every net's parasitics read from a SPEF after it.
+read_db $build_dir/6_2_detail_route.odb
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+set_wire_models
+set_propagated_clock [all_clocks]
+set clock_tree_built 1
+read_sdc $sdc_file
+
+set scan_enable [get_ports $scan_enable_port]
+unset_case_analysis $scan_enable
+set add {}
+foreach clock [all_clocks] {
+  if {[$clock is_virtual]} continue
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 $scan_enable {*}$add
+  set add -add_delay
+}
 use_flavours {L SL}
 
 set block [ord::get_db_block]
@@ -21,17 +40,18 @@ proc extracted_parasitics {} {
   }
 }
 
-# Every routed net with the cells on it, their masters and places, to
-# find the nets that repair touched
+# Every routed net with the shapes of the pins on it, to find the nets
+# whose wires no longer meet their pins. A Vt twin has the same pin
+# shapes, so its nets keep their wires.
 proc net_state {} {
   set state {}
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set pins {}
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
+      set box [$iterm getBBox]
+      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
     dict set state [$net getName] [lsort $pins]
   }
@@ -52,13 +72,43 @@ remove_fillers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 global_route -start_incremental
 set before [net_state]
+set widths {}
+foreach inst [$block getInsts] {
+  dict set widths [$inst getName] [[$inst getMaster] getWidth]
+}
 
-# Hold at FF in functional mode. Setup repair stops on EST-0104 with
-# parasitics read from a SPEF (run K4), and hold repair does not.
+# Setup at SS by sizing and Vt alone, so that no net changes. Buffering
+# on the routed layout stops on RSZ-0074 where a net has no global
+# route, and buffer removal crashed.
+set setup_margin 5
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap"
+
+# Hold at FF in functional mode. Hold repair needs an estimate for the
+# nets that it adds, so the placement estimate is made here and the
+# extracted parasitics are read over it again. Sizing changed no net,
+# so the SPEF still names every one.
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/6_3_eco_input.spef
+}
 set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
+# Legalization would also turn every flipped cell back to its row's
+# orientation, which moves its pins off their wires. Every cell that
+# kept its width is locked, so that only new and widened cells move.
+set kept {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $widths $name]} continue
+  if {[dict get $widths $name] != [[$inst getMaster] getWidth]} continue
+  lappend kept $inst [$inst getPlacementStatus]
+  $inst setPlacementStatus LOCKED
+}
 detailed_placement
+foreach {inst status} $kept {
+  $inst setPlacementStatus $status
+}
 check_placement -verbose
 global_connect
 
