@@ -36,6 +36,7 @@ L5    cd1a6f1  lane   sign-off     +22.1     0        +2.0   0         0    3,68
 K6a   --       top    global rte   -262.5    -24,897  -1.1   0         --   16,058       top_k6.rst
 K6    1d27950  top    detail rte   +4.3      0        +10.0  0         949  16,099       top_k6.rst
 K6c   --       top    detail rte   -10.0     -16.2    +10.0  0         --   16,097       top_k6.rst
+K7    183948d  top    sign-off     -152.5    -36,579  -68.7  0         1    16,005       top_k7.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -58,6 +59,11 @@ timing is the sign-off's (setup at SS in func, hold in shift), its DRC
 figure the router's last markers, and its area the cells and macros
 without fill. K5 ran the sign-off again on K4's database with the crossing
 and unread-input entries, and recorded its figures in runs/signoff.csv.
+K7 is the first top routed with the grid's single V6 cuts. Its timing is
+the sign-off's (setup at SS in func, hold at FF in func), its DRC figure
+the router's last marker, and its area the cells and macros without fill
+as reported before the global route's repair rounds. Its sign-off recorded its figures in
+runs/signoff.csv.
 L5 ran the lane's sign-off again on the L3 database after the top's RTL
 changes, which the lane's testbench reaches, and ended in SIGNOFF PASS.
 K6a is K6's first global route with an earlier version of its script (see

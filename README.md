@@ -12,10 +12,9 @@ eight hardened `lane` partitions under the `craterellus` top.
 
 ![Routed top: eight lanes along the south edge, the slab of top cells above them and the 32 macros along the north edge](runs/pictures/top_final.png)
 
-The picture shows the routed top of run K4 (commit c4dcf4f): the eight lane
-blocks along the south edge, the slab of top cells above them (solver and
-register file in the middle), and each lane's four histogram macros in two
-facing pairs along the north edge.
+The picture shows the routed top of run K7 (commit 183948d): the eight lane
+blocks along the south edge, the slab of top cells above them, and each
+lane's four histogram macros in two facing pairs along the north edge.
 
 ## Status
 
@@ -23,13 +22,13 @@ The **lane partition is signed off**: the installed `signoff` gave
 `SIGNOFF PASS lane` on commit 3ef1710 (run L3), again after a rebuild from
 a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
 byte), and again on commit cd1a6f1 after the top's RTL changes (run L5).
-The **top level is not signed off**. Its only routed database is that of
-run K4, whose sign-off (run K5) ended in SIGNOFF FAIL with eight checks
-open on `signoff/pending`, each with its figure. The clock meets its skew
-limit but not its insertion limit. Run K6 rebuilt the top with a fix for
-each of those misses and met setup and hold on the routed estimate, but its
-detailed route stalled at 949 markers and was stopped, so none of the fixes
-has been through an extracted sign-off yet (runs/top_k6.rst). The RTL was
+The **top level is not signed off**. Its latest routed database is that of
+run K7 (commit 183948d), which routed to one marker and whose sign-off ended
+in SIGNOFF FAIL with 21 checks passed and the rest open on
+`signoff/pending`, each with its figure (runs/top_k7.rst). Its setup, hold
+and port-skew misses come from the extracted clock tree, whose H-tree
+reaches the west lanes 30 to 45 ps after the east ones. The clock meets its
+skew limit inside every lane but not its insertion limit. The RTL was
 frozen at commit 8c1773c and changed since for three reasons from the
 sign-off (section Freeze).
 
@@ -45,20 +44,21 @@ measured so far. Each figure names its run, and the run table
 | Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
 | Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3, L4 |
-| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -345.5 ps (func, SS), hold -12.5 ps (func, FF), -316 ps (shift); routed estimate of K6 setup +4.3 ps, hold +10.0 ps | K4, K6 |
-| Flat timing across the hierarchy | 888.9 ps | setup -574.3 ps, hold -12.5 ps (func); hold -317.4 ps (shift) | K4 |
-| Insertion delay from the corner pin | at most 600 ps | lanes 597 to 641 ps, top registers up to 672 ps (extracted) | K4 |
-| Skew across a lane and its macros | at most 100 ps | 12 to 25 ps (extracted) | K4 |
-| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 44.7% | L3, K4 |
-| Channels between lanes | at most 12 um | 3.9 to 4 um | K4 |
-| Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K4 |
-| SLVT share | at most 28% of cells | lane 2.9%, top 0.0% | L3, K4 |
-| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K4 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 2.57% VDD, 2.71% VSS | L3, K4 |
-| DRC and LVS | clean | lane clean; top LVS clean, DRC 56,711 V6 spacing markers in the grid's vias, 3 routing markers on M6 | L3, K4 |
+| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -152.5 ps (func, SS), hold -68.7 ps (func and shift, FF) | K7 |
+| Flat timing across the hierarchy | 888.9 ps | setup -152.5 ps (func, SS), hold -68.7 ps (func and shift, FF) | K7 |
+| Insertion delay from the corner pin | at most 600 ps | lanes 622 to 697 ps, top registers 613 to 703 ps (extracted) | K7 |
+| Skew across a lane and its macros | at most 100 ps | 12 to 18 ps (extracted) | K7 |
+| Skew at the output port registers (sign-off) | 44.4 ps | 58.3 ps at SS | K7 |
+| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 44.9% | L3, K7 |
+| Channels between lanes | at most 12 um | 3.9 to 4 um | K7 |
+| Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K7 |
+| SLVT share | at most 28% of cells | lane 2.9%, top 0.1% | L3, K7 |
+| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K7 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 2.48% VDD, 2.21% VSS | L3, K7 |
+| DRC and LVS | clean | lane clean; top LVS clean, DRC 65,456 M6 spacing markers at the grid's split V6 cuts and 56 width markers on the trunk, 1 routing marker on M6 | L3, K7 |
 | Coverage of the RTL | 90% lines and branches | 98.4% lines, 97.5% branches | M4 |
-| Power at SS in the workload | none | lane 16.9 mW, top 324.3 mW with the macros' 46.4 mW | L3, K5 |
-| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K4 |
+| Power at SS in the workload | none | lane 16.9 mW, top 323.8 mW with the macros' 46.4 mW | L3, K7 |
+| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K7 |
 
 ### Closed
 
@@ -76,6 +76,10 @@ measured so far. Each figure names its run, and the run table
 - The top's floorplan with the macros along the north edge, which routes
   (0 overflow), and the top from synthesis to GDS with its scan chains,
   trunk and H-tree, and per-lane clock report.
+- The top's detailed route with the grid's single V6 cuts, which
+  converged to one marker (run K7), and its sign-off's crossings,
+  equivalence, RTL, LVS, gate-level simulation, power, coverage and mutant
+  checks.
 - Own checks in `make signoff`, each shown to fail on a bad input: scan
   shift test of both levels, four-state reset check, floorplan targets on
   placed and final databases, routed-database check (SLVT share, layers),
@@ -83,36 +87,30 @@ measured so far. Each figure names its run, and the run table
 
 ### Open
 
-- The top's detailed route with the changes of run K6 (949 markers, mostly
-  M3 shorts, when it was stopped after 14 rounds). A second route with the
-  old clock layers started the same way, and the cause found is the grid's
-  new via pitch, which moved the V2 and V3 cuts of 12,432 stacks off the M3
-  tracks. The grid now gives V6 alone its pitch (commit 4178bad). That grid
-  has not been routed.
-- Top sign-off (run K4): setup -345.5 ps on the sequencer and register file
-  paths to the far lanes, hold in shift mode between the sample and bus
-  trees (-316 ps), slew behind the unbuffered `scan_clk` net to the bus
-  clock mux (747 pins), IR drop 2.6 to 2.7% at the northwest macros, the
-  scan port gates that the RTL does not hold (equivalence and RTL check),
-  245 register names lost in synthesis, three routing markers at the
-  `clk_smp` pin, V6 spacing in the core grid's stacked vias (56,711 DRC
-  markers), and the crossing entries and unread-input entry added after
-  the run. Every item stands in `signoff/pending`.
-- Setup repair on the extracted layout stops on EST-0104. The post-route
-  stage (`flow/eco_top.tcl`) now repairs hold only, which works on the
-  extracted parasitics (run K4's database, -12.5 ps to +5.0 ps with 116
-  buffers, before rerouting), but it is not in the default flow and has not
-  been routed.
-- Insertion is 5 to 72 ps over 600 ps: the trunk's extracted stages take 50
-  to 86 ps each.
+- Top sign-off (run K7): setup -152.5 ps and hold -68.7 ps between the
+  top's register groups, and skew of 58.3 ps at the output port registers,
+  all from the extracted H-tree, whose west half is 30 to 45 ps later than
+  the east because its routed nets leave M6 for M4 at many places; the
+  tree stage balances its groups on placement parasitics. Slew on 412 pins
+  and one capacitance miss, not yet traced. IR drop 2.48% on VDD and 2.21%
+  on VSS at the west macros. 65,456 M6 spacing markers where the grid's
+  single V6 cuts bring their own M6 pads, and 56 width markers on the
+  double-width trunk; both are fixed in the scripts since the run but not
+  yet routed. One M6 spacing marker between the grid and an H-tree net.
+  Every item stands in `signoff/pending`.
+- Insertion is 13 to 103 ps over 600 ps (run K7).
+- The repair stage on the extracted layout (`flow/eco_top.tcl`) sizes
+  cells for setup and adds hold buffers, but the detailed route of the
+  changed nets stopped on broken connections of untouched nets, so it is
+  not in the default flow (runs/top_k7.rst, section 3).
 - The outline is 2.23:1 against about 2.5:1 (review R4-4), and the lane's
   utilization after repair is 59.5% against 58%.
 - The converter input's reference (review R3-1): the block relies on the
   chip balancing the converter's launch to the port registers' mean
   arrival.
-- `make signoff` from a clean checkout was run in full for the lane only
-  (L4). The top's part ran in the working build of K4, stage by stage with
-  make; a clean rebuild of the top was started but not finished.
+- `make signoff` from a clean checkout was run in full for the lane (L4).
+  For the top it was started on a clean clone of commit 183948d (run K7r)
+  and had not finished when these figures were written.
 - Mutant survivors that no port-level test could separate are listed in
   runs/function.rst and runs/lane_full_pass.rst.
 
