@@ -87,10 +87,10 @@ pdngen
 # M6 pads of the split cuts
 # ==================================================================
 
-# Each split V6 cut brings its own M6 pad, and pdngen adds M6 pieces
-# between them, so that the pads of one stack stand 10 to 26 nm apart
-# against the 40 nm of M6.S.2 (run K7). One M6 rectangle over each row
-# of pads closes the gaps and keeps the shape a rectangle.
+# Each split V6 cut brings its own M6 pad, below the layer's minimum
+# area, and the router patched each pad with fill that stood 10 to 18 nm
+# from the next, against the 40 nm of M6.S.2 (run K7). One M6 rectangle
+# over each row of pads meets the area and leaves no gap.
 proc merge_m6_pads {net_name} {
   set block [ord::get_db_block]
   set m6    [[ord::get_db_tech] findLayer M6]
