@@ -88,9 +88,9 @@ pdngen
 # ==================================================================
 
 # Each split V6 cut brings its own M6 pad, below the layer's minimum
-# area, and the router patched each pad with fill that stood 10 to 18 nm
-# from the next, against the 40 nm of M6.S.2 (run K7). One M6 rectangle
-# over each row of pads meets the area and leaves no gap.
+# area, and pdngen pads each with fill that stands 10 to 18 nm from the
+# next, against the 40 nm of M6.S.2 (run K7). One M6 rectangle over each
+# row of pads covers them all and leaves no gap.
 proc merge_m6_pads {net_name} {
   set block [ord::get_db_block]
   set m6    [[ord::get_db_tech] findLayer M6]

@@ -104,9 +104,9 @@ sign-off's summary.
 
 The V6 spacing markers of run K4 (56,711) are gone. In their place the
 single V6 cuts each bring an M6 pad of their own, 54 x 32 nm, below the
-layer's minimum area of 0.0022 um2. The router patched every pad with
-fill (93,094 fill shapes on the supply nets), and the patches stand 10
-to 18 nm from the next pad, against the 40 nm of M6.S.2. The M6.W.3 and M7.W.3 markers lie on the trunk, whose
+layer's minimum area of 0.0022 um2. pdngen adds fill to every pad
+(93,094 fill shapes on the supply nets), and the fill stands 10 to 18 nm
+from the next pad, against the 40 nm of M6.S.2. The M6.W.3 and M7.W.3 markers lie on the trunk, whose
 rule doubles the width, and the deck forbids a width that is an even
 multiple of the minimum. The port skew is the same spread of the tree
 seen at the ``ddc_data`` registers, which stand over every lane.
@@ -134,12 +134,13 @@ sizing, the locking and the pin-shape comparison for a later attempt.
 
 Each M6 pad row of a split V6 stack is now covered by one M6 rectangle
 (``merge_m6_pads`` in the grid script), which merged 7,620 rows on VDD and
-7,888 on VSS and meets the minimum area, so the router has nothing to
-patch. The kit's deck was run on a 70 x 35 um clip of the grid alone,
-before routing, around the first M6.S.2 marker of K7, with and without
-the merge. Neither clip had an M6.S.2 marker, since the patches that
-break the rule come from the router, so the fix is shown only by a routed
-run.
+7,888 on VSS. The kit's deck was run on a 70 x 35 um clip of the merged
+grid alone, before routing, around the first M6.S.2 marker of K7, and
+found no M6.S.2 marker. The clip meant as the control without the merge
+was taken from a grid database that a later make had already rebuilt
+with the merge, so it shows the same, and no unmerged clip before
+routing was checked. K7's own sample window holds the unmerged shapes and
+the marker.
 
 The trunk now takes the plain rule. The technology LEF allows M6 and M7
 widths of 32, 160, 288, 416 and 544 nm only, so the doubled 64 nm was
