@@ -98,6 +98,11 @@ measured so far. Each figure names its run, and the run table
   double-width trunk; both are fixed in the scripts since the run but not
   yet routed. One M6 spacing marker between the grid and an H-tree net.
   Every item stands in `signoff/pending`.
+- The trunk takes the plain routing rule since run K7, in place of the
+  plan's double width and spacing, which the layers' width table does not
+  allow. This change of the plan has not been reviewed. Run K8, the top
+  rebuilt from the grid with both fixes (commit 68d4245), had not finished
+  when these figures were written.
 - Insertion is 13 to 103 ps over 600 ps (run K7).
 - The repair stage on the extracted layout (`flow/eco_top.tcl`) sizes
   cells for setup and adds hold buffers, but the detailed route of the
