@@ -37,6 +37,8 @@ K6a   --       top    global rte   -262.5    -24,897  -1.1   0         --   16,0
 K6    1d27950  top    detail rte   +4.3      0        +10.0  0         949  16,099       top_k6.rst
 K6c   --       top    detail rte   -10.0     -16.2    +10.0  0         --   16,097       top_k6.rst
 K7    183948d  top    sign-off     -152.5    -36,579  -68.7  0         1    16,005       top_k7.rst
+L6    183948d  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k7.rst
+K7r   183948d  top    detail rte   -41.5     --       +10.0  0         1    --           top_k7.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -63,7 +65,10 @@ K7 is the first top routed with the grid's single V6 cuts. Its timing is
 the sign-off's (setup at SS in func, hold at FF in func), its DRC figure
 the router's last marker, and its area the cells and macros without fill
 as reported before the global route's repair rounds. Its sign-off recorded its figures in
-runs/signoff.csv.
+runs/signoff.csv. L6 and K7r are ``make signoff`` on a clean clone of
+the same commit: the lane signed off again, and the top's row gives the
+routed estimate and the router's marker count at the time of the record,
+with its detailed route still running.
 L5 ran the lane's sign-off again on the L3 database after the top's RTL
 changes, which the lane's testbench reaches, and ended in SIGNOFF PASS.
 K6a is K6's first global route with an earlier version of its script (see

@@ -153,7 +153,28 @@ H-tree on M6 and M7 and both halves alike. Both fixes start run K8, which
 had not finished at the time of this record. Balancing the groups on
 extracted delays has not been tried.
 
-5 Own checks
+5 Rebuild from a clean checkout
+==============================
+
+``make signoff`` was started on a clean clone of commit 183948d with an
+empty build folder (run K7r). The lane part rebuilt the lane from
+synthesis, ran its own checks and ended in ``SIGNOFF PASS lane`` with
+setup +22.1 ps, hold +2.0 ps and 16.9 mW (run L6). Its netlist is the
+same, byte for byte, as that of the working build. Its floorplan check
+failed on the lane's utilization (59.5% against 58%), which is pending.
+
+The top part rebuilt the top from synthesis. The synthesized netlist and
+the reported figures of every stage up to the global route equal those of
+the working build, but the global route did not: K7r took 31 rounds and
+1,135,715 um where K7 took 30 and 1,126,132 um, and read hold -6.4 ps
+before repair where K7 read +4.8 ps. The first routing stage that runs on
+eight threads is therefore not repeatable here, although every script
+fixes the thread count. After its repair rounds K7r read setup -41.5 ps
+and hold +10.0 ps on the routed estimate. Its detailed route started
+from 61,367 markers and was down to one marker after 55 rounds, still
+running, when this record was written; its sign-off had not run.
+
+6 Own checks
 ============
 
 The project's own checks ran on K7's final database with make, each as in

@@ -21,7 +21,8 @@ lane's four histogram macros in two facing pairs along the north edge.
 The **lane partition is signed off**: the installed `signoff` gave
 `SIGNOFF PASS lane` on commit 3ef1710 (run L3), again after a rebuild from
 a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
-byte), and again on commit cd1a6f1 after the top's RTL changes (run L5).
+byte), again on commit cd1a6f1 after the top's RTL changes (run L5), and in
+`make signoff` on a clean clone of commit 183948d (run L6).
 The **top level is not signed off**. Its latest routed database is that of
 run K7 (commit 183948d), which routed to one marker and whose sign-off ended
 in SIGNOFF FAIL with 21 checks passed and the rest open on
@@ -113,9 +114,12 @@ measured so far. Each figure names its run, and the run table
 - The converter input's reference (review R3-1): the block relies on the
   chip balancing the converter's launch to the port registers' mean
   arrival.
-- `make signoff` from a clean checkout was run in full for the lane (L4).
-  For the top it was started on a clean clone of commit 183948d (run K7r)
-  and had not finished when these figures were written.
+- `make signoff` from a clean checkout: on a clean clone of commit
+  183948d the lane signed off again (run L6), and the top (run K7r) was in
+  its last rounds of detailed routing, one marker left, with its own
+  checks and sign-off not yet run, when these figures were written. K7r's
+  global route differs from K7's on the same inputs, so that stage does not
+  repeat exactly at eight threads.
 - Mutant survivors that no port-level test could separate are listed in
   runs/function.rst and runs/lane_full_pass.rst.
 
