@@ -39,6 +39,7 @@ K6c   --       top    detail rte   -10.0     -16.2    +10.0  0         --   16,0
 K7    183948d  top    sign-off     -152.5    -36,579  -68.7  0         1    16,005       top_k7.rst
 L6    183948d  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k7.rst
 K7r   183948d  top    detail rte   -41.5     --       +10.0  0         1    --           top_k7.rst
+K8    68d4245  top    global rte   +5.9      0        +8.7   0         --   --           top_k7.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -68,7 +69,10 @@ as reported before the global route's repair rounds. Its sign-off recorded its f
 runs/signoff.csv. L6 and K7r are ``make signoff`` on a clean clone of
 the same commit: the lane signed off again, and the top's row gives the
 routed estimate and the router's marker count at the time of the record,
-with its detailed route still running.
+with its detailed route still running. K8 rebuilt the top from the grid
+with the merged pads and the plain trunk rule; its row is the routed
+estimate after the global route's repair, and its detailed route was
+running when the record was written.
 L5 ran the lane's sign-off again on the L3 database after the top's RTL
 changes, which the lane's testbench reaches, and ended in SIGNOFF PASS.
 K6a is K6's first global route with an earlier version of its script (see
