@@ -38,7 +38,7 @@ K6    1d27950  top    detail rte   +4.3      0        +10.0  0         949  16,0
 K6c   --       top    detail rte   -10.0     -16.2    +10.0  0         --   16,097       top_k6.rst
 K7    183948d  top    sign-off     -152.5    -36,579  -68.7  0         1    16,005       top_k7.rst
 L6    183948d  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k7.rst
-K7r   183948d  top    detail rte   -41.5     --       +10.0  0         1    --           top_k7.rst
+K7r   183948d  top    sign-off     -145.9    -34,060  -61.3  0         1    --           top_k7.rst
 K8    68d4245  top    global rte   +5.9      0        +8.7   0         --   --           top_k7.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
@@ -68,8 +68,8 @@ the router's last marker, and its area the cells and macros without fill
 as reported before the global route's repair rounds. Its sign-off recorded its figures in
 runs/signoff.csv. L6 and K7r are ``make signoff`` on a clean clone of
 the same commit: the lane signed off again, and the top's row gives the
-routed estimate and the router's marker count at the time of the record,
-with its detailed route still running. K8 rebuilt the top from the grid
+sign-off's slack, run apart from the make's own sign-off, whose last check
+was still running at the time of the record. K8 rebuilt the top from the grid
 with the merged pads and the plain trunk rule; its row is the routed
 estimate after the global route's repair, and its detailed route was
 running when the record was written.

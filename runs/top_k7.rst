@@ -173,8 +173,30 @@ before repair where K7 read +4.8 ps. The first routing stage that runs on
 eight threads is therefore not repeatable here, although every script
 fixes the thread count. After its repair rounds K7r read setup -41.5 ps
 and hold +10.0 ps on the routed estimate. Its detailed route started
-from 61,367 markers and was down to one marker after 55 rounds, still
-running, when this record was written; its sign-off had not run.
+from 61,367 markers and ended with one after 58 rounds. The installed
+sign-off was run on its final database ahead of the one in the make, with
+``-j 7``, and gave figures close to K7's, which are given in the
+following table. Its pending rows are those of commit 183948d, so it also
+failed the three rows that K7 showed to be closed.
+
+============================  ========  ========
+Figure                        K7        K7r
+============================  ========  ========
+setup, func, SS (ps)          -152.5    -145.9
+hold, func and shift, FF (ps) -68.7     -61.3
+slew, pins over at SS         412       586
+port skew at SS (ps)          58.3      58.4
+IR drop VDD / VSS (%)         2.48/2.21 2.48/2.21
+routing markers               1         1
+lanes' insertion (ps)         622-697   563-654
+============================  ========  ========
+
+Lanes 2 and 3 are the latest in both runs and the eastern lanes the
+earliest, so the spread follows the H-tree's west half in both, and only
+its size changed with the route. DRC found the same three rules: 65,024
+M6.S.2, 57 M6.W.3 and 22 M7.W.3 markers on the sampled windows. The
+sign-off's last check (faults) and the make's own checks after the scan
+test were still running when this record was written.
 
 6 Own checks
 ============

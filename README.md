@@ -115,11 +115,12 @@ measured so far. Each figure names its run, and the run table
   chip balancing the converter's launch to the port registers' mean
   arrival.
 - `make signoff` from a clean checkout: on a clean clone of commit
-  183948d the lane signed off again (run L6), and the top (run K7r) was in
-  its last rounds of detailed routing, one marker left, with its own
-  checks and sign-off not yet run, when these figures were written. K7r's
-  global route differs from K7's on the same inputs, so that stage does not
-  repeat exactly at eight threads.
+  183948d the lane signed off again (run L6), and the top (run K7r) routed
+  to one marker, and its sign-off, run beside the make's, gave setup
+  -145.9 ps and hold -61.3 ps with the same causes as K7. The make's own
+  top checks and sign-off had not ended when these figures were written.
+  K7r's global route differs from K7's on the same inputs, so that stage
+  does not repeat exactly at eight threads.
 - Mutant survivors that no port-level test could separate are listed in
   runs/function.rst and runs/lane_full_pass.rst.
 
