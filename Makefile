@@ -391,6 +391,18 @@ views-top: $(TOP_HANDOFF)
 handoff-lane: $(LANE_HANDOFF)
 handoff: views-lane handoff-lane views-top
 
+# The kit's macro views carry power tables of their own, which the
+# sign-off's power and drop runs would count on top of the
+# specification's figure per macro, so they read a copy without them
+MACRO_LIBS := $(foreach name,fakeregfile_128x64 fakeregfile_64x64,build/macros/$(name).lib)
+
+.PHONY: macro-libs
+macro-libs: $(MACRO_LIBS)
+
+build/macros/%.lib: scripts/macro_liberty.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib
+	@mkdir -p $(dir $@)
+	python3 $< $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
 $(LANE_VIEWS)/lane.gds: $(LANE)/6_final.gds
 	@mkdir -p $(dir $@)
 	cp $< $@

@@ -41,7 +41,7 @@ signoff-lane:
 signoff-top:
 	$(MAKE) gds-top
 	status=0; \
-	for target in views-top clock-report scan-test-top flat-timing check-routed-top check-final-top xcheck; do \
+	for target in macro-libs views-top clock-report scan-test-top flat-timing check-routed-top check-final-top xcheck; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
 	signoff run signoff/craterellus.toml --out build/signoff/craterellus || status=1; \

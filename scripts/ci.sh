@@ -56,7 +56,7 @@ check flow_lane make ci-flow
 
 # Constraints and taps before routing
 check early_lane signoff_check early_lane signoff/lane.toml --early build/lane/4_1_global_place.odb --out $out/early_lane
-check synth_top make synth-top build/lane/views/lane.lef build/lane/views/lane_ff.lib build/lane/views/lane_tt.lib
+check synth_top make synth-top build/lane/views/lane.lef build/lane/views/lane_ff.lib build/lane/views/lane_tt.lib macro-libs
 check early_top signoff_check early_top signoff/craterellus.toml --early build/craterellus/1_synth.v --out $out/early_top
 
 echo

@@ -62,13 +62,19 @@ lef  = "build/lane/views/lane.lef"
 gds  = "build/lane/6_final.gds"
 lib  = { slow = "build/lane/views/lane_ss.lib", typical = "build/lane/views/lane_tt.lib", fast = "build/lane/views/lane_ff.lib" }
 
+# The memories have one typical view, which serves every corner. Its
+# copy without power tables (make macro-libs) lets the power and drop
+# runs count the specification's figure alone.
+
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
+lib   = { slow = "build/macros/fakeregfile_128x64.lib", typical = "build/macros/fakeregfile_128x64.lib", fast = "build/macros/fakeregfile_128x64.lib" }
 
 [[macro]]
 name  = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
+lib   = { slow = "build/macros/fakeregfile_64x64.lib", typical = "build/macros/fakeregfile_64x64.lib", fast = "build/macros/fakeregfile_64x64.lib" }
 
 # ------------------------------------------------------------------
 # Scan
