@@ -41,18 +41,22 @@ report_stage 6_1_global_route_before_repair
 # Nets that the placement estimate read short came out long once
 # routed: in run K4 one buffer drove hist_addr to five lanes through
 # 118 fF and 0.8 ns of wire. Slew, capacitance and setup are repaired
-# on the routed wires, and hold with the flow's margin.
+# on the routed wires, and hold with the flow's margin. The extracted
+# slews of run K7 stood up to a third above this estimate on 412 pins
+# where the estimate had 14 over, so slew and capacitance keep a margin.
 use_flavours {L SL}
 
 set setup_margin 5
 set hold_margin  10
+set slew_margin  25
+set cap_margin   10
 
 # The rerouted nets of a round can come out longer than their
 # estimate, so a second round takes up what the first left
 foreach round {1 2} {
   if {$round > 1 && [sta::worst_slack_cmd max] >= 0} break
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   detailed_placement

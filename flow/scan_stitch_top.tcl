@@ -259,6 +259,58 @@ set bus  [keep_synchronizers [chain_order $flops(hclk_root) increasing]]
 lassign [stitch $bus $head scan_chain_17] bus_tail bus_wire
 chain_tail 17 $bus_tail
 puts $channel [format "%-6d %-10s %6d %10.1f" 17 hclk_root [llength $bus] $bus_wire]
+
+# ==================================================================
+# Repeaters on the bus chain's head
+# ==================================================================
+
+# The bus flops stand at the east end and scan_in[17] enters on the
+# west edge. The port gate's output is constant in functional mode,
+# so repair leaves its 420 um net alone, and in shift the first SI pin
+# saw 1.48 ns against 0.32 ns (run K7). Repeaters go in on the line
+# from the gate to that flop.
+set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set repeater_spacing 60.0
+
+proc repeat_net {net prefix} {
+  set driver ""
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] != 1} {
+    error "[$net getName] needs one driver and one load"
+  }
+  set load [lindex $loads 0]
+  lassign [center [$driver getInst]] x0 y0
+  lassign [center [$load getInst]] x1 y1
+  set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
+  set count  [expr {int(ceil($length / $::repeater_spacing)) - 1}]
+
+  $load disconnect
+  set input $net
+  for {set index 0} {$index < $count} {incr index} {
+    set name   ${prefix}_$index
+    set buffer [odb::dbInst_create $::block $::repeater_master $name]
+    set output [odb::dbNet_create $::block ${name}_net]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set x [expr {$x0 + ($x1 - $x0) * ($index + 1) / ($count + 1)}]
+    set y [expr {$y0 + ($y1 - $y0) * ($index + 1) / ($count + 1)}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set input $output
+  }
+  $load connect $input
+  return $count
+}
+
+set count [repeat_net $head scan_head_17_repeater]
+puts $channel "chain 17 head: $count repeaters"
 close $channel
 puts [exec cat $report_dir/4_2_scan_chains.txt]
 
