@@ -216,11 +216,11 @@ foreach x $level2_x index {0 1 2 3} {
   lappend h2_nets $net
 }
 
+# Each last H-tree node drives the cells of its two taps directly. A
+# buffer at each tap cost 20 to 25 ps of the insertion budget (run K8).
 set tap_nets {}
-foreach x $tap_x index {0 1 2 3 4 5 6 7} {
-  set net [trunk_net clock_tap_$index]
-  lappend clock_cells [new_buffer clock_tap_$index $trunk_cell [lindex $h2_nets [expr {$index / 2}]] $net $x $tap_y]
-  lappend tap_nets $net
+foreach index {0 1 2 3 4 5 6 7} {
+  lappend tap_nets [lindex $h2_nets [expr {$index / 2}]]
 }
 
 # ==================================================================
