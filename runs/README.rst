@@ -39,7 +39,10 @@ K6c   --       top    detail rte   -10.0     -16.2    +10.0  0         --   16,0
 K7    183948d  top    sign-off     -152.5    -36,579  -68.7  0         1    16,005       top_k7.rst
 L6    183948d  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k7.rst
 K7r   183948d  top    sign-off     -145.9    -34,060  -61.3  0         1    --           top_k7.rst
-K8    68d4245  top    global rte   +5.9      0        +8.7   0         --   --           top_k7.rst
+K8    68d4245  top    sign-off     -154.5    -48,810  -12.8  0         2    16,076       top_k8.rst
+K9    b282181  top    global rte   -37.8     -308     +10.0  0         --   16,163       top_k8.rst
+K10   abce67e  top    global rte   -156.5    -784     +9.4   0         --   16,174       top_k8.rst
+K11   9a785a2  top    global rte   -181.7    -10,665  +9.9   0         --   16,286       top_k8.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -70,9 +73,13 @@ runs/signoff.csv. L6 and K7r are ``make signoff`` on a clean clone of
 the same commit: the lane signed off again, and the top's row gives the
 sign-off's slack, run apart from the make's own sign-off, whose last check
 was still running at the time of the record. K8 rebuilt the top from the grid
-with the merged pads and the plain trunk rule; its row is the routed
-estimate after the global route's repair, and its detailed route was
-running when the record was written.
+with the merged pads and the plain trunk rule. Its timing is the
+sign-off's, its DRC figure the router's last markers, and its area the
+cells and macros after the global route's repair. K9, K10 and K11 started
+from K8's placement with the fixes listed in the K8 record; their rows are
+the routed estimate after the global route's repair. K9 was stopped in
+detailed routing, since K10 carries its changes, and K10 and K11 were in
+detailed routing when the record was written.
 L5 ran the lane's sign-off again on the L3 database after the top's RTL
 changes, which the lane's testbench reaches, and ended in SIGNOFF PASS.
 K6a is K6's first global route with an earlier version of its script (see

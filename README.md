@@ -12,7 +12,7 @@ eight hardened `lane` partitions under the `craterellus` top.
 
 ![Routed top: eight lanes along the south edge, the slab of top cells above them and the 32 macros along the north edge](runs/pictures/top_final.png)
 
-The picture shows the routed top of run K7 (commit 183948d): the eight lane
+The picture shows the routed top of run K8 (commit 68d4245): the eight lane
 blocks along the south edge, the slab of top cells above them, and each
 lane's four histogram macros in two facing pairs along the north edge.
 
@@ -24,14 +24,14 @@ a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
 byte), again on commit cd1a6f1 after the top's RTL changes (run L5), and in
 `make signoff` on a clean clone of commit 183948d (run L6).
 The **top level is not signed off**. Its latest routed database is that of
-run K7 (commit 183948d), which routed to one marker and whose sign-off ended
-in SIGNOFF FAIL with 21 checks passed and the rest open on
-`signoff/pending`, each with its figure (runs/top_k7.rst). Its setup, hold
-and port-skew misses come from the extracted clock tree, whose H-tree
-reaches the west lanes 30 to 45 ps after the east ones. The clock meets its
-skew limit inside every lane but not its insertion limit. The RTL was
-frozen at commit 8c1773c and changed since for three reasons from the
-sign-off (section Freeze).
+run K8 (commit 68d4245), which routed to two markers and whose sign-off
+ended in SIGNOFF FAIL with 22 checks passed (runs/top_k8.rst). DRC, IR
+drop and the port-register skew now pass. Setup fails by 154.5 ps on the
+reset tree of `rst_top_n` and by 170.6 ps in flat timing on a lane input
+fed over 402 um of wire, hold by 12.8 ps, and two sinks of the clock tree
+stand 1.3 and 3.5 ps over the insertion limit. Each open item stands in
+`signoff/pending` with its figure. The RTL was frozen at commit 8c1773c and
+changed since for three reasons from the sign-off (section Freeze).
 
 The following table compares the specification's targets with the figures
 measured so far. Each figure names its run, and the run table
@@ -45,21 +45,21 @@ measured so far. Each figure names its run, and the run table
 | Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
 | Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3, L4 |
-| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -152.5 ps (func, SS), hold -68.7 ps (func and shift, FF) | K7 |
-| Flat timing across the hierarchy | 888.9 ps | setup -152.5 ps (func, SS), hold -68.7 ps (func and shift, FF) | K7 |
-| Insertion delay from the corner pin | at most 600 ps | lanes 622 to 697 ps, top registers 613 to 703 ps (extracted) | K7 |
-| Skew across a lane and its macros | at most 100 ps | 12 to 18 ps (extracted) | K7 |
+| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -154.5 ps (func, SS), hold -12.8 ps (func and shift, FF) | K8 |
+| Flat timing across the hierarchy | 888.9 ps | setup -170.6 ps (func, SS), hold -14.1 ps (func, FF) and -14.0 ps (shift, FF) | K8 |
+| Insertion delay from the corner pin | at most 600 ps | lanes 561 to 601 ps, top registers 554 to 604 ps (extracted) | K8 |
+| Skew across a lane and its macros | at most 100 ps | 12 to 18 ps (extracted) | K8 |
 | Skew at the output port registers (sign-off) | 44.4 ps | 58.3 ps at SS | K7 |
-| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 44.9% | L3, K7 |
-| Channels between lanes | at most 12 um | 3.9 to 4 um | K7 |
-| Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K7 |
-| SLVT share | at most 28% of cells | lane 2.9%, top 0.1% | L3, K7 |
-| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K7 |
+| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 45.0% | L3, K8 |
+| Channels between lanes | at most 12 um | 3.9 to 4 um | K8 |
+| Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K8 |
+| SLVT share | at most 28% of cells | lane 2.9%, top 0.1% | L3, K8 |
+| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K8 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 2.48% VDD, 2.21% VSS | L3, K7 |
-| DRC and LVS | clean | lane clean; top LVS clean, DRC 65,456 M6 spacing markers at the grid's split V6 cuts and 56 width markers on the trunk, 1 routing marker on M6 | L3, K7 |
+| DRC and LVS | clean | lane clean; top DRC and LVS clean, 2 routing markers (M3 spacing, M6 short at a lane's edge) | L3, K8 |
 | Coverage of the RTL | 90% lines and branches | 98.4% lines, 97.5% branches | M4 |
 | Power at SS in the workload | none | lane 16.9 mW, top 323.8 mW with the macros' 46.4 mW | L3, K7 |
-| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K7 |
+| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K8 |
 
 ### Closed
 
@@ -77,10 +77,13 @@ measured so far. Each figure names its run, and the run table
 - The top's floorplan with the macros along the north edge, which routes
   (0 overflow), and the top from synthesis to GDS with its scan chains,
   trunk and H-tree, and per-lane clock report.
-- The top's detailed route with the grid's single V6 cuts, which
-  converged to one marker (run K7), and its sign-off's crossings,
-  equivalence, RTL, LVS, gate-level simulation, power, coverage and mutant
-  checks.
+- The top's detailed route with the merged grid pads and the plain trunk
+  rule, which converged to two markers (run K8), and its sign-off's DRC,
+  IR drop, port-register skew, crossings, equivalence, RTL, LVS,
+  gate-level simulation, power, coverage, mutant and planted-fault checks.
+- The sign-off's power and drop runs read a copy of the macro Liberty
+  without the kit's power tables (`make macro-libs`), so each macro counts
+  the specification's 1.8 or 1.1 mW alone.
 - Own checks in `make signoff`, each shown to fail on a bad input: scan
   shift test of both levels, four-state reset check, floorplan targets on
   placed and final databases, routed-database check (SLVT share, layers),
@@ -88,23 +91,29 @@ measured so far. Each figure names its run, and the run table
 
 ### Open
 
-- Top sign-off (run K7): setup -152.5 ps and hold -68.7 ps between the
-  top's register groups, and skew of 58.3 ps at the output port registers,
-  all from the extracted H-tree, whose west half is 30 to 45 ps later than
-  the east because its routed nets leave M6 for M4 at many places; the
-  tree stage balances its groups on placement parasitics. Slew on 412 pins
-  and one capacitance miss, not yet traced. IR drop 2.48% on VDD and 2.21%
-  on VSS at the west macros. 65,456 M6 spacing markers where the grid's
-  single V6 cuts bring their own M6 pads, and 56 width markers on the
-  double-width trunk; both are fixed in the scripts since the run but not
-  yet routed. One M6 spacing marker between the grid and an H-tree net.
-  Every item stands in `signoff/pending`.
+- Top setup (run K8): -154.5 ps at the sign-off on the synchronous reset
+  `rst_top_n`, whose buffer tree crosses the band to the register file in
+  945 ps, and -170.6 ps in flat timing, where one buffer drives
+  `hist_addr[6]` to five lanes over 402 um of wire. The routed estimate
+  had read +5.9 ps. A register stage per lane column for the reset, which
+  would give its tree a cycle of its own, is an RTL change that has not
+  been made.
+- Top hold -12.8 ps at FF (run K8), between the solver's result registers
+  and the register file.
+- Slew on 504 pins at SS and one load of 100.7 fF against 92.2 fF (run
+  K8). The worst is the bus scan chain's head, which the scan stage now
+  repeats (commit b282181).
+- Insertion: lane 3's macros at 601.3 ps and one top register at 603.5 ps
+  against 600 ps (run K8). The tap buffers are gone since (commit abce67e).
+- Runs K10 (commit abce67e) and K11 (commit 9a785a2) were in detailed
+  routing when these figures were written. Their routed estimates came out
+  worse than K8's (-156.5 and -181.7 ps), because the top's leaf groups,
+  balanced by their means on placement parasitics, stand 60 to 70 ps apart
+  once routed (runs/top_k8.rst, section 5). The flow's global-route repair
+  is at commit 9a785a2's settings, which no run has yet signed off.
 - The trunk takes the plain routing rule since run K7, in place of the
   plan's double width and spacing, which the layers' width table does not
-  allow. This change of the plan has not been reviewed. Run K8, the top
-  rebuilt from the grid with both fixes (commit 68d4245), had not finished
-  when these figures were written.
-- Insertion is 13 to 103 ps over 600 ps (run K7).
+  allow. This change of the plan has not been reviewed.
 - The repair stage on the extracted layout (`flow/eco_top.tcl`) sizes
   cells for setup and adds hold buffers, but the detailed route of the
   changed nets stopped on broken connections of untouched nets, so it is
@@ -115,12 +124,14 @@ measured so far. Each figure names its run, and the run table
   chip balancing the converter's launch to the port registers' mean
   arrival.
 - `make signoff` from a clean checkout: on a clean clone of commit
-  183948d the lane signed off again (run L6), and the top (run K7r) routed
-  to one marker, and its sign-off, run beside the make's, gave setup
-  -145.9 ps and hold -61.3 ps with the same causes as K7. The make's own
-  top checks and sign-off had not ended when these figures were written.
-  K7r's global route differs from K7's on the same inputs, so that stage
-  does not repeat exactly at eight threads.
+  183948d the lane signed off again (run L6), the top (run K7r) routed to
+  one marker, and its own checks ran. The make's own top sign-off was
+  stopped with the session in its last check, so the top's figures of that
+  clone come from a sign-off run beside it on the same build (setup
+  -145.9 ps, hold -61.3 ps, the causes of K7). K7r's global route differs
+  from K7's on the same inputs, so that stage does not repeat exactly at
+  eight threads; K8's two detailed routes from one global route gave the
+  same markers round by round.
 - Mutant survivors that no port-level test could separate are listed in
   runs/function.rst and runs/lane_full_pass.rst.
 
