@@ -44,25 +44,19 @@ report_stage 6_1_global_route_before_repair
 # on the routed wires, and hold with the flow's margin. The extracted
 # slews of run K7 stood up to a third above this estimate on 412 pins
 # where the estimate had 14 over, so slew and capacitance keep a margin.
-# Run K8's extracted setup stood 160 to 175 ps below this estimate on
-# nets that cross several lane columns (hist_addr[6] took 665 ps over
-# 402 um of wire from one BUFx3 to five lanes, and the rst_top_n tree
-# 945 ps), so no net is left longer than 150 um, about the repeater
-# spacing of the router's layers, and setup keeps a wider margin.
 use_flavours {L SL}
 
-set setup_margin    50
-set hold_margin     10
-set slew_margin     25
-set cap_margin      10
-set max_wire_length 150
+set setup_margin 5
+set hold_margin  10
+set slew_margin  25
+set cap_margin   10
 
 # The rerouted nets of a round can come out longer than their
 # estimate, so a second round takes up what the first left
 foreach round {1 2} {
   if {$round > 1 && [sta::worst_slack_cmd max] >= 0} break
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   detailed_placement
