@@ -78,8 +78,9 @@ sign-off's, its DRC figure the router's last markers, and its area the
 cells and macros after the global route's repair. K9, K10 and K11 started
 from K8's placement with the fixes listed in the K8 record; their rows are
 the routed estimate after the global route's repair. K9 was stopped in
-detailed routing, since K10 carries its changes, and K10 and K11 were in
-detailed routing when the record was written.
+detailed routing, since K10 carries its changes, and so was K11, whose
+settings made the estimate worse and were reverted. K10 was in detailed
+routing when the record was written.
 L5 ran the lane's sign-off again on the L3 database after the top's RTL
 changes, which the lane's testbench reaches, and ended in SIGNOFF PASS.
 K6a is K6's first global route with an earlier version of its script (see

@@ -175,7 +175,7 @@ keeps 25% slew and 10% capacitance margins (commit b282181). The tap
 buffer between each last H-tree node and its tap's cells is gone (commit
 abce67e), which the tree stage estimated at 15 ps less to every sink. The
 routed repair now splits every net longer than 150 um and keeps 50 ps of
-setup margin (commit 9a785a2). The reset tree of ``rst_top_n`` reaches
+setup margin (commit 9a785a2, reverted after run K11). The reset tree of ``rst_top_n`` reaches
 every register of the band in one cycle, and a register stage per lane
 column in the RTL would give it a cycle of its own; that change was not
 made.
@@ -204,5 +204,6 @@ paths of both end at the solver's result registers and the register file,
 with a capture clock 60 to 70 ps ahead of the launch clock on the routed
 estimate, so the top's leaf groups, balanced by their means on placement
 parasitics, stand apart once routed. K9 was stopped in detailed routing,
-since K10 carries its changes. K10 and K11 were in detailed routing when
-this record was written.
+since K10 carries its changes, and K11 too, since its settings made the
+estimate worse; they were reverted (commit 32c7949). K10 was in detailed
+routing when this record was written.

@@ -105,12 +105,14 @@ measured so far. Each figure names its run, and the run table
   repeats (commit b282181).
 - Insertion: lane 3's macros at 601.3 ps and one top register at 603.5 ps
   against 600 ps (run K8). The tap buffers are gone since (commit abce67e).
-- Runs K10 (commit abce67e) and K11 (commit 9a785a2) were in detailed
-  routing when these figures were written. Their routed estimates came out
-  worse than K8's (-156.5 and -181.7 ps), because the top's leaf groups,
-  balanced by their means on placement parasitics, stand 60 to 70 ps apart
-  once routed (runs/top_k8.rst, section 5). The flow's global-route repair
-  is at commit 9a785a2's settings, which no run has yet signed off.
+- Run K10 (commit abce67e, the flow of this commit) was in detailed
+  routing when these figures were written. Its routed estimate came out
+  worse than K8's (-156.5 ps against +5.9 ps), because the top's leaf
+  groups, balanced by their means on placement parasitics in steps of one
+  BUFx2, stand 60 to 70 ps apart once routed, and K8's extracted group
+  means span 42 ps (runs/top_k8.rst, sections 1 and 5). A 150 um wire
+  limit with 50 ps of setup margin in the routed repair made the estimate
+  worse again (run K11, -181.7 ps) and was taken out.
 - The trunk takes the plain routing rule since run K7, in place of the
   plan's double width and spacing, which the layers' width table does not
   allow. This change of the plan has not been reviewed.
