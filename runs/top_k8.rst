@@ -16,16 +16,20 @@ the first one's marker counts round by round. The own checks ran with the
 scripts of 68d4245, and the sign-off ran on the final database with the
 configuration of commit b282181, which reads the macro Liberty copy
 without power tables (``signoff run signoff/craterellus.toml -j 6
---record``).
+--record``). It ran twice. The scratch copy held the lane's database but
+not the lane's own sign-off run, so the first run failed the levels check
+and counted the lanes at no power. The second ran after the lane's run of
+the same GDS and RTL (run L5) was copied into the scratch copy, and its
+figures are the ones below and in runs/signoff.csv.
 
 =======================  =======  =================================================
 Stage                    Minutes  Result
 =======================  =======  =================================================
-grid to shift hold       15       target 541.3 ps at SS, 29 delay buffers
-global route             39       0 overflow, 1,117,140 um, +5.9 ps routed estimate
+placement to shift hold  11       target 541.3 ps at SS, 29 delay buffers
+global route             32       0 overflow, 1,117,140 um, +5.9 ps routed estimate
 detailed route           103      57,915 markers on the first pass, 2 after 56 rounds
 finish and GDS           3        16,076 um2 of cells and macros without fill
-sign-off                 45       SIGNOFF FAIL, see section 3
+sign-off                 55       SIGNOFF FAIL, 23 checks passed, see section 3
 =======================  =======  =================================================
 
 The detailed route peaked at 29.9 GB in its last phase, against 13.2 GB in
@@ -147,18 +151,18 @@ The following lines are from the sign-off's summary.
             fail pending/*: nothing fails under the pending row craterellus:ir: remove the row
     FAIL  drc          3 of 4 items passed
             fail pending/*: nothing fails under the pending row craterellus:drc: remove the row
-    FAIL  levels       0 of 1 items passed
-            fail lane: no run of its own has judged this GDS
 
-DRC, IR drop and the port-register skew pass, so their pending rows were
-removed. The M6.S.2 markers of run K7 are gone with the merged pads, and
+The run ended in SIGNOFF FAIL with 23 checks passed. DRC, IR drop and the
+port-register skew (22.4 ps at SS against 44.4 ps) pass, and failed only
+on their pending rows of run K7, which the scratch copy still held and
+which are now removed. The M6.S.2 markers of run K7 are gone with the merged pads, and
 the M6.W.3 and M7.W.3 markers with the plain trunk rule. The drop is
 0.73% on VDD and 0.80% on VSS with the macro copy: the kit's own macro
 power tables, which the sign-off had added to the specification's figure,
-gave K7 its 2.48%. The levels check failed because the scratch copy that
-built K8 held the lane's database but not the lane's own sign-off run; the
-lane's GDS is the one that run L5 signed off. Equivalence, RTL, gate-level
-simulation, LVS, mutants, power and the port budgets pass.
+gave K7 its 2.48%. The power is 209.5 mW, of which the lanes take
+135.4 mW by their own run and the macros the specification's 46.4 mW.
+Equivalence, RTL, gate-level simulation, LVS, mutants, planted faults,
+levels, power and the port budgets pass.
 
 The own checks give: scan shift through all 18 chains PASS, SLVT 0.1% of
 53,628 cells, every net within M7, the final floorplan check 25 of 25 with

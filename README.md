@@ -25,7 +25,7 @@ byte), again on commit cd1a6f1 after the top's RTL changes (run L5), and in
 `make signoff` on a clean clone of commit 183948d (run L6).
 The **top level is not signed off**. Its latest routed database is that of
 run K8 (commit 68d4245), which routed to two markers and whose sign-off
-ended in SIGNOFF FAIL with 22 checks passed (runs/top_k8.rst). DRC, IR
+ended in SIGNOFF FAIL with 23 checks passed (runs/top_k8.rst). DRC, IR
 drop and the port-register skew now pass. Setup fails by 154.5 ps on the
 reset tree of `rst_top_n` and by 170.6 ps in flat timing on a lane input
 fed over 402 um of wire, hold by 12.8 ps, and two sinks of the clock tree
@@ -49,16 +49,16 @@ measured so far. Each figure names its run, and the run table
 | Flat timing across the hierarchy | 888.9 ps | setup -170.6 ps (func, SS), hold -14.1 ps (func, FF) and -14.0 ps (shift, FF) | K8 |
 | Insertion delay from the corner pin | at most 600 ps | lanes 561 to 601 ps, top registers 554 to 604 ps (extracted) | K8 |
 | Skew across a lane and its macros | at most 100 ps | 12 to 18 ps (extracted) | K8 |
-| Skew at the output port registers (sign-off) | 44.4 ps | 58.3 ps at SS | K7 |
+| Skew at the output port registers (sign-off) | 44.4 ps | 22.4 ps at SS | K8 |
 | Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 45.0% | L3, K8 |
 | Channels between lanes | at most 12 um | 3.9 to 4 um | K8 |
 | Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K8 |
 | SLVT share | at most 28% of cells | lane 2.9%, top 0.1% | L3, K8 |
 | Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K8 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 2.48% VDD, 2.21% VSS | L3, K7 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 0.73% VDD, 0.80% VSS | L3, K8 |
 | DRC and LVS | clean | lane clean; top DRC and LVS clean, 2 routing markers (M3 spacing, M6 short at a lane's edge) | L3, K8 |
 | Coverage of the RTL | 90% lines and branches | 98.4% lines, 97.5% branches | M4 |
-| Power at SS in the workload | none | lane 16.9 mW, top 323.8 mW with the macros' 46.4 mW | L3, K7 |
+| Power in the workload | none | lane 16.9 mW, top 209.5 mW with the lanes' 135.4 mW and the macros' 46.4 mW | L3, K8 |
 | Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K8 |
 
 ### Closed
