@@ -248,8 +248,9 @@ in the following table.
        the routed figure decides. Run K7 measured 622 to 703 ps extracted:
        the wide trunk dropped to M4 under the grid's M6 pads at a dozen
        places on each net, and its width is not one that M6 and M7 allow.
-       The trunk takes the plain rule since then, a change of the plan that
-       has not been reviewed or routed.
+       The trunk takes the plain rule since then (reviewed in R6). Run K8
+       routed it on M6 and M7 and measured lanes at 561 to 601 ps and top
+       registers at 554 to 604 ps.
      - clock report on the routed top
    * - R4-4
      - The outline is 456.5 x 204.7 um, 2.23:1 against the requirement's
@@ -344,3 +345,85 @@ table.
      - --
      - --
      - Yosys equivalence run on the three modules
+
+Review of the plain trunk rule and the direct tap drive
+=======================================================
+
+After run K7 the trunk and H-tree took the plain routing rule in place of
+the plan's double width and spacing, and after run K8 each last H-tree node
+came to drive the cells of its two taps without a buffer at each tap. The
+change was reviewed against the requirements and the specification, with
+static timing on the final database of run K8 at SS and FF, and with the
+tap buffers taken out of a copy of its parasitics. The findings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 10 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R6-1
+     - The minimum-width trunk is not shielded, and 56 to 63% of each
+       trunk net's capacitance above the west climb is coupling
+       (``clock_h1_0_net`` 18.1 of 30.7 fF, 142 fF over the eleven trunk
+       nets), mostly to exchange and corrected-sample bits that switch
+       every cycle. Timing counts the coupling once, with no crosstalk
+       analysis. Without the tap buffers the latest sink at SS is at
+       595.6 ps. Scaling only the trunk's coupling by 0, 1 and 2 moves the
+       latest top register to 523.8, 595.6 and 703.2 ps, so 4% more
+       effective coupling breaks the 600 ps limit.
+     - serious
+     - Open. A rule of 32 nm width and 64 nm spacing on the trunk nets is
+       legal and fits wherever the plain wire fits, since the pad rows
+       need 72 nm in any case. A VSS shield between the strap columns is
+       the alternative. The clock report needs a crosstalk allowance.
+     - clock report with the trunk's coupling doubled; a routed run with
+       the rule
+   * - R6-2
+     - Taking out the tap buffers moves the lane pins 11 to 15 ps earlier
+       but the latest top register only 7.9 ps, and the top's spread
+       grows from 49.7 to 54.1 ps, because the tap cells now see 34 to
+       57 ps of slew at the far end of the H2 net instead of about 11 ps.
+       Taps 2 and 3, behind ``clock_h2_1_net`` (2.06 kOhm), gain least.
+       The gap between the ``clk_dp`` and ``clk_acc`` pins grows by 1.2 to
+       3.4 ps, so DR-11 still holds.
+     - minor
+     - Comment in the tree script corrected. The balance step works on
+       placement parasitics and cannot see this slew. Balancing on routed
+       delays is open.
+     - clock report of run K10
+   * - R6-3
+     - The merged pad rows are 54 nm tall, above the 33 nm step of the M6
+       spacing table, so any wire needs 72 nm from them. That leaves a
+       40 nm window for the centre of a 32 nm wire, and with M6 tracks at
+       16 + 64n nm and rails 270 nm apart, no track passes a strap column
+       in 12 of every 32 row gaps. The statement that a minimum-width wire
+       passes in every row was wrong.
+     - minor
+     - Specification and tree script corrected. The routed trunk of K8
+       stayed on M6 and M7, so timing is not affected.
+     - DRC of the routed top
+   * - R6-4
+     - Texts left behind by the change: the global-route script said that
+       the trunk rule doubles width and spacing, the tree script explained
+       why the port net kept the plain rule, and the arrivals in run K8's
+       record include the SDC's 5% late derate without saying so (the
+       lane ``clk_dp`` pins are at 424 to 447 ps from the ``clk_smp`` pin
+       without it).
+     - minor
+     - Texts corrected.
+     - none
+   * - R6-5
+     - No fault found in the load and slew at the last H-tree nodes (12 to
+       22 fF, 34 to 57 ps), the gate enables' setup (at least 330 ps of
+       slack at SS), hold between lanes and top at FF (+29.0 ps out of
+       the lanes), scan shift, or the layers of the H2 nets. The kit
+       carries no current-density data, so electromigration on the trunk
+       cannot be judged.
+     - --
+     - --
+     - static timing on run K8's database

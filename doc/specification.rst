@@ -440,9 +440,12 @@ H-tree with one tap above each lane, about 590 um from the pin to the farthest t
 The trunk is built by script from placed buffers on M6 and M7 at the
 plain width and spacing, and the global router keeps every clock net that
 drives no register pin on those two layers. The layers allow only widths of
-32, 160, 288, 416 and 544 nm, and the grid's M6 pads leave 216 nm between
-rows, through which only a minimum-width wire passes in every row. The tree builder builds only the
-leaf nets below the taps. ``hclk`` has its own local tree behind a second
+32, 160, 288, 416 and 544 nm, and the grid's M6 pad rows stand 216 nm
+apart and need 72 nm from any wire, so a 160 nm wire cannot pass them. A
+minimum-width wire passes a strap column in 20 of every 32 row gaps. The
+trunk nets are not shielded, and more than half of their capacitance is
+coupling to the band's buses (design review, R6-1). The tree builder builds
+only the leaf nets below the taps. ``hclk`` has its own local tree behind a second
 mux. When ``test_mode`` is high that mux takes the sample root, tapped from
 the east H-tree branch, so that in shift the ``hclk`` registers are clocked
 about as late as the sample registers and the paths between the two domains

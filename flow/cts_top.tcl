@@ -139,10 +139,11 @@ proc driver_chain {net} {
 
 # The trunk takes the plain rule. M6 and M7 allow only widths of 32,
 # 160, 288, 416 and 544 nm, so the double-width rule of run K7 broke
-# M6.W.3 and M7.W.3. The grid's M6 pads stand 216 nm apart across the
-# band, and only a minimum-width wire at the plain spacing finds a track
-# between them in every row: K7's wide trunk dropped to M4 under the pads
-# at about a dozen places on each net.
+# M6.W.3 and M7.W.3, and a 160 nm wire cannot pass between the grid's
+# M6 pad rows, 216 nm apart, which need 72 nm from any wire. A
+# minimum-width wire passes a strap column in 20 of every 32 row gaps.
+# K7's wide trunk dropped to M4 under the pads at about a dozen places on
+# each net.
 set trunk_nets {}
 proc trunk_net {name} {
   set net [new_net $name]
@@ -172,8 +173,7 @@ foreach iterm [$clk_root getITerms] {
     $iterm disconnect
   }
 }
-# The port net keeps the plain rule, since a double-width wire on the
-# M6 pin merges into a shape that is not a rectangle
+# Port net held with the trunk
 lappend trunk_nets $clk_root
 
 # ==================================================================
@@ -216,8 +216,10 @@ foreach x $level2_x index {0 1 2 3} {
   lappend h2_nets $net
 }
 
-# Each last H-tree node drives the cells of its two taps directly. A
-# buffer at each tap cost 20 to 25 ps of the insertion budget (run K8).
+# Each last H-tree node drives the cells of its two taps directly. On
+# run K8's extracted tree this takes 8 to 15 ps off the sinks, less than
+# the tap buffer's own delay, since the tap cells then see the slew at
+# the far end of the H2 net.
 set tap_nets {}
 foreach index {0 1 2 3 4 5 6 7} {
   lappend tap_nets [lindex $h2_nets [expr {$index / 2}]]

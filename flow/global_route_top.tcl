@@ -12,7 +12,7 @@ open_tree_checkpoint 5_3_shift_hold
 # ==================================================================
 
 # The trunk, the H-tree and the upper levels of the leaf trees keep to
-# M6 and M7, where the trunk rule doubles width and spacing. On M4 and
+# M6 and M7, at the plain width and spacing. On M4 and
 # M5, where the router left them in run K4, its stages took 50 to
 # 86 ps each. Nets into register clock pins route like signals.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7

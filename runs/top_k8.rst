@@ -58,7 +58,9 @@ Net                       K7      K8
 ========================  ======  ======
 
 The extracted arrivals at SS fell by 60 to 105 ps. They are given in the
-following table, in ps, at the input of each node.
+following table, in ps, at the input of each node. They are late arrivals
+with the SDC's 5% derate, as in run K7's record. Without it, the lane
+``clk_dp`` pins of K8 are at 424 to 447 ps from the ``clk_smp`` pin.
 
 =====================  ======  ======
 Node                   K7      K8

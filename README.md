@@ -115,7 +115,10 @@ measured so far. Each figure names its run, and the run table
   worse again (run K11, -181.7 ps) and was taken out.
 - The trunk takes the plain routing rule since run K7, in place of the
   plan's double width and spacing, which the layers' width table does not
-  allow. This change of the plan has not been reviewed.
+  allow. Its review (R6) found the unshielded trunk's coupling, more than
+  half of its capacitance, outside every timing check: doubling it would
+  put the latest sink about 100 ps over 600 ps. A rule of 32 nm width and
+  64 nm spacing is proposed and not yet routed.
 - The repair stage on the extracted layout (`flow/eco_top.tcl`) sizes
   cells for setup and adds hold buffers, but the detailed route of the
   changed nets stopped on broken connections of untouched nets, so it is
