@@ -41,7 +41,7 @@ L6    183948d  lane   sign-off     +22.1     0        +2.0   0         0    3,68
 K7r   183948d  top    sign-off     -145.9    -34,060  -61.3  0         1    --           top_k7.rst
 K8    68d4245  top    sign-off     -154.5    -48,810  -12.8  0         2    16,076       top_k8.rst
 K9    b282181  top    global rte   -37.8     -308     +10.0  0         --   16,163       top_k8.rst
-K10   abce67e  top    global rte   -156.5    -784     +9.4   0         --   16,174       top_k8.rst
+K10   abce67e  top    sign-off     -198.5    -36,042  -5.4   0         0    16,174       top_k10.rst
 K11   9a785a2  top    global rte   -181.7    -10,665  +9.9   0         --   16,286       top_k8.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
@@ -77,10 +77,10 @@ with the merged pads and the plain trunk rule. Its timing is the
 sign-off's, its DRC figure the router's last markers, and its area the
 cells and macros after the global route's repair. K9, K10 and K11 started
 from K8's placement with the fixes listed in the K8 record; their rows are
-the routed estimate after the global route's repair. K9 was stopped in
-detailed routing, since K10 carries its changes, and so was K11, whose
-settings made the estimate worse and were reverted. K10 was in detailed
-routing when the record was written.
+the routed estimate after the global route's repair, except K10's. K9 was
+stopped in detailed routing, since K10 carries its changes, and so was
+K11, whose settings made the estimate worse and were reverted. K10 routed
+with no marker; its timing is the sign-off's and its area as K8's.
 L5 ran the lane's sign-off again on the L3 database after the top's RTL
 changes, which the lane's testbench reaches, and ended in SIGNOFF PASS.
 K6a is K6's first global route with an earlier version of its script (see

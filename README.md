@@ -12,9 +12,9 @@ eight hardened `lane` partitions under the `craterellus` top.
 
 ![Routed top: eight lanes along the south edge, the slab of top cells above them and the 32 macros along the north edge](runs/pictures/top_final.png)
 
-The picture shows the routed top of run K8 (commit 68d4245): the eight lane
-blocks along the south edge, the slab of top cells above them, and each
-lane's four histogram macros in two facing pairs along the north edge.
+The picture shows the routed top of run K10 (commit abce67e): the eight
+lane blocks along the south edge, the slab of top cells above them, and
+each lane's four histogram macros in two facing pairs along the north edge.
 
 ## Status
 
@@ -24,12 +24,14 @@ a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
 byte), again on commit cd1a6f1 after the top's RTL changes (run L5), and in
 `make signoff` on a clean clone of commit 183948d (run L6).
 The **top level is not signed off**. Its latest routed database is that of
-run K8 (commit 68d4245), which routed to two markers and whose sign-off
-ended in SIGNOFF FAIL with 23 checks passed (runs/top_k8.rst). DRC, IR
-drop and the port-register skew now pass. Setup fails by 154.5 ps on the
-reset tree of `rst_top_n` and by 170.6 ps in flat timing on a lane input
-fed over 402 um of wire, hold by 12.8 ps, and two sinks of the clock tree
-stand 1.3 and 3.5 ps over the insertion limit. Each open item stands in
+run K10 (commit abce67e, whose scripts differ from this commit's in
+comments only), which routed with no marker (runs/top_k10.rst). Its clock
+tree meets the insertion and skew limits. Its sign-off ended in SIGNOFF
+FAIL with 26 checks passed, among them DRC, LVS, IR drop and every clock
+check; the routing check failed only on a pending row that no longer
+applied and is now removed, and slack and electrical are open. Setup
+fails by 198.5 ps on the register file's read select, which spans the
+band, hold by 5.4 ps, and slew on 117 pins. Each open item stands in
 `signoff/pending` with its figure. The RTL was frozen at commit 8c1773c and
 changed since for three reasons from the sign-off (section Freeze).
 
@@ -45,21 +47,21 @@ measured so far. Each figure names its run, and the run table
 | Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
 | Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3, L4 |
-| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -154.5 ps (func, SS), hold -12.8 ps (func and shift, FF) | K8 |
-| Flat timing across the hierarchy | 888.9 ps | setup -170.6 ps (func, SS), hold -14.1 ps (func, FF) and -14.0 ps (shift, FF) | K8 |
-| Insertion delay from the corner pin | at most 600 ps | lanes 561 to 601 ps, top registers 554 to 604 ps (extracted) | K8 |
-| Skew across a lane and its macros | at most 100 ps | 12 to 18 ps (extracted) | K8 |
-| Skew at the output port registers (sign-off) | 44.4 ps | 22.4 ps at SS | K8 |
-| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 45.0% | L3, K8 |
-| Channels between lanes | at most 12 um | 3.9 to 4 um | K8 |
-| Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K8 |
-| SLVT share | at most 28% of cells | lane 2.9%, top 0.1% | L3, K8 |
-| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K8 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 0.73% VDD, 0.80% VSS | L3, K8 |
-| DRC and LVS | clean | lane clean; top DRC and LVS clean, 2 routing markers (M3 spacing, M6 short at a lane's edge) | L3, K8 |
+| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -198.5 ps (func, SS), hold -5.4 ps (func and shift, FF) | K10 |
+| Flat timing across the hierarchy | 888.9 ps | setup -198.5 ps (func, SS), hold -5.4 ps (func and shift, FF) | K10 |
+| Insertion delay from the corner pin | at most 600 ps | lanes 553.9 to 587.3 ps, top registers 548.8 to 587.7 ps (extracted) | K10 |
+| Skew across a lane and its macros | at most 100 ps | 12.4 to 18.3 ps (extracted) | K10 |
+| Skew at the output port registers (sign-off) | 44.4 ps | 16.6 ps at SS | K10 |
+| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 45.2% | L3, K10 |
+| Channels between lanes | at most 12 um | 3.9 to 4 um | K10 |
+| Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K10 |
+| SLVT share | at most 28% of cells | lane 2.9%, top 0.2% | L3, K10 |
+| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K10 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 0.73% VDD, 0.80% VSS | L3, K10 |
+| DRC and LVS | clean | lane clean; top DRC, LVS and the router's checker clean | L3, K10 |
 | Coverage of the RTL | 90% lines and branches | 98.4% lines, 97.5% branches | M4 |
-| Power in the workload | none | lane 16.9 mW, top 209.5 mW with the lanes' 135.4 mW and the macros' 46.4 mW | L3, K8 |
-| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K8 |
+| Power in the workload | none | lane 16.9 mW, top 209.6 mW with the lanes' 135.4 mW and the macros' 46.4 mW | L3, K10 |
+| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K10 |
 
 ### Closed
 
@@ -81,6 +83,9 @@ measured so far. Each figure names its run, and the run table
   rule, which converged to two markers (run K8), and its sign-off's DRC,
   IR drop, port-register skew, crossings, equivalence, RTL, LVS,
   gate-level simulation, power, coverage, mutant and planted-fault checks.
+- The clock tree of the routed top within 600 ps of insertion at every
+  sink (587.7 ps at the latest) and 18.3 ps of skew across a lane with its
+  macros, and a detailed route with no marker (run K10).
 - The sign-off's power and drop runs read a copy of the macro Liberty
   without the kit's power tables (`make macro-libs`), so each macro counts
   the specification's 1.8 or 1.1 mW alone.
@@ -91,28 +96,27 @@ measured so far. Each figure names its run, and the run table
 
 ### Open
 
-- Top setup (run K8): -154.5 ps at the sign-off on the synchronous reset
-  `rst_top_n`, whose buffer tree crosses the band to the register file in
-  945 ps, and -170.6 ps in flat timing, where one buffer drives
-  `hist_addr[6]` to five lanes over 402 um of wire. The routed estimate
-  had read +5.9 ps. A register stage per lane column for the reset, which
-  would give its tree a cycle of its own, is an RTL change that has not
-  been made.
-- Top hold -12.8 ps at FF (run K8), between the solver's result registers
-  and the register file.
-- Slew on 504 pins at SS and one load of 100.7 fF against 92.2 fF (run
-  K8). The worst is the bus scan chain's head, which the scan stage now
-  repeats (commit b282181).
-- Insertion: lane 3's macros at 601.3 ps and one top register at 603.5 ps
-  against 600 ps (run K8). The tap buffers are gone since (commit abce67e).
-- Run K10 (commit abce67e, the flow of this commit) was in detailed
-  routing when these figures were written. Its routed estimate came out
-  worse than K8's (-156.5 ps against +5.9 ps), because the top's leaf
-  groups, balanced by their means on placement parasitics in steps of one
-  BUFx2, stand 60 to 70 ps apart once routed, and K8's extracted group
-  means span 42 ps (runs/top_k8.rst, sections 1 and 5). A 150 um wire
-  limit with 50 ps of setup margin in the routed repair made the estimate
-  worse again (run K11, -181.7 ps) and was taken out.
+- Top setup (run K10): -198.5 ps on 858 endpoints at the sign-off and in
+  flat timing. The worst path is the register file's read select, from
+  `u_regs.access_addr` on lane 6's leaf to `u_regs.lane_data_q` on lane 3's
+  leaf, 1,020 ps of data path, since the register file's bits stand over
+  every lane column. Run K8 led with the reset tree of `rst_top_n`
+  (-154.5 ps) and with `hist_addr[6]` over 402 um of wire (-170.6 ps flat).
+  The routed estimate reads 40 to 160 ps better than the extraction on
+  such nets. A register stage for the reset per lane column and a
+  tighter region for the register file are changes that have not been
+  made.
+- Top hold -5.4 ps at FF on 14 endpoints (run K10), between the solver's
+  result registers and the register file.
+- Slew on 117 pins at SS (run K10, 504 in K8), and 20 scan ports (`scan_en`,
+  `scan_in[17]`, `scan_out[0]` to `[17]`) meet the scan port gates with no
+  buffer, because the scan stage adds the gates after the ports are
+  buffered (also in K8).
+- The top's leaf groups are balanced by their means on placement
+  parasitics, in steps of one BUFx2, and stand 32 ps apart by mean once
+  extracted (run K10; 42 ps in K8). Balancing on routed delays is open.
+  A 150 um wire limit with 50 ps of setup margin in the routed repair made
+  the routed estimate worse (run K11, -181.7 ps) and was taken out.
 - The trunk takes the plain routing rule since run K7, in place of the
   plan's double width and spacing, which the layers' width table does not
   allow. Its review (R6) found the unshielded trunk's coupling, more than
