@@ -66,8 +66,9 @@ measured so far. Each figure names its run, and the run table
 ### Closed
 
 - Interface and design specifications, integration notes, and the design
-  review table with the reviews of the changed plan and of the macros along
-  the north edge.
+  review table with the reviews of the changed plan, of the macros along
+  the north edge, of the test-mode clocking and of the plain trunk rule
+  (R6, whose serious finding is open).
 - Bit-exact Python reference model and the test cases it writes.
 - Full RTL of both levels, with T = 6 chosen by trial synthesis.
 - Self-checking testbench of ten runs, passing at both levels with
