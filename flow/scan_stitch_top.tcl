@@ -311,6 +311,43 @@ proc repeat_net {net prefix} {
 
 set count [repeat_net $head scan_head_17_repeater]
 puts $channel "chain 17 head: $count repeaters"
+
+# ==================================================================
+# Port buffers
+# ==================================================================
+
+# The port gates came after the placement stage buffered the ports,
+# so scan_en, the two top chains' inputs and every scan output met a
+# gate straight from the pin (run K10). Each of these ports gets a
+# buffer of its own beside the pin.
+set port_buffer_master [[ord::get_db] findMaster $buffer_cell]
+set buffered {}
+
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if {![regexp {^scan_(en|in|out)} $port]} continue
+  set net    [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
+
+  set name   [string map {[ _ ] {}} $port]_buffer
+  set buffer [odb::dbInst_create $block $port_buffer_master $name]
+  set inner  [odb::dbNet_create $block ${name}_net]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  place_near $buffer $bterm
+  lappend buffered $port
+}
+puts $channel "port buffers: [llength $buffered] ([join $buffered {, }])"
 close $channel
 puts [exec cat $report_dir/4_2_scan_chains.txt]
 
