@@ -383,7 +383,10 @@ Signal             From, to            Synchronized in       Use
 Inside the sample domain the bridge passes a one-cycle ``ra_req`` to
 ``crt_calib_regs``, which registers the access before decoding it and
 answers with ``ra_ack`` three cycles later, after a read that selects each
-lane's field first and the lane second. The apply of new coefficients takes
+lane's field first and the lane second. Each lane's registers have their own
+copy of the registered lane match and field index, taken in the same cycle
+as the address, so their read select and write enables do not start from
+one register across the band. The apply of new coefficients takes
 two cycles in the register file, the sum and limit first and the load
 second.
 
@@ -518,6 +521,10 @@ Total, against the limit of 600            490
 
 ``rst_n`` is asynchronous at the pin and reaches only ``crt_sync``. One
 register later, ``rst_top_n`` resets every sample-domain module of the top.
+The register file and the solver with its read bus take their reset from
+copies of that register on the same stage (``rst_regs_n`` and
+``rst_solver_n``), which synthesis keeps apart so that each stands beside
+its own loads.
 The lanes receive it through two more registers, and each lane registers it
 once more on ``clk_dp`` (``rst_q_n``), which resets the lane's control
 registers in both of its clock domains. The minimum length of 32 cycles given

@@ -60,6 +60,8 @@ module craterellus (
   // ------------------------------------------------------------------
   logic       rst_sync_n;
   logic       rst_top_n;
+  logic       rst_regs_n;
+  logic       rst_solver_n;
   logic       rst_fanout_n;
   logic [7:0] rst_lane_n;
   logic       hresetn_sync;
@@ -72,8 +74,13 @@ module craterellus (
 
   // One register for the top, two more for the lanes. The lane stage is
   // one register per lane, placed at its tap, and must not be merged.
+  // The register file and the solver with its read bus take copies of
+  // the top register of their own, kept apart in synthesis, because a
+  // single reset register missed setup across the band (run K10).
   always_ff @(posedge clk_root) begin
     rst_top_n    <= rst_sync_n;
+    rst_regs_n   <= rst_sync_n;
+    rst_solver_n <= rst_sync_n;
     rst_fanout_n <= rst_top_n;
     rst_lane_n   <= {8{rst_fanout_n}};
   end
@@ -1110,7 +1117,7 @@ module craterellus (
 
   crt_read_bus u_read_bus (
     .clk         (clk_sol),
-    .rst_n       (rst_top_n),
+    .rst_n       (rst_solver_n),
     .sweep_valid (sweep_valid),
     .sweep_lane  (sweep_lane),
     .sweep_word  (sweep_word),
@@ -1129,7 +1136,7 @@ module craterellus (
 
   crt_solver u_solver (
     .clk           (clk_sol),
-    .rst_n         (rst_top_n),
+    .rst_n         (rst_solver_n),
     .rd_valid      (rd_valid),
     .rd_lane       (rd_lane),
     .rd_word       (rd_word),
@@ -1171,7 +1178,7 @@ module craterellus (
 
   crt_calib_regs u_regs (
     .clk              (clk_root),
-    .rst_n            (rst_top_n),
+    .rst_n            (rst_regs_n),
     .ra_req           (ra_req),
     .ra_write         (ra_write),
     .ra_addr          (ra_addr),

@@ -108,15 +108,27 @@ module crt_calib_regs (
   logic       lane_space;
   logic [2:0] global_index;
   logic [2:0] access_lane;
-  logic [3:0] lane_index;
   logic       write;
 
   assign global_space = access_addr[11:5] == 7'd0;
   assign lane_space   = access_addr[11:10] == 2'b00 && access_addr[9] != access_addr[8];
   assign global_index = access_addr[4:2];
   assign access_lane  = {access_addr[9], access_addr[7:6]};
-  assign lane_index   = access_addr[5:2];
   assign write        = access_req && access_write;
+
+  // Each lane has its own copy of the lane match and field index, taken
+  // in the same cycle as access_addr, so that its read select and write
+  // enables start beside its registers. Fanned out from access_addr
+  // alone, they missed setup by about 200 ps across the band (run K10).
+  logic [7:0]      access_lane_hit;
+  logic [7:0][3:0] access_lane_index;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_access
+    always_ff @(posedge clk) begin
+      access_lane_hit[lane]   <= ra_addr[11:10] == 2'b00 && ra_addr[9] != ra_addr[8] && {ra_addr[9], ra_addr[7:6]} == 3'(lane);
+      access_lane_index[lane] <= ra_addr[5:2];
+    end
+  end
 
   // ------------------------------------------------------------------
   // Ready and handshake
@@ -220,10 +232,10 @@ module crt_calib_regs (
     logic [14:0]        offset_next;
     logic [12:0]        mu_next;
 
-    assign lane_write   = write && lane_space && access_lane == 3'(lane);
-    assign gain_write   = lane_write && lane_index == GAIN;
-    assign offset_write = lane_write && lane_index == OFFSET;
-    assign mu_write     = lane_write && lane_index == MU;
+    assign lane_write   = write && access_lane_hit[lane];
+    assign gain_write   = lane_write && access_lane_index[lane] == GAIN;
+    assign offset_write = lane_write && access_lane_index[lane] == OFFSET;
+    assign mu_write     = lane_write && access_lane_index[lane] == MU;
 
     assign gain_sum   = $signed({5'd0, gain_acc[lane]}) + 22'($signed(delta_gain[21*lane +: 21]));
     assign offset_sum = 22'($signed(offset_acc[lane])) + 22'($signed(delta_offset[21*lane +: 21]));
@@ -371,7 +383,7 @@ module crt_calib_regs (
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_read
     always_comb begin
-      case (lane_index)
+      case (access_lane_index[lane])
         GAIN:        lane_data[lane] = {hold_gain[lane], 17'd0, gain_acc[lane][16:3]};
         OFFSET:      lane_data[lane] = {hold_offset[lane], 19'd0, offset_acc[lane][14:3]};
         MU:          lane_data[lane] = {hold_mu[lane], 21'd0, mu_acc[lane][12:3]};

@@ -33,7 +33,7 @@ applied and is now removed, and slack and electrical are open. Setup
 fails by 198.5 ps on the register file's read select, which spans the
 band, hold by 5.4 ps, and slew on 117 pins. Each open item stands in
 `signoff/pending` with its figure. The RTL was frozen at commit 8c1773c and
-changed since for three reasons from the sign-off (section Freeze).
+changed since for four reasons from the sign-off (section Freeze).
 
 The following table compares the specification's targets with the figures
 measured so far. Each figure names its run, and the run table
@@ -160,6 +160,16 @@ changes since the freeze are listed below.
 | the lanes' `scan_in` pins pass `crt_scan_gate` cells (AND with `scan_en`) | equivalence and RTL check of run K4: the gates existed only in the layout |
 | the register arrays of `crt_calib_regs`, `crt_read_bus` and `crt_solver_ensemble` are packed | RTL check of run K4: synthesis inferred memories from them and widened their words, so 245 register names did not match the RTL |
 | the bus clock mux takes the sample root on its test leg, not the `scan_clk` port | shift-mode hold of run K4 (-316 ps between the bus and sample domains) and slew on the 450 um `scan_clk` net to the mux |
+| `rst_top_n` has two copies on the same stage, `rst_regs_n` for `crt_calib_regs` and `rst_solver_n` for the solver and its read bus, and each lane's registers in `crt_calib_regs` have their own copy of the registered lane match and field index | setup of run K10: 858 endpoints missed, about 350 of them behind the single reset register and about 290 behind the one address register whose decode spans the band (-198.5 ps) |
+
+`scripts/equiv_change.sh FILE COMMIT` proves one module equivalent to its
+version at a commit with Yosys (`equiv_make`, `equiv_simple` and
+`equiv_induct` over five cycles). It proves `crt_calib_regs` with the
+per-lane copies equivalent to that of commit 0358520 (4,484 of 4,484
+points), and leaves 35 points unproven with the planted fault
+`tests/faults/regs_lane_index.patch`. The reset copies in `craterellus`
+were not proved this way, since the script takes one module without its
+submodules; the testbench covers them.
 
 The packed arrays were proved equivalent to the frozen modules with Yosys
 (`equiv_make`, `equiv_simple`, `equiv_induct`) in a scratch run for review
