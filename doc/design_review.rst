@@ -381,6 +381,9 @@ in the following table.
        legal and fits wherever the plain wire fits, since the pad rows
        need 72 nm in any case. A VSS shield between the strap columns is
        the alternative. The clock report needs a crosstalk allowance.
+       With that rule on the trunk nets (run K13b) the top's global
+       route ended with 20 overflows after 50 rounds and 16% more wire,
+       so the rule was not kept.
      - clock report with the trunk's coupling doubled; a routed run with
        the rule
    * - R6-2

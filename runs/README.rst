@@ -43,6 +43,9 @@ K8    68d4245  top    sign-off     -154.5    -48,810  -12.8  0         2    16,0
 K9    b282181  top    global rte   -37.8     -308     +10.0  0         --   16,163       top_k8.rst
 K10   abce67e  top    sign-off     -198.5    -36,042  -5.4   0         0    16,174       top_k10.rst
 K11   9a785a2  top    global rte   -181.7    -10,665  +9.9   0         --   16,286       top_k8.rst
+L7    0358520  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k12.rst
+K12   0358520  top    sign-off     -169.5    -53,452  -7.0   0         0    16,171       top_k12.rst
+K13b  --       top    global rte   --        --       --     20        --   --           top_k13.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -83,6 +86,11 @@ K11, whose settings made the estimate worse and were reverted. K10 routed
 with no marker; its timing is the sign-off's and its area as K8's.
 L5 ran the lane's sign-off again on the L3 database after the top's RTL
 changes, which the lane's testbench reaches, and ended in SIGNOFF PASS.
+L7 and K12 are one ``make signoff`` on a clean clone of commit 0358520,
+the lane ending in SIGNOFF PASS and the top in SIGNOFF FAIL; the top's
+timing is the sign-off's. K13b took run K13's placement with a
+double-spacing rule on the trunk nets through global routing, which ended
+with 20 overflows, so it has no timing.
 K6a is K6's first global route with an earlier version of its script (see
 its record). K6's timing and area are from the routed estimate after the
 repair rounds, and its DRC figure is the router's markers when it was

@@ -12,9 +12,11 @@ eight hardened `lane` partitions under the `craterellus` top.
 
 ![Routed top: eight lanes along the south edge, the slab of top cells above them and the 32 macros along the north edge](runs/pictures/top_final.png)
 
-The picture shows the routed top of run K10 (commit abce67e): the eight
+The picture shows the routed top of run K12 (commit 0358520): the eight
 lane blocks along the south edge, the slab of top cells above them, and
 each lane's four histogram macros in two facing pairs along the north edge.
+Clock cells are blue, the register file orange, the solver green, the
+exchange and output banks red, the read bus purple and other cells brown.
 
 ## Status
 
@@ -22,17 +24,21 @@ The **lane partition is signed off**: the installed `signoff` gave
 `SIGNOFF PASS lane` on commit 3ef1710 (run L3), again after a rebuild from
 a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
 byte), again on commit cd1a6f1 after the top's RTL changes (run L5), and in
-`make signoff` on a clean clone of commit 183948d (run L6).
-The **top level is not signed off**. Its latest routed database is that of
-run K10 (commit abce67e, whose scripts differ from this commit's in
-comments only), which routed with no marker (runs/top_k10.rst). Its clock
-tree meets the insertion and skew limits. Its sign-off ended in SIGNOFF
-FAIL with 26 checks passed, among them DRC, LVS, IR drop and every clock
-check; the routing check failed only on a pending row that no longer
-applied and is now removed, and slack and electrical are open. Setup
-fails by 198.5 ps on the register file's read select, which spans the
-band, hold by 5.4 ps, and slew on 117 pins. Each open item stands in
-`signoff/pending` with its figure. The RTL was frozen at commit 8c1773c and
+`make signoff` on clean clones of commits 183948d (run L6) and 0358520
+(run L7).
+The **top level is not signed off**. One `make signoff` on a clean clone
+of commit 0358520 built both levels to GDS and ran the sign-off and the
+project's own checks at each (runs L7 and K12, runs/top_k12.rst). The top
+routed with no marker, and its clock tree meets the insertion and skew
+limits. Its sign-off ended in SIGNOFF FAIL with 27 checks passed, among
+them DRC, LVS, IR drop, port buffers and every clock check. Slack and
+electrical are open: setup fails by 169.5 ps on 1,021 endpoints, hold by
+7.0 ps, and slew on 72 pins. The record check failed because the setup
+slack differs from the last recorded run, whose figures K12's then
+replaced. Each open item stands in `signoff/pending` with its figure.
+The figures below come from runs L7 and K12 on commit 0358520. Commit
+80dc6c3 has since changed the top's register file and reset distribution,
+and has been routed only in the scratch run K13 (runs/top_k13.rst). The RTL was frozen at commit 8c1773c and
 changed since for four reasons from the sign-off (section Freeze).
 
 The following table compares the specification's targets with the figures
@@ -47,21 +53,21 @@ measured so far. Each figure names its run, and the run table
 | Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
 | Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3, L4 |
-| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -198.5 ps (func, SS), hold -5.4 ps (func and shift, FF) | K10 |
-| Flat timing across the hierarchy | 888.9 ps | setup -198.5 ps (func, SS), hold -5.4 ps (func and shift, FF) | K10 |
-| Insertion delay from the corner pin | at most 600 ps | lanes 553.9 to 587.3 ps, top registers 548.8 to 587.7 ps (extracted) | K10 |
-| Skew across a lane and its macros | at most 100 ps | 12.4 to 18.3 ps (extracted) | K10 |
-| Skew at the output port registers (sign-off) | 44.4 ps | 16.6 ps at SS | K10 |
-| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 45.2% | L3, K10 |
-| Channels between lanes | at most 12 um | 3.9 to 4 um | K10 |
-| Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K10 |
-| SLVT share | at most 28% of cells | lane 2.9%, top 0.2% | L3, K10 |
-| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K10 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 0.73% VDD, 0.80% VSS | L3, K10 |
-| DRC and LVS | clean | lane clean; top DRC, LVS and the router's checker clean | L3, K10 |
+| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -169.5 ps (func, SS), hold -7.0 ps (func and shift, FF) | K12 |
+| Flat timing across the hierarchy | 888.9 ps | setup -169.5 ps (func, SS), hold -7.0 ps (func and shift, FF) | K12 |
+| Insertion delay from the corner pin | at most 600 ps | lanes 551.8 to 580.8 ps, top registers 543.2 to 584.2 ps (extracted) | K12 |
+| Skew across a lane and its macros | at most 100 ps | 12.4 to 17.7 ps (extracted) | K12 |
+| Skew at the output port registers (sign-off) | 44.4 ps | 17.5 ps at SS | K12 |
+| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 45.2% | L3, K12 |
+| Channels between lanes | at most 12 um | 3.9 to 4 um | K12 |
+| Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K12 |
+| SLVT share | at most 28% of cells | lane 2.9%, top 0.1% | L3, K12 |
+| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K12 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 0.73% VDD, 0.80% VSS | L7, K12 |
+| DRC and LVS | clean | lane clean; top DRC, LVS and the router's checker clean | L7, K12 |
 | Coverage of the RTL | 90% lines and branches | 98.4% lines, 97.5% branches | M4 |
-| Power in the workload | none | lane 16.9 mW, top 209.6 mW with the lanes' 135.4 mW and the macros' 46.4 mW | L3, K10 |
-| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L3, K10 |
+| Power in the workload | none | lane 16.9 mW, top 209.6 mW with the lanes' 135.3 mW and the macros' 46.7 mW | L7, K12 |
+| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L7, K12 |
 
 ### Closed
 
@@ -85,8 +91,13 @@ measured so far. Each figure names its run, and the run table
   IR drop, port-register skew, crossings, equivalence, RTL, LVS,
   gate-level simulation, power, coverage, mutant and planted-fault checks.
 - The clock tree of the routed top within 600 ps of insertion at every
-  sink (587.7 ps at the latest) and 18.3 ps of skew across a lane with its
-  macros, and a detailed route with no marker (run K10).
+  sink (584.2 ps at the latest) and 17.7 ps of skew across a lane with its
+  macros, and a detailed route with no marker (run K12).
+- One `make signoff` from a clean clone of commit 0358520 built both
+  levels to GDS and ran the sign-off and the project's own checks at each
+  (runs L7 and K12, 3 hours 41 minutes).
+- Every scan port meets a buffer beside its pin, since the scan stage
+  buffers the ports after adding their gates (run K12).
 - The sign-off's power and drop runs read a copy of the macro Liberty
   without the kit's power tables (`make macro-libs`), so each macro counts
   the specification's 1.8 or 1.1 mW alone.
@@ -97,22 +108,31 @@ measured so far. Each figure names its run, and the run table
 
 ### Open
 
-- Top setup (run K10): -198.5 ps on 858 endpoints at the sign-off and in
-  flat timing. The worst path is the register file's read select, from
-  `u_regs.access_addr` on lane 6's leaf to `u_regs.lane_data_q` on lane 3's
-  leaf, 1,020 ps of data path, since the register file's bits stand over
-  every lane column. Run K8 led with the reset tree of `rst_top_n`
-  (-154.5 ps) and with `hist_addr[6]` over 402 um of wire (-170.6 ps flat).
-  The routed estimate reads 40 to 160 ps better than the extraction on
-  such nets. A register stage for the reset per lane column and a
-  tighter region for the register file are changes that have not been
-  made.
-- Top hold -5.4 ps at FF on 14 endpoints (run K10), between the solver's
+- Top setup (run K12): -169.5 ps on 1,021 endpoints at the sign-off and in
+  flat timing. The worst path runs through the solver's divider select, and
+  most misses fall in three groups: the register file's read select behind
+  `u_regs.access_addr` (207), its result registers behind the single reset
+  register `rst_top_n` (391), and the coefficient registers behind the
+  write decode (170). Commit 80dc6c3 gives the register file and the
+  solver copies of the reset register and each lane's registers a copy of
+  the decoded address. On the placement estimate of the routed stage this
+  gains 75 to 83 ps in those groups (run K13, runs/top_k13.rst), and K13's
+  routed result is given there.
+- The routed estimate reads too much slack. On run K10's netlist the
+  extraction read 123 ps less slack than a global-route estimate, on
+  average at the failing endpoints, almost all in the data paths: wire
+  capacitance 25% above the kit's layer values on the long buffered nets
+  (64% of it coupling) and 2.7 times the vias in the detailed route. A
+  wire model scaled to the extraction with 50 ps of setup margin (run K14)
+  made repair work on 2,758 endpoints and did not finish its global route
+  in this session, so it is not in the flow.
+- Top hold -7.0 ps at FF on 71 endpoints (run K12), between the solver's
   result registers and the register file.
-- Slew on 117 pins at SS (run K10, 504 in K8), and 20 scan ports (`scan_en`,
-  `scan_in[17]`, `scan_out[0]` to `[17]`) meet the scan port gates with no
-  buffer, because the scan stage adds the gates after the ports are
-  buffered (also in K8).
+- Slew on 72 pins at SS (run K12, 117 in K10). The worst pins are inputs of
+  buffers that timing-driven placement added at 63% overflow and kept,
+  which end 70 to 120 um from their drivers once the cells spread. In shift
+  mode the lane 7 scan gate drives 93.8 fF against 92.16 fF over the 450 um
+  net to that lane's `scan_in[1]`.
 - The top's leaf groups are balanced by their means on placement
   parasitics, in steps of one BUFx2, and stand 32 ps apart by mean once
   extracted (run K10; 42 ps in K8). Balancing on routed delays is open.
@@ -122,8 +142,9 @@ measured so far. Each figure names its run, and the run table
   plan's double width and spacing, which the layers' width table does not
   allow. Its review (R6) found the unshielded trunk's coupling, more than
   half of its capacitance, outside every timing check: doubling it would
-  put the latest sink about 100 ps over 600 ps. A rule of 32 nm width and
-  64 nm spacing is proposed and not yet routed.
+  put the latest sink about 100 ps over 600 ps. Twice the plain spacing on
+  the trunk nets kept the top's global route from converging (run K13b,
+  20 overflows), so a VSS shield or a crosstalk allowance is still open.
 - The repair stage on the extracted layout (`flow/eco_top.tcl`) sizes
   cells for setup and adds hold buffers, but the detailed route of the
   changed nets stopped on broken connections of untouched nets, so it is
@@ -133,15 +154,6 @@ measured so far. Each figure names its run, and the run table
 - The converter input's reference (review R3-1): the block relies on the
   chip balancing the converter's launch to the port registers' mean
   arrival.
-- `make signoff` from a clean checkout: on a clean clone of commit
-  183948d the lane signed off again (run L6), the top (run K7r) routed to
-  one marker, and its own checks ran. The make's own top sign-off was
-  stopped with the session in its last check, so the top's figures of that
-  clone come from a sign-off run beside it on the same build (setup
-  -145.9 ps, hold -61.3 ps, the causes of K7). K7r's global route differs
-  from K7's on the same inputs, so that stage does not repeat exactly at
-  eight threads; K8's two detailed routes from one global route gave the
-  same markers round by round.
 - Mutant survivors that no port-level test could separate are listed in
   runs/function.rst and runs/lane_full_pass.rst.
 
