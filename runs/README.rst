@@ -45,7 +45,9 @@ K10   abce67e  top    sign-off     -198.5    -36,042  -5.4   0         0    16,1
 K11   9a785a2  top    global rte   -181.7    -10,665  +9.9   0         --   16,286       top_k8.rst
 L7    0358520  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k12.rst
 K12   0358520  top    sign-off     -169.5    -53,452  -7.0   0         0    16,171       top_k12.rst
+K13   80dc6c3  top    global rte   -115.0    -2,994   +7.1   0         --   16,232       top_k13.rst
 K13b  --       top    global rte   --        --       --     20        --   --           top_k13.rst
+K14   --       top    global rte   -2,115.6  --       --     0         --   16,823       top_k13.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -90,7 +92,12 @@ L7 and K12 are one ``make signoff`` on a clean clone of commit 0358520,
 the lane ending in SIGNOFF PASS and the top in SIGNOFF FAIL; the top's
 timing is the sign-off's. K13b took run K13's placement with a
 double-spacing rule on the trunk nets through global routing, which ended
-with 20 overflows, so it has no timing.
+with 20 overflows, so it has no timing. K13's row is its routed estimate
+after the global route's repair; its detailed route had not ended when the
+table was written. K14 ran the flow with a wire
+model scaled to the extraction in a scratch copy and was stopped after the
+first repair round of its global route; its WNS is the routed estimate
+then, and its area the cells and macros after the repair stage.
 K6a is K6's first global route with an earlier version of its script (see
 its record). K6's timing and area are from the routed estimate after the
 repair rounds, and its DRC figure is the router's markers when it was

@@ -118,6 +118,7 @@ lane 7's ``scan_in[1]`` with 93.8 fF against 92.16 fF in shift mode.
 DRC, LVS, the router's checker, IR drop (0.73% on VDD, 0.80% on VSS at
 209.6 mW), every clock check, equivalence, the RTL check, gate-level
 simulation, mutants, planted faults and levels pass. The record check
-failed on the setup slack against run K10's; K12's figures were then
-written to runs/signoff.csv with ``signoff run --record`` on the same
-build.
+failed on the setup slack against run K10's. A run with ``--record`` on
+the same build, to write K12's figures to runs/signoff.csv, was stopped
+when it and run K13's detailed route together came within 2 GB of the
+machine's memory, so runs/signoff.csv still holds K10's figures.

@@ -44,7 +44,12 @@ solver registers                            +53.7  +44.2
 
 The global route converged in 21 rounds (1,142,102 um). Its routed
 estimate read -26.0 ps before repair and -115.0 ps on 41 endpoints after
-the second round. The detailed route started from 66,363 markers.
+the second round. The detailed route went from 66,363 markers to 6 in 27
+rounds and to one in 52, and was still in its sixtieth of 64 rounds, on
+one core, when these records were written, three hours after it started
+(it shared the machine with runs K12 and K14). K13 therefore has no
+extracted timing yet, and whether the copies close the groups that fail
+in K12 once extracted is not known.
 
 2 Trunk Spacing Rule (K13b)
 ===========================
@@ -117,8 +122,11 @@ routed repair's setup margin to 50 ps. Repair on the placed design then
 added 1,720 more buffers than K13 (9,257 against 7,537, utilization 47.1%
 against 44.8%) and met setup on the scaled placement estimate (+3.3 ps).
 The global route took 46 minutes to converge, and its scaled estimate read
--229.0 ps on 1,889 endpoints before repair, with 789 slew misses. The first
-repair round started from -1,487 ps at ``u_lane_0/prv[21]`` once the slew
-repair had buffered 590 nets, and had not finished its first pass of 2,758
-endpoints after 20 minutes. These settings are kept out of the flow until
-a run completes with them.
+-229.0 ps on 1,889 endpoints before repair, with 789 slew misses. In the
+first repair round the slew repair buffered 590 nets, after which setup
+read -1,487 ps at ``u_lane_0/prv[21]`` (a previous-lane input across the
+die) on 2,758 endpoints. Setup repair ended at -1,474.7 ps on 1,999
+endpoints, and after the round's incremental route the estimate read
+-2,115.6 ps. The run was stopped there, and its settings are kept out of
+the flow. The previous-lane wrap that breaks in this run, and the
+buffering behind it, are the next things to read.

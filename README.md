@@ -34,11 +34,12 @@ limits. Its sign-off ended in SIGNOFF FAIL with 27 checks passed, among
 them DRC, LVS, IR drop, port buffers and every clock check. Slack and
 electrical are open: setup fails by 169.5 ps on 1,021 endpoints, hold by
 7.0 ps, and slew on 72 pins. The record check failed because the setup
-slack differs from the last recorded run, whose figures K12's then
-replaced. Each open item stands in `signoff/pending` with its figure.
+slack differs from the last recorded run (K10, whose figures
+runs/signoff.csv still holds). Each open item stands in `signoff/pending` with its figure.
 The figures below come from runs L7 and K12 on commit 0358520. Commit
 80dc6c3 has since changed the top's register file and reset distribution,
-and has been routed only in the scratch run K13 (runs/top_k13.rst). The RTL was frozen at commit 8c1773c and
+and has run only in the scratch run K13 (runs/top_k13.rst), whose
+detailed route had not ended when this was written. The RTL was frozen at commit 8c1773c and
 changed since for four reasons from the sign-off (section Freeze).
 
 The following table compares the specification's targets with the figures
@@ -116,16 +117,18 @@ measured so far. Each figure names its run, and the run table
   write decode (170). Commit 80dc6c3 gives the register file and the
   solver copies of the reset register and each lane's registers a copy of
   the decoded address. On the placement estimate of the routed stage this
-  gains 75 to 83 ps in those groups (run K13, runs/top_k13.rst), and K13's
-  routed result is given there.
+  gains 75 to 83 ps in those groups (run K13, runs/top_k13.rst). K13's
+  detailed route had not ended when this was written, so the change has
+  no extracted timing yet.
 - The routed estimate reads too much slack. On run K10's netlist the
   extraction read 123 ps less slack than a global-route estimate, on
   average at the failing endpoints, almost all in the data paths: wire
   capacitance 25% above the kit's layer values on the long buffered nets
   (64% of it coupling) and 2.7 times the vias in the detailed route. A
-  wire model scaled to the extraction with 50 ps of setup margin (run K14)
-  made repair work on 2,758 endpoints and did not finish its global route
-  in this session, so it is not in the flow.
+  wire model scaled to the extraction, with virtual buffering in placement
+  and 50 ps of setup margin (run K14), left a previous-lane wrap at
+  -2,115.6 ps after the first routed repair round, so it is not in the
+  flow.
 - Top hold -7.0 ps at FF on 71 endpoints (run K12), between the solver's
   result registers and the register file.
 - Slew on 72 pins at SS (run K12, 117 in K10). The worst pins are inputs of
