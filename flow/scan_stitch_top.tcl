@@ -272,6 +272,15 @@ puts $channel [format "%-6d %-10s %6d %10.1f" 17 hclk_root [llength $bus] $bus_w
 set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set repeater_spacing 60.0
 
+# A pin of a lane stands on the lane's edge, far from its centre
+proc pin_center {iterm} {
+  if {![[[$iterm getInst] getMaster] isBlock]} {
+    return [center [$iterm getInst]]
+  }
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc repeat_net {net prefix} {
   set driver ""
   set loads  {}
@@ -287,7 +296,7 @@ proc repeat_net {net prefix} {
   }
   set load [lindex $loads 0]
   lassign [center [$driver getInst]] x0 y0
-  lassign [center [$load getInst]] x1 y1
+  lassign [pin_center $load] x1 y1
   set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $::dbu}]
   set count  [expr {int(ceil($length / $::repeater_spacing)) - 1}]
 
@@ -311,6 +320,19 @@ proc repeat_net {net prefix} {
 
 set count [repeat_net $head scan_head_17_repeater]
 puts $channel "chain 17 head: $count repeaters"
+
+# The lane chains' inputs are the same: each port gate drives its
+# lane's scan_in pin alone, up to 430 um from the west edge, and
+# repair leaves the constant net alone. Chain 15's gate drove 93.8 fF
+# against the AND2x2's 92.16 fF at the sign-off of run K12.
+for {set chain 0} {$chain < 16} {incr chain} {
+  set gate [$block findInst "g_scan_gate\\\[$chain\\\].u_gate.u_and"]
+  if {$gate eq "NULL"} {
+    error "no port gate for lane chain $chain"
+  }
+  set count [repeat_net [[$gate findITerm Y] getNet] scan_lane_${chain}_repeater]
+  puts $channel "chain $chain lane input: $count repeaters"
+}
 
 # ==================================================================
 # Port buffers
