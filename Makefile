@@ -286,11 +286,11 @@ $(TOP)/4_place.odb: $(TOP)/stamps/4_place $(TOP)/4_1_global_place.odb
 
 TOP_TREE     := $(TOP_PR) flow/tree_checkpoint.tcl
 
-# The top finishes straight from its detailed route. The repair stage
-# on the extracted layout (TOP_FINISH_FROM=6_3_eco) sizes cells and adds
-# hold buffers, but its detailed route of the changed nets stopped on
-# broken connections of nets that it had not touched (run K7 trials).
-TOP_FINISH_FROM ?= 6_2_detail_route
+# The top finishes from the repair stage on its extracted layout, which
+# swaps cells of the failing paths to their SLVT twins and changes no
+# wire: on run K12's layout it took setup from -169.5 ps to -46.8 ps.
+# TOP_FINISH_FROM=6_2_detail_route finishes straight from the route.
+TOP_FINISH_FROM ?= 6_3_eco
 LANE_LATENCY := $(TOP)/reports/lane_latency.txt
 
 .PHONY: scan-top cts-top repair-top shift-hold-top global-route-top detail-route-top eco-top finish-top gds-top route-top \

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # eco_top.tcl
-# Top timing repair on the extracted routed layout
+# Top setup repair on the extracted routed layout, by threshold swap
 # ------------------------------------------------------------------
 
 source flow/common.tcl
@@ -31,134 +31,110 @@ set block [ord::get_db_block]
 
 # Parasitics of the routed layout, read for each corner in turn. The
 # kit has one set of extraction rules, which serves both corners.
-proc extracted_parasitics {} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/6_3_eco_input.spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::build_dir/6_3_eco_input.spef
-  }
-}
-
-# Every routed net with the shapes of the pins on it, to find the nets
-# whose wires no longer meet their pins. A Vt twin has the same pin
-# shapes, so its nets keep their wires.
-proc net_state {} {
-  set state {}
-  foreach net [$::block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set box [$iterm getBBox]
-      lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    dict set state [$net getName] [lsort $pins]
-  }
-  return $state
-}
-
-extracted_parasitics
-report_stage 6_3_eco_before
-
-# ==================================================================
-# Repair
-# ==================================================================
-
-# The incremental route opens before repair, so that the nets that
-# repair changes are estimated from their new routes while every other
-# net keeps its extracted parasitics
-remove_fillers
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
-global_route -start_incremental
-set before [net_state]
-set widths {}
-foreach inst [$block getInsts] {
-  dict set widths [$inst getName] [[$inst getMaster] getWidth]
-}
-
-# Setup at SS by sizing and Vt alone, so that no net changes. Buffering
-# on the routed layout stops on RSZ-0074 where a net has no global
-# route, and buffer removal crashed.
-set setup_margin 5
-repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap,sizeup,swap"
-
-# Hold at FF in functional mode. Hold repair needs an estimate for the
-# nets that it adds, so the placement estimate is made here and the
-# extracted parasitics are read over it again. Sizing changed no net,
-# so the SPEF still names every one.
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_3_eco_input.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_3_eco_input.spef
 }
-set hold_margin 5
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-
-# Legalization would also turn every flipped cell back to its row's
-# orientation, which moves its pins off their wires. Every cell that
-# kept its width is locked, so that only new and widened cells move.
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $widths $name]} continue
-  if {[dict get $widths $name] != [[$inst getMaster] getWidth]} continue
-  lappend kept $inst [$inst getPlacementStatus]
-  $inst setPlacementStatus LOCKED
-}
-detailed_placement
-foreach {inst status} $kept {
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
-global_connect
+report_stage 6_3_eco_before
 
 # ==================================================================
-# Reroute
+# Threshold swap
 # ==================================================================
 
-# A net whose cells repair added, removed, resized or moved loses its
-# wires and is routed again. Every other wire stays as it was.
-set after   [net_state]
-set touched {}
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend touched [$block findNet $name]
+# An SLVT cell has the LVT cell's outline and pin shapes, so a swap
+# changes no wire and the routed layout stays as it is. Sizing and
+# buffering change pins and nets, and the detailed route of the changed
+# nets on this layout stopped on broken connections of nets that it had
+# not touched (run K7). repair_timing with the swap alone stopped on
+# signal 11 (run K12's layout), so the swap is made here: each pass takes
+# the worst path to every endpoint below the margin and swaps each LVT
+# cell of its data path, the launching register included, to its SLVT
+# twin.
+set setup_margin 10.0
+set passes       12
+set path_limit   2000
+
+# A twin must have the cell's outline and pin shapes
+proc same_pins {master twin} {
+  if {[$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    error "[$twin getName] has another outline than [$master getName]"
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      error "[$twin getName] has no pin [$mterm getName]"
+    }
+    set a [$mterm getBBox]
+    set b [$other getBBox]
+    if {[$a xMin] != [$b xMin] || [$a yMin] != [$b yMin] || [$a xMax] != [$b xMax] || [$a yMax] != [$b yMax]} {
+      error "pin [$mterm getName] of [$twin getName] differs from [$master getName]"
+    }
   }
 }
-puts [format "ECO: %d of %d nets to route again" [llength $touched] [dict size $after]]
 
-foreach net $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+proc twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_L$} [$master getName] -> base]} {
+    return ""
   }
-}
-global_route -end_incremental -congestion_report_file $report_dir/6_3_congestion.rpt
-
-# Fill goes back in ahead of the router, as in the first routing
-set fill_cells {}
-foreach tag $flavour_tags {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  if {$twin eq "NULL"} {
+    return ""
   }
+  same_pins $master $twin
+  return $twin
 }
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
-# The first route's last rounds spent half an hour on ten stubborn
-# markers, so the reroute stops after 20 rounds and leaves the rest to
-# the sign-off's DRC
-detailed_route \
-  -output_drc      $report_dir/6_3_route_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose         1
+# Cells of a path's data part, from its endpoint back to the register
+# that launches it
+proc data_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {![$pin is_driver]} continue
+    if {[$pin is_top_level_port]} break
+    set db_inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$db_inst getMaster] isBlock]} break
+    lappend cells $db_inst
+    if {[[$db_inst getMaster] findMTerm CLK] ne "NULL"} break
+  }
+  return $cells
+}
 
-# ==================================================================
-# Result
-# ==================================================================
+proc path_cells {ends} {
+  set cells {}
+  foreach path_end $ends {
+    lappend cells {*}[data_cells $path_end]
+  }
+  return [lsort -unique $cells]
+}
 
-extracted_parasitics
-check_supplies
+set swapped {}
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  if {$worst >= $setup_margin} break
+  set ends [find_timing_paths -path_delay max -group_path_count $path_limit \
+    -endpoint_path_count 1 -slack_max $setup_margin -sort_by_slack]
+  # A swap makes the found paths stale, so the cells are read first
+  set cells [path_cells $ends]
+  set count 0
+  foreach inst $cells {
+    set master [twin [$inst getMaster]]
+    if {$master eq ""} continue
+    set lib_cell [lindex [get_lib_cells */[$master getName]] 0]
+    replace_cell [get_cells [$inst getName]] $lib_cell
+    lappend swapped [$inst getName]
+    incr count
+  }
+  puts [format "ECO pass %d: worst %.1f ps on %d paths, %d cells swapped" $pass $worst [llength $ends] $count]
+  if {$count == 0} break
+}
+puts [format "ECO: %d cells swapped, worst setup %.1f ps" [llength [lsort -unique $swapped]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+# Hold is not repaired here. The same swap the other way, to RVT twins,
+# took a trial on the lane's routed layout from +26.5 to -242.0 ps of
+# setup after three swaps whose own pins kept 40 ps, and made hold worse.
+
 report_stage 6_3_eco
 save_checkpoint 6_3_eco
