@@ -366,12 +366,16 @@ $(TOP)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(TOP_LEFS) --reference-dir $(TOP)
 
+# KLayout joins the pieces of a DEF path whose first or last segment is
+# shorter than the wire's half width (ten M2 paths of run K15), which
+# keeps the drawn shape; the sign-off's DRC and LVS read the result
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(LANE)/6_final.gds
 	GDS_ALLOW_EMPTY='fakeregfile_.*' $(KLAYOUT) -zz -rd design_name=craterellus -rd in_def=$(TOP)/6_final.def \
 	  -rd in_files="$(LANE_GDS) $(LANE)/6_final.gds" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(TOP)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP)/logs/6_gds.log 2>&1 || { tail -n 30 $(TOP)/logs/6_gds.log; exit 1; }
-	! grep -iE 'warn|error' $(TOP)/logs/6_gds.log | grep -v 'fakeregfile_' | grep -v 'DEF UNITS does not match reader DBU'
+	! grep -iE 'warn|error' $(TOP)/logs/6_gds.log | grep -v 'fakeregfile_' | grep -v 'DEF UNITS does not match reader DBU' \
+	  | grep -v 'Joining path (or parts of it) because of short-edged begin or end segments'
 
 # ==================================================================
 # Hand-off views
