@@ -110,6 +110,7 @@ proc path_cells {ends} {
 }
 
 set swapped {}
+set last_worst -1e9
 for {set pass 1} {$pass <= $passes} {incr pass} {
   set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
   if {$worst >= $setup_margin} break
@@ -128,6 +129,10 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
   puts [format "ECO pass %d: worst %.1f ps on %d paths, %d cells swapped" $pass $worst [llength $ends] $count]
   if {$count == 0} break
+  # Passes 3 to 12 on run K15's layout moved the worst path by less
+  # than 0.5 ps, once its cells were all SLVT
+  if {$pass > 1 && $worst < $last_worst + 0.5} break
+  set last_worst $worst
 }
 puts [format "ECO: %d cells swapped, worst setup %.1f ps" [llength [lsort -unique $swapped]] \
   [sta::time_sta_ui [sta::worst_slack_cmd max]]]
@@ -137,4 +142,23 @@ puts [format "ECO: %d cells swapped, worst setup %.1f ps" [llength [lsort -uniqu
 # setup after three swaps whose own pins kept 40 ps, and made hold worse.
 
 report_stage 6_3_eco
-save_checkpoint 6_3_eco
+
+# ==================================================================
+# Result
+# ==================================================================
+
+# Extraction dropped the router's patches from this session's database,
+# so the swaps go into a fresh copy of the routed database, which keeps
+# them (run K15's first sign-off found end-of-line and area markers
+# where they had gone)
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $build_dir/6_2_detail_route.odb
+set fresh_block [[$fresh getChip] getBlock]
+foreach name [lsort -unique $swapped] {
+  set inst   [$fresh_block findInst $name]
+  set master [$fresh findMaster [[[$block findInst $name] getMaster] getName]]
+  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+    error "cannot swap $name in the routed database"
+  }
+}
+odb::write_db $fresh $build_dir/6_3_eco.odb

@@ -140,10 +140,14 @@ to     = ["u_sync_hresetn.stage1"]
 modes  = ["func"]
 reason = "the bus reset's copy into the sample domain"
 
+# The register file's ready flag rises one cycle after its reset copy
+# leaves reset, so it is the sample domain's reset state. Until the
+# register file took its own reset copy, synthesis merged the flag with
+# rst_fanout_n, which then stood here.
 [[crossing]]
 scheme = "reset"
-from   = ["rst_fanout_n"]
-reason = "the sample domain's reset state into the bus side's ready synchronizer"
+from   = ["smp_ready"]
+reason = "the sample domain's reset state, as the register file's ready flag, into the bus side's ready synchronizer"
 
 # ------------------------------------------------------------------
 # Faults for the project's own checks
