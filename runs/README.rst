@@ -48,6 +48,10 @@ K12   0358520  top    sign-off     -169.5    -53,452  -7.0   0         0    16,1
 K13   80dc6c3  top    global rte   -115.0    -2,994   +7.1   0         --   16,232       top_k13.rst
 K13b  --       top    global rte   --        --       --     20        --   --           top_k13.rst
 K14   --       top    global rte   -2,115.6  --       --     0         --   16,823       top_k13.rst
+K12e  --       top    swap repair  -46.8     -1,890   -7.0   0         --   --           top_k15.rst
+L8    be86e3c  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k15.rst
+K15   22004cc  top    sign-off     -35.9     -344     -9.1   0         0    16,237       top_k15.rst
+K16   --       top    global rte   -45.1     -147     +7.9   0         --   16,239       top_k15.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -93,11 +97,20 @@ the lane ending in SIGNOFF PASS and the top in SIGNOFF FAIL; the top's
 timing is the sign-off's. K13b took run K13's placement with a
 double-spacing rule on the trunk nets through global routing, which ended
 with 20 overflows, so it has no timing. K13's row is its routed estimate
-after the global route's repair; its detailed route had not ended when the
-table was written. K14 ran the flow with a wire
+after the global route's repair; its detailed route was stopped in its
+60th round with one M3 spacing marker left, and K15 ran the same RTL. K14 ran the flow with a wire
 model scaled to the extraction in a scratch copy and was stopped after the
 first repair round of its global route; its WNS is the routed estimate
 then, and its area the cells and macros after the repair stage.
+K12e ran the threshold-swap repair stage on K12's routed database in a
+scratch copy; its timing is the stage's own extraction. L8 and K15 are one
+``make signoff`` on a clean clone that moved from commit be86e3c to
+22004cc during the run, as its record tells; the lane ended in SIGNOFF
+PASS, and the top's timing is the sign-off's after the swap stage, its DRC
+figure the router's last markers, and its area the cells and macros after
+the global route's repair. K16 took K13's placement through a global
+route that routes every net again after each repair round, in a scratch
+copy at four threads; its row is the routed estimate at the end.
 K6a is K6's first global route with an earlier version of its script (see
 its record). K6's timing and area are from the routed estimate after the
 repair rounds, and its DRC figure is the router's markers when it was

@@ -12,7 +12,7 @@ eight hardened `lane` partitions under the `craterellus` top.
 
 ![Routed top: eight lanes along the south edge, the slab of top cells above them and the 32 macros along the north edge](runs/pictures/top_final.png)
 
-The picture shows the routed top of run K12 (commit 0358520): the eight
+The picture shows the routed top of run K15 (commit 22004cc): the eight
 lane blocks along the south edge, the slab of top cells above them, and
 each lane's four histogram macros in two facing pairs along the north edge.
 Clock cells are blue, the register file orange, the solver green, the
@@ -24,23 +24,27 @@ The **lane partition is signed off**: the installed `signoff` gave
 `SIGNOFF PASS lane` on commit 3ef1710 (run L3), again after a rebuild from
 a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
 byte), again on commit cd1a6f1 after the top's RTL changes (run L5), and in
-`make signoff` on clean clones of commits 183948d (run L6) and 0358520
-(run L7).
-The **top level is not signed off**. One `make signoff` on a clean clone
-of commit 0358520 built both levels to GDS and ran the sign-off and the
-project's own checks at each (runs L7 and K12, runs/top_k12.rst). The top
-routed with no marker, and its clock tree meets the insertion and skew
-limits. Its sign-off ended in SIGNOFF FAIL with 27 checks passed, among
-them DRC, LVS, IR drop, port buffers and every clock check. Slack and
-electrical are open: setup fails by 169.5 ps on 1,021 endpoints, hold by
-7.0 ps, and slew on 72 pins. The record check failed because the setup
-slack differs from the last recorded run (K10, whose figures
-runs/signoff.csv still holds). Each open item stands in `signoff/pending` with its figure.
-The figures below come from runs L7 and K12 on commit 0358520. Commit
-80dc6c3 has since changed the top's register file and reset distribution,
-and has run only in the scratch run K13 (runs/top_k13.rst), whose
-detailed route had not ended when this was written. The RTL was frozen at commit 8c1773c and
-changed since for four reasons from the sign-off (section Freeze).
+`make signoff` on clean clones of commits 183948d (run L6), 0358520
+(run L7) and be86e3c (run L8).
+The **top level is not signed off**. Two `make signoff` runs on clean
+clones built both levels to GDS and ran the sign-off and the project's own
+checks at each: run K12 on commit 0358520 (runs/top_k12.rst) and run K15
+on the frozen RTL with the register file's reset and access copies, whose
+clone moved from commit be86e3c to 22004cc as the flow was fixed during
+the run (runs/top_k15.rst). K15's figures below are the latest. Its new
+repair stage swaps the failing paths' cells to SLVT twins on the routed
+layout and took setup from -125.4 ps to -35.9 ps, but it saved the layout
+without the router's patches, so K15's sign-off also failed DRC, LVS and
+the router's check. Commit eef11ae fixes the stage, and run K15b, which
+takes K15's routed database through the fixed stage to a new sign-off,
+had not ended when this was written. K15's sign-off ended in SIGNOFF FAIL
+with 22 checks passed. Open with their figures in `signoff/pending`:
+setup -35.9 ps on 22 endpoints and hold -9.1 ps on 43, slew on 255 pins,
+flat timing (-216.6 ps through a 1.7 ns slew into the lanes), the top's
+cell count (45,257 against 45,000) and the record of figures. Failed and
+fixed since: the crossing entry of the register file's ready flag, and
+the patches. The RTL was frozen at commit 8c1773c and changed since for
+four reasons from the sign-off (section Freeze).
 
 The following table compares the specification's targets with the figures
 measured so far. Each figure names its run, and the run table
@@ -54,21 +58,21 @@ measured so far. Each figure names its run, and the run table
 | Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
 | Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3, L4 |
-| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -169.5 ps (func, SS), hold -7.0 ps (func and shift, FF) | K12 |
-| Flat timing across the hierarchy | 888.9 ps | setup -169.5 ps (func, SS), hold -7.0 ps (func and shift, FF) | K12 |
-| Insertion delay from the corner pin | at most 600 ps | lanes 551.8 to 580.8 ps, top registers 543.2 to 584.2 ps (extracted) | K12 |
-| Skew across a lane and its macros | at most 100 ps | 12.4 to 17.7 ps (extracted) | K12 |
-| Skew at the output port registers (sign-off) | 44.4 ps | 17.5 ps at SS | K12 |
-| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 45.2% | L3, K12 |
+| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -35.9 ps (func, SS), hold -9.1 ps (func and shift, FF) | K15 |
+| Flat timing across the hierarchy | 888.9 ps | setup -216.6 ps (func, SS), hold -9.1 ps (func and shift, FF) | K15 |
+| Insertion delay from the corner pin | at most 600 ps | lanes 544.8 to 567.2 ps, macros 539.6 to 579.0 ps, top registers 538.4 to 584.9 ps (extracted) | K15 |
+| Skew across a lane and its macros | at most 100 ps | 12.4 to 25.5 ps (extracted) | K15 |
+| Skew at the output port registers (sign-off) | 44.4 ps | 24.4 ps at SS | K15 |
+| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 45.4% | L3, K15 |
 | Channels between lanes | at most 12 um | 3.9 to 4 um | K12 |
 | Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K12 |
-| SLVT share | at most 28% of cells | lane 2.9%, top 0.1% | L3, K12 |
-| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K12 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 0.73% VDD, 0.80% VSS | L7, K12 |
-| DRC and LVS | clean | lane clean; top DRC, LVS and the router's checker clean | L7, K12 |
+| SLVT share | at most 28% of cells | lane 2.9%, top 1.7% | L3, K15 |
+| Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K15 |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 0.73% VDD, 0.80% VSS | L7, K15 |
+| DRC and LVS | clean | lane clean; top clean in K12, not in K15 (patches lost in the repair stage, fixed since) | L7, K12, K15 |
 | Coverage of the RTL | 90% lines and branches | 98.4% lines, 97.5% branches | M4 |
-| Power in the workload | none | lane 16.9 mW, top 209.6 mW with the lanes' 135.3 mW and the macros' 46.7 mW | L7, K12 |
-| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L7, K12 |
+| Power in the workload | none | lane 16.9 mW, top 210.0 mW | L7, K15 |
+| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L8, K15 |
 
 ### Closed
 
@@ -98,7 +102,15 @@ measured so far. Each figure names its run, and the run table
   levels to GDS and ran the sign-off and the project's own checks at each
   (runs L7 and K12, 3 hours 41 minutes).
 - Every scan port meets a buffer beside its pin, since the scan stage
-  buffers the ports after adding their gates (run K12).
+  buffers the ports after adding their gates (run K12), and each lane
+  chain's input has repeaters every 60 um behind its port gate, so the
+  lane 7 gate's shift-mode capacitance passes (run K15).
+- A repair stage on the extracted routed layout (`flow/eco_top.tcl`)
+  swaps the failing paths' LVT cells to SLVT twins, whose outlines and
+  pins are the same, so that no wire changes: -125.4 to -35.9 ps in run
+  K15 and -169.5 to -46.8 ps on K12's layout.
+- A second `make signoff` on a clean clone (runs L8 and K15) built both
+  levels of the RTL with the register file's reset and access copies.
 - The sign-off's power and drop runs read a copy of the macro Liberty
   without the kit's power tables (`make macro-libs`), so each macro counts
   the specification's 1.8 or 1.1 mW alone.
@@ -109,33 +121,43 @@ measured so far. Each figure names its run, and the run table
 
 ### Open
 
-- Top setup (run K12): -169.5 ps on 1,021 endpoints at the sign-off and in
-  flat timing. The worst path runs through the solver's divider select, and
-  most misses fall in three groups: the register file's read select behind
-  `u_regs.access_addr` (207), its result registers behind the single reset
-  register `rst_top_n` (391), and the coefficient registers behind the
-  write decode (170). Commit 80dc6c3 gives the register file and the
-  solver copies of the reset register and each lane's registers a copy of
-  the decoded address. On the placement estimate of the routed stage this
-  gains 75 to 83 ps in those groups (run K13, runs/top_k13.rst). K13's
-  detailed route had not ended when this was written, so the change has
-  no extracted timing yet.
-- The routed estimate reads too much slack. On run K10's netlist the
-  extraction read 123 ps less slack than a global-route estimate, on
-  average at the failing endpoints, almost all in the data paths: wire
-  capacitance 25% above the kit's layer values on the long buffered nets
-  (64% of it coupling) and 2.7 times the vias in the detailed route. A
-  wire model scaled to the extraction, with virtual buffering in placement
-  and 50 ps of setup margin (run K14), left a previous-lane wrap at
-  -2,115.6 ps after the first routed repair round, so it is not in the
-  flow.
-- Top hold -7.0 ps at FF on 71 endpoints (run K12), between the solver's
-  result registers and the register file.
-- Slew on 72 pins at SS (run K12, 117 in K10). The worst pins are inputs of
-  buffers that timing-driven placement added at 63% overflow and kept,
-  which end 70 to 120 um from their drivers once the cells spread. In shift
-  mode the lane 7 scan gate drives 93.8 fF against 92.16 fF over the 450 um
-  net to that lane's `scan_in[1]`.
+- Top setup (run K15): -35.9 ps on 22 endpoints after the swap stage, from
+  `hist_addr[6]` to lane 0 and from `rst_regs_n` to `u_regs.xsum`; the
+  paths left are SLVT already. Before the swap the extraction read
+  -125.4 ps on 692 endpoints, mostly the register file's and the solver's
+  result registers and the coefficient registers.
+- The routed estimate reads too much slack: -10.6 ps on 9 endpoints in
+  K15's global route against -125.4 ps extracted, as on run K10's netlist
+  (123 ps on average at the failing endpoints, from coupling capacitance
+  above the kit's layer values and 2.7 times the vias). The detailed route
+  climbs through the layers on long nets: the 290 um `hist_addr[6]` net
+  changes layer every few microns, extracts at 112 fF and reaches lane 0
+  at 1.7 ns of slew. A wire model scaled to the extraction (run K14) left
+  a previous-lane wrap at -2,115.6 ps and is not in the flow.
+- The global route's incremental reroute after repair moves nets that
+  repair never touched onto M2 and M3 (run K13's placement: +6.3 ps in
+  repair, -131.8 ps after the reroute). A full reroute after each round
+  read -45.1 ps there against -115.0 ps (run K16), but has run on one
+  placement only and is not in the flow.
+- Top hold -9.1 ps at FF on 43 endpoints (run K15), between the solver's
+  result registers and the register file; the tree's groups stand up to
+  69 ps apart at FF on these pairs (K12). Hold repair after routing is
+  open.
+- Slew on 255 pins at SS (run K15; 72 in K12). The worst pins are on nets
+  of buffers that timing-driven placement added at 63% overflow and kept,
+  which end 70 to 120 um from their drivers once the cells spread.
+- Flat timing (run K15): -216.6 ps at SS, since the 1.7 ns slew at the
+  lane pins runs on into lanes 0 to 2.
+- The top has 45,257 logic cells against at most 45,000, 1.5 times the
+  planned 30,000 (run K15; 44,727 in K12).
+- Run K15's sign-off failed DRC, LVS and the router's check, because its
+  swap stage saved the layout without the router's patches; the stage is
+  fixed (commit eef11ae) and run K15b, its rerun from K15's route, had not
+  ended when this was written. runs/signoff.csv still holds run K10's
+  figures, so the record check fails.
+- The crossing entry of the register file's ready flag was added after
+  K15's sign-off; `signoff run --only crossings` on K15's netlist passes
+  with it (1 of 1), and no full sign-off has run with it yet.
 - The top's leaf groups are balanced by their means on placement
   parasitics, in steps of one BUFx2, and stand 32 ps apart by mean once
   extracted (run K10; 42 ps in K8). Balancing on routed delays is open.
@@ -148,10 +170,10 @@ measured so far. Each figure names its run, and the run table
   put the latest sink about 100 ps over 600 ps. Twice the plain spacing on
   the trunk nets kept the top's global route from converging (run K13b,
   20 overflows), so a VSS shield or a crosstalk allowance is still open.
-- The repair stage on the extracted layout (`flow/eco_top.tcl`) sizes
-  cells for setup and adds hold buffers, but the detailed route of the
-  changed nets stopped on broken connections of untouched nets, so it is
-  not in the default flow (runs/top_k7.rst, section 3).
+- Repair after routing that sizes cells or adds buffers (hold above
+  all) needs a detailed route of the changed nets, which stopped on broken
+  connections of untouched nets in run K7's trial (runs/top_k7.rst,
+  section 3), so the repair stage only swaps thresholds.
 - The outline is 2.23:1 against about 2.5:1 (review R4-4), and the lane's
   utilization after repair is 59.5% against 58%.
 - The converter input's reference (review R3-1): the block relies on the
