@@ -51,6 +51,7 @@ K14   --       top    global rte   -2,115.6  --       --     0         --   16,8
 K12e  --       top    swap repair  -46.8     -1,890   -7.0   0         --   --           top_k15.rst
 L8    be86e3c  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k15.rst
 K15   22004cc  top    sign-off     -35.9     -344     -9.1   0         0    16,237       top_k15.rst
+K15b  eef11ae  top    sign-off     -35.6     -376     -9.1   0         0    16,237       top_k15.rst
 K16   --       top    global rte   -45.1     -147     +7.9   0         --   16,239       top_k15.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
@@ -108,7 +109,10 @@ scratch copy; its timing is the stage's own extraction. L8 and K15 are one
 22004cc during the run, as its record tells; the lane ended in SIGNOFF
 PASS, and the top's timing is the sign-off's after the swap stage, its DRC
 figure the router's last markers, and its area the cells and macros after
-the global route's repair. K16 took K13's placement through a global
+the global route's repair. K15b took K15's routed database in a copy of its clone, moved to commit
+eef11ae, through the fixed swap stage, the finish, the views, the own
+checks and a sign-off with ``--record``, which wrote runs/signoff.csv.
+K16 took K13's placement through a global
 route that routes every net again after each repair round, in a scratch
 copy at four threads; its row is the routed estimate at the end.
 K6a is K6's first global route with an earlier version of its script (see

@@ -7,19 +7,19 @@ craterellus,bench_solve_cycles,1278
 craterellus,bench_traffic_end_ns,16723
 craterellus,bench_traffic_start_ns,363
 craterellus,bench_uncounted_events,0
-craterellus,cell_area_um2,7886.47
+craterellus,cell_area_um2,7949.85
 craterellus,core_area_um2,92717.7
 craterellus,die_area_um2,93430.6
 craterellus,excepted_endpoints,163
 craterellus,exceptions,13
-craterellus,hold_slack_ns,-0.005439
+craterellus,hold_slack_ns,-0.009096
 craterellus,max_delays_ns,3.7778
 craterellus,period_ns,0.8889
-craterellus,power_mw,209.582
-craterellus,setup_slack_ns,-0.198454
-craterellus,synth_cells,49507
-craterellus,timed_endpoints,62633
-craterellus,wire_length_um,1.00494e+06
+craterellus,power_mw,209.956
+craterellus,setup_slack_ns,-0.035647
+craterellus,synth_cells,50332
+craterellus,timed_endpoints,62848
+craterellus,wire_length_um,1.04063e+06
 lane,bench_cycles,19782
 lane,bench_latency_cycles,17
 lane,bench_latency_spread_cycles,0

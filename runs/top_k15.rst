@@ -165,7 +165,29 @@ IR drop (0.80%), power (210.0 mW), the clock checks, equivalence, the RTL
 check, gate-level simulation, coverage, mutants, planted faults and levels
 pass.
 
-5 Global Route Trials
+5 Run K15b
+==========
+
+K15b copied K15's clone with its build folder, moved it to commit
+eef11ae, and ran the steps of ``make signoff-top`` from the routed
+database on: the fixed swap stage (1,793 swaps, -125.4 to -35.6 ps), the
+finish, the GDS, the views, the project's own checks, and the sign-off,
+run with ``--record`` so that it wrote runs/signoff.csv. The sign-off's
+summary line:
+
+::
+
+    SIGNOFF FAIL craterellus (not signed off): 26 passed; failed: size, record; open: slack, electrical; not applicable: lock, frozen, antenna, rebuilt
+
+DRC (0 markers in the judged rules), LVS, the router's check (0 markers,
+0 opens, 0 shorts) and crossings pass now. Setup reads -35.6 ps on 25
+endpoints, hold -9.1 ps on 43, slew is as in K15, and flat timing reads
+-216.3 ps at SS. Size failed, since the clone's pending list predates the
+size row, and record failed only on its pending row, which nothing fails
+under any more; both rows are now as the sign-off asks. IR drop is 0.73%
+on VDD and 0.80% on VSS, power 210.0 mW.
+
+6 Global Route Trials
 =====================
 
 Two trials ran on run K13's placement in a scratch copy, at four threads.

@@ -31,19 +31,19 @@ clones built both levels to GDS and ran the sign-off and the project's own
 checks at each: run K12 on commit 0358520 (runs/top_k12.rst) and run K15
 on the frozen RTL with the register file's reset and access copies, whose
 clone moved from commit be86e3c to 22004cc as the flow was fixed during
-the run (runs/top_k15.rst). K15's figures below are the latest. Its new
+the run (runs/top_k15.rst). The figures below from K15 and K15b are the latest. Its new
 repair stage swaps the failing paths' cells to SLVT twins on the routed
 layout and took setup from -125.4 ps to -35.9 ps, but it saved the layout
 without the router's patches, so K15's sign-off also failed DRC, LVS and
 the router's check. Commit eef11ae fixes the stage, and run K15b, which
 takes K15's routed database through the fixed stage to a new sign-off,
-had not ended when this was written. K15's sign-off ended in SIGNOFF FAIL
-with 22 checks passed. Open with their figures in `signoff/pending`:
-setup -35.9 ps on 22 endpoints and hold -9.1 ps on 43, slew on 255 pins,
-flat timing (-216.6 ps through a 1.7 ns slew into the lanes), the top's
-cell count (45,257 against 45,000) and the record of figures. Failed and
-fixed since: the crossing entry of the register file's ready flag, and
-the patches. The RTL was frozen at commit 8c1773c and changed since for
+then passed DRC, LVS, the router's check and crossings, and recorded its
+figures in runs/signoff.csv: SIGNOFF FAIL with 26 checks passed, where
+size failed because the clone's pending list did not yet list it, and record only on an old pending row that nothing failed under. Open with
+their figures in `signoff/pending`: setup -35.6 ps on 25 endpoints and
+hold -9.1 ps on 43, slew on 255 pins, flat timing (-216.3 ps through a
+1.7 ns slew into the lanes) and the top's cell count (45,257 against
+45,000). The RTL was frozen at commit 8c1773c and changed since for
 four reasons from the sign-off (section Freeze).
 
 The following table compares the specification's targets with the figures
@@ -58,8 +58,8 @@ measured so far. Each figure names its run, and the run table
 | Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
 | Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3, L4 |
-| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -35.9 ps (func, SS), hold -9.1 ps (func and shift, FF) | K15 |
-| Flat timing across the hierarchy | 888.9 ps | setup -216.6 ps (func, SS), hold -9.1 ps (func and shift, FF) | K15 |
+| Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -35.6 ps (func, SS), hold -9.1 ps (func and shift, FF) | K15b |
+| Flat timing across the hierarchy | 888.9 ps | setup -216.3 ps (func, SS), hold -9.1 ps (func and shift, FF) | K15b |
 | Insertion delay from the corner pin | at most 600 ps | lanes 544.8 to 567.2 ps, macros 539.6 to 579.0 ps, top registers 538.4 to 584.9 ps (extracted) | K15 |
 | Skew across a lane and its macros | at most 100 ps | 12.4 to 25.5 ps (extracted) | K15 |
 | Skew at the output port registers (sign-off) | 44.4 ps | 24.4 ps at SS | K15 |
@@ -69,7 +69,7 @@ measured so far. Each figure names its run, and the run table
 | SLVT share | at most 28% of cells | lane 2.9%, top 1.7% | L3, K15 |
 | Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K15 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 0.73% VDD, 0.80% VSS | L7, K15 |
-| DRC and LVS | clean | lane clean; top clean in K12, not in K15 (patches lost in the repair stage, fixed since) | L7, K12, K15 |
+| DRC and LVS | clean | lane clean; top DRC, LVS and the router's checker clean | L7, K15b |
 | Coverage of the RTL | 90% lines and branches | 98.4% lines, 97.5% branches | M4 |
 | Power in the workload | none | lane 16.9 mW, top 210.0 mW | L7, K15 |
 | Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L8, K15 |
@@ -121,7 +121,7 @@ measured so far. Each figure names its run, and the run table
 
 ### Open
 
-- Top setup (run K15): -35.9 ps on 22 endpoints after the swap stage, from
+- Top setup (run K15b): -35.6 ps on 25 endpoints after the swap stage, from
   `hist_addr[6]` to lane 0 and from `rst_regs_n` to `u_regs.xsum`; the
   paths left are SLVT already. Before the swap the extraction read
   -125.4 ps on 692 endpoints, mostly the register file's and the solver's
@@ -150,14 +150,9 @@ measured so far. Each figure names its run, and the run table
   lane pins runs on into lanes 0 to 2.
 - The top has 45,257 logic cells against at most 45,000, 1.5 times the
   planned 30,000 (run K15; 44,727 in K12).
-- Run K15's sign-off failed DRC, LVS and the router's check, because its
-  swap stage saved the layout without the router's patches; the stage is
-  fixed (commit eef11ae) and run K15b, its rerun from K15's route, had not
-  ended when this was written. runs/signoff.csv still holds run K10's
-  figures, so the record check fails.
-- The crossing entry of the register file's ready flag was added after
-  K15's sign-off; `signoff run --only crossings` on K15's netlist passes
-  with it (1 of 1), and no full sign-off has run with it yet.
+- K15b ran from K15's routed database with the steps of
+  `make signoff-top` by hand, not as one `make signoff` from a clean
+  clone; no full sign-off has run with the pending list as it now stands.
 - The top's leaf groups are balanced by their means on placement
   parasitics, in steps of one BUFx2, and stand 32 ps apart by mean once
   extracted (run K10; 42 ps in K8). Balancing on routed delays is open.
