@@ -152,7 +152,9 @@ measured so far. Each figure names its run, and the run table
   planned 30,000 (run K15; 44,727 in K12).
 - K15b ran from K15's routed database with the steps of
   `make signoff-top` by hand, not as one `make signoff` from a clean
-  clone; no full sign-off has run with the pending list as it now stands.
+  clone. With the pending list and runs/signoff.csv as they now stand,
+  `signoff run --only size,record` on K15b's build reads record passed
+  and size open; no full sign-off has run with them.
 - The top's leaf groups are balanced by their means on placement
   parasitics, in steps of one BUFx2, and stand 32 ps apart by mean once
   extracted (run K10; 42 ps in K8). Balancing on routed delays is open.
