@@ -35,9 +35,10 @@ set abc_delay_ps      650
 # Capture banks copy each launch register into up to five lane
 # columns, the prv bank copies the ddc bank, and each lane has its
 # own reset register at its tap. The top reset register has copies for
-# the register file and the solver, and the register file's lanes each
-# have a copy of the decoded address.
-set keep_registers    {u_exchange.* u_output.* rst_lane_n rst_top_n rst_regs_n rst_solver_n u_regs.access_addr u_regs.access_lane_*}
+# the register file and the solver, the register file's lanes each
+# have a copy of the decoded address, and each lane has its own copy of
+# the sweep word address.
+set keep_registers    {u_exchange.* u_output.* rst_lane_n rst_top_n rst_regs_n rst_solver_n u_regs.access_addr u_regs.access_lane_* u_sequencer.hist_addr}
 
 # ==================================================================
 # Floorplan

@@ -186,7 +186,7 @@ module craterellus (
   logic [8*12-1:0]      lane_offset;
   logic [8*10-1:0]      lane_mu;
   logic [8*2-1:0]       hist_mode;
-  logic [6:0]           hist_addr;
+  logic [8*7-1:0]       hist_addr;
 
   // Lane chain outputs stay open until the netlist is stitched
   /* verilator lint_off UNUSEDSIGNAL */
@@ -255,7 +255,7 @@ module craterellus (
     .cor       (lane_cor[24*0 +: 24]),
     .prv       (lane_prv[24*0 +: 24]),
     .hist_mode (hist_mode[2*0 +: 2]),
-    .hist_addr (hist_addr),
+    .hist_addr (hist_addr[7*0 +: 7]),
     .am0_raddr (am0_raddr[0]),
     .am0_ren   (am0_ren[0]),
     .am0_waddr (am0_waddr[0]),
@@ -354,7 +354,7 @@ module craterellus (
     .cor       (lane_cor[24*1 +: 24]),
     .prv       (lane_prv[24*1 +: 24]),
     .hist_mode (hist_mode[2*1 +: 2]),
-    .hist_addr (hist_addr),
+    .hist_addr (hist_addr[7*1 +: 7]),
     .am0_raddr (am0_raddr[1]),
     .am0_ren   (am0_ren[1]),
     .am0_waddr (am0_waddr[1]),
@@ -453,7 +453,7 @@ module craterellus (
     .cor       (lane_cor[24*2 +: 24]),
     .prv       (lane_prv[24*2 +: 24]),
     .hist_mode (hist_mode[2*2 +: 2]),
-    .hist_addr (hist_addr),
+    .hist_addr (hist_addr[7*2 +: 7]),
     .am0_raddr (am0_raddr[2]),
     .am0_ren   (am0_ren[2]),
     .am0_waddr (am0_waddr[2]),
@@ -552,7 +552,7 @@ module craterellus (
     .cor       (lane_cor[24*3 +: 24]),
     .prv       (lane_prv[24*3 +: 24]),
     .hist_mode (hist_mode[2*3 +: 2]),
-    .hist_addr (hist_addr),
+    .hist_addr (hist_addr[7*3 +: 7]),
     .am0_raddr (am0_raddr[3]),
     .am0_ren   (am0_ren[3]),
     .am0_waddr (am0_waddr[3]),
@@ -651,7 +651,7 @@ module craterellus (
     .cor       (lane_cor[24*4 +: 24]),
     .prv       (lane_prv[24*4 +: 24]),
     .hist_mode (hist_mode[2*4 +: 2]),
-    .hist_addr (hist_addr),
+    .hist_addr (hist_addr[7*4 +: 7]),
     .am0_raddr (am0_raddr[4]),
     .am0_ren   (am0_ren[4]),
     .am0_waddr (am0_waddr[4]),
@@ -750,7 +750,7 @@ module craterellus (
     .cor       (lane_cor[24*5 +: 24]),
     .prv       (lane_prv[24*5 +: 24]),
     .hist_mode (hist_mode[2*5 +: 2]),
-    .hist_addr (hist_addr),
+    .hist_addr (hist_addr[7*5 +: 7]),
     .am0_raddr (am0_raddr[5]),
     .am0_ren   (am0_ren[5]),
     .am0_waddr (am0_waddr[5]),
@@ -849,7 +849,7 @@ module craterellus (
     .cor       (lane_cor[24*6 +: 24]),
     .prv       (lane_prv[24*6 +: 24]),
     .hist_mode (hist_mode[2*6 +: 2]),
-    .hist_addr (hist_addr),
+    .hist_addr (hist_addr[7*6 +: 7]),
     .am0_raddr (am0_raddr[6]),
     .am0_ren   (am0_ren[6]),
     .am0_waddr (am0_waddr[6]),
@@ -948,7 +948,7 @@ module craterellus (
     .cor       (lane_cor[24*7 +: 24]),
     .prv       (lane_prv[24*7 +: 24]),
     .hist_mode (hist_mode[2*7 +: 2]),
-    .hist_addr (hist_addr),
+    .hist_addr (hist_addr[7*7 +: 7]),
     .am0_raddr (am0_raddr[7]),
     .am0_ren   (am0_ren[7]),
     .am0_waddr (am0_waddr[7]),

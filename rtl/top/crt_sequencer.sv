@@ -18,7 +18,7 @@ module crt_sequencer (
   input  logic           solve_done,
   output logic           apply,
   output logic [8*2-1:0] hist_mode,
-  output logic [6:0]     hist_addr,
+  output logic [8*7-1:0] hist_addr,
   output logic [7:0]     acc_gate_en,
   output logic           sol_gate_en,
   output logic           sweep_valid,
@@ -206,6 +206,9 @@ module crt_sequencer (
   // ------------------------------------------------------------------
   // Registers
   // ------------------------------------------------------------------
+  // hist_addr holds one copy of the word per lane. Each copy is placed
+  // at its own lane, because one register driving all eight lanes
+  // across the band reached the far lanes too late.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state       <= LANE_RESET;
@@ -233,7 +236,7 @@ module crt_sequencer (
       solve_start <= (state_next == SOLVE) && (state != SOLVE);
       apply       <= (state_next == APPLY);
       hist_mode   <= hist_mode_next;
-      hist_addr   <= word_next;
+      hist_addr   <= {8{word_next}};
       acc_gate_en <= acc_gate_next;
       sol_gate_en <= sol_gate_next;
       sweep_valid <= sweep_issue;
