@@ -569,7 +569,8 @@ check-routed-top-fault: $(TOP)/6_final.odb
 LANE_CHECK_STAGE ?= 4_place
 TOP_CHECK_STAGE  ?= 4_place
 
-.PHONY: check-floorplan-lane check-floorplan-top ci-flow
+.PHONY: check-floorplan-lane check-floorplan-top check-floorplan-lane-fault \
+        check-floorplan-top-fault ci-flow
 
 # $(call check_floorplan,LEVEL,DATABASE,REPORT)
 define check_floorplan
@@ -577,11 +578,29 @@ define check_floorplan
 LEVEL=$(1) CHECK_DB=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(3)
 endef
 
+# $(call check_floorplan_fault,LEVEL,DATABASE,FAULT,CHECK,REPORT)
+define check_floorplan_fault
+@mkdir -p $(dir $(5))
+! LEVEL=$(1) CHECK_DB=$(2) CHECK_FAULT=$(3) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(5) 2>&1
+grep '^FAIL  $(4)  ' $(5)
+endef
+
 check-floorplan-lane: $(LANE)/$(LANE_CHECK_STAGE).odb
 	$(call check_floorplan,lane,$<,$(LANE)/reports/check_floorplan.txt)
 
 check-floorplan-top: $(TOP)/$(TOP_CHECK_STAGE).odb
 	$(call check_floorplan,top,$<,$(TOP)/reports/check_floorplan.txt)
+
+# The same checks with the cell area counted twice, which must fail
+# utilization, and with the top's die 20% taller, which must fail its
+# aspect and area
+check-floorplan-lane-fault: $(LANE)/$(LANE_CHECK_STAGE).odb
+	$(call check_floorplan_fault,lane,$<,utilization,utilization,$(LANE)/reports/check_floorplan_utilization.txt)
+
+check-floorplan-top-fault: $(TOP)/$(TOP_CHECK_STAGE).odb
+	$(call check_floorplan_fault,top,$<,utilization,utilization,$(TOP)/reports/check_floorplan_utilization.txt)
+	$(call check_floorplan_fault,top,$<,outline,die aspect,$(TOP)/reports/check_floorplan_outline.txt)
+	grep '^FAIL  die area  ' $(TOP)/reports/check_floorplan_outline.txt
 
 # The same targets on the final databases, fill left out
 .PHONY: check-final-lane check-final-top

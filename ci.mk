@@ -58,4 +58,5 @@ signoff:
 # Each of the project's own checks on a bad input, where it must fail
 signoff-faults:
 	$(MAKE) scan-fault-lane scan-fault-top clock-report-fault flat-timing-fault \
-	  check-routed-lane-fault check-routed-top-fault
+	  check-routed-lane-fault check-routed-top-fault \
+	  check-floorplan-lane-fault check-floorplan-top-fault

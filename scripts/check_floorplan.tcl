@@ -15,25 +15,38 @@ read_db $database
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
-set core  [$block getCoreArea]
+set fault [expr {[info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : ""}]
+if {$fault ni {"" outline utilization}} {
+  error "CHECK_FAULT must be outline or utilization, not '$fault'"
+}
+if {$fault eq "outline" && $::env(LEVEL) ne "top"} {
+  error "CHECK_FAULT=outline applies to the top only"
+}
 
 # ==================================================================
 # Limits
 # ==================================================================
 
-# Utilization, channel and halo limits of the specification. The top
-# routing layer comes from the level's locked limits.
+# Utilization within one point of the specification's target, and its
+# channel, halo and aspect limits. The top routing layer and the die
+# area come from the level's sign-off limits.
 set limits_file [dict get {lane signoff/lane.limits.toml top signoff/craterellus.limits.toml} $::env(LEVEL)]
-set utilization_limit [dict get {lane 0.58 top 0.52} $::env(LEVEL)]
-set channel_limit     12.0
-set halo_least        1.0
+set utilization_target [dict get {lane 0.58 top 0.52} $::env(LEVEL)]
+lassign [dict get {lane {0.57 0.59} top {0.51 0.53}} $::env(LEVEL)] utilization_low utilization_high
+set channel_limit      12.0
+set halo_least         1.0
+set aspect_low         2.4
+set aspect_high        2.6
 
 set channel [open $limits_file]
 set limits_text [read $channel]
 close $channel
 if {![regexp {top_layer\s*=\s*"(M\d)"} $limits_text -> layer_limit]} {
   error "no routing top_layer in $limits_file"
+}
+if {$::env(LEVEL) eq "top"
+    && ![regexp {\[\[goal\]\][^\[]*\n\s*figure\s*=\s*"die_area_um2"[^\[]*\n\s*max\s*=\s*([0-9.]+)} $limits_text -> die_area_limit]} {
+  error "no die_area_um2 goal in $limits_file"
 }
 
 # ==================================================================
@@ -117,6 +130,27 @@ proc layer_number {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
 
+proc in_band {value} {
+  return [expr {$value >= $::utilization_low && $value <= $::utilization_high}]
+}
+
+# ==================================================================
+# Fault runs
+# ==================================================================
+
+# The database is changed in memory only. The outline fault makes the
+# die 20% taller from its south edge, and the utilization fault counts
+# every standard cell twice further down.
+if {$fault eq "outline"} {
+  set box [$block getDieArea]
+  $block setDieArea [odb::Rect x [$box xMin] [$box yMin] [$box xMax] \
+    [expr {[$box yMin] + round(1.2 * ([$box yMax] - [$box yMin]))}]]
+  puts "fault: die stretched to 120% of its height"
+}
+
+set die  [$block getDieArea]
+set core [$block getCoreArea]
+
 # ==================================================================
 # Utilization
 # ==================================================================
@@ -142,10 +176,17 @@ foreach inst [$block getInsts] {
   if {[regexp {^(FILLER|DECAP)} [$master getName]]} continue
   set cell_area [expr {$cell_area + [area [$inst getBBox]]}]
 }
+if {$fault eq "utilization"} {
+  set cell_area [expr {2 * $cell_area}]
+  puts "fault: cell area counted twice"
+}
 set lanes [lmap name [lsort -dictionary [lmap lane $lanes {$lane getName}]] {$block findInst $name}]
 
-check "utilization setting" [expr {$utilization <= $utilization_limit}] \
-  [format "%.2f against %.2f" $utilization $utilization_limit]
+set band [format "target %.0f%% (%.0f%% to %.0f%%)" [expr {100 * $utilization_target}] \
+  [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
+
+check "utilization setting" [in_band $utilization] \
+  [format "%.2f against %.2f to %.2f" $utilization $utilization_low $utilization_high]
 
 if {[llength $lanes]} {
   # Top: its cells, taps and macros over the band and the port strip,
@@ -154,12 +195,26 @@ if {[llength $lanes]} {
   set lane_high [tcl::mathfunc::max {*}[lmap lane $lanes {[$lane getBBox] yMax}]]
   set placeable [expr {[area $die] - [microns [expr {[$die xMax] - [$die xMin]}]] * [microns [expr {$lane_high - $lane_low}]]}]
   set used      [expr {($cell_area + $macro_area) / $placeable}]
-  check "utilization" [expr {$used <= $utilization_limit}] \
-    [format "%.1f%% of %.0f um2 placeable, limit %.0f%%" [expr {100 * $used}] $placeable [expr {100 * $utilization_limit}]]
+  check "utilization" [in_band $used] \
+    [format "%.1f%% of %.0f um2 placeable, %s" [expr {100 * $used}] $placeable $band]
 } else {
   set used [expr {$cell_area / [area $core]}]
-  check "utilization" [expr {$used <= $utilization_limit}] \
-    [format "%.1f%% of %.0f um2 core, limit %.0f%%" [expr {100 * $used}] [area $core] [expr {100 * $utilization_limit}]]
+  check "utilization" [in_band $used] \
+    [format "%.1f%% of %.0f um2 core, %s" [expr {100 * $used}] [area $core] $band]
+}
+
+# ==================================================================
+# Outline
+# ==================================================================
+
+if {$::env(LEVEL) eq "top"} {
+  set die_width  [microns [expr {[$die xMax] - [$die xMin]}]]
+  set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+  set aspect     [expr {$die_width / $die_height}]
+  check "die aspect" [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] \
+    [format "%.1f x %.1f um, %.2f:1 against %.1f to %.1f" $die_width $die_height $aspect $aspect_low $aspect_high]
+  check "die area" [expr {[area $die] <= $die_area_limit}] \
+    [format "%.0f um2, limit %.0f um2" [area $die] $die_area_limit]
 }
 
 # ==================================================================
