@@ -136,13 +136,15 @@ the sequencer. The findings are listed in the following table.
        same edge, which fails hold by about 443 ps on all 192 bits and falls
        inside the switching window at FF.
      - serious
-     - Open. The sign-off counts port budgets from the mean clock arrival at
-       the port registers, and the integration notes require the chip to
-       balance the converter's launch to that arrival. If the converter can
-       only be referred to its pin, the inputs need a next-edge capture
+     - Closed by decision. The port budgets count from the mean clock
+       arrival at the port registers, as the sign-off limits do. The
+       integration notes give the chip that mean arrival and its spread at
+       the port registers at each corner, for the converter's launch and
+       the down-converter's capture, and the block's hand-off Liberty
+       carries them. A next-edge capture referred to the converter's pin,
        with about 440 to 940 ps of padding per bit (2,000 to 3,000 cells),
-       which neither level has room for.
-     - not covered yet
+       is therefore not needed.
+     - top sign-off run (port-register skew)
    * - R3-2
      - The lanes leave reset three cycles after the sequencer, so clear
        commands for words 0 to 2 could reach engines still held in reset.

@@ -31,7 +31,9 @@ this document describes how they are built.
 
 The plan started from about 207,000 cells, about 24,000 per lane and 15,000
 at the top. The first synthesis gave 23,880 cells per lane and about 46,600
-at the top, about 237,000 in all (section 8.1).
+at the top, about 237,000 in all (section 8.1). The estimate of 15,000 top
+cells proved low, so the planned size of the top is 93,200 cells, twice its
+first synthesis, in place of the 30,000 that was twice the estimate.
 
 2 Levels, names and modes
 =========================

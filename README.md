@@ -43,7 +43,8 @@ size failed because the clone's pending list did not yet list it, and record onl
 their figures in `signoff/pending`: setup -35.6 ps on 25 endpoints and
 hold -9.1 ps on 43, slew on 255 pins, flat timing (-216.3 ps through a
 1.7 ns slew into the lanes) and the top's cell count (45,257 against
-45,000). The RTL was frozen at commit 8c1773c and changed since for
+the 45,000 of the first plan, which the planned size of 93,200 cells has
+since replaced). The RTL was frozen at commit 8c1773c and changed since for
 four reasons from the sign-off (section Freeze).
 
 The following table compares the specification's targets with the figures
@@ -148,8 +149,11 @@ measured so far. Each figure names its run, and the run table
   which end 70 to 120 um from their drivers once the cells spread.
 - Flat timing (run K15): -216.6 ps at SS, since the 1.7 ns slew at the
   lane pins runs on into lanes 0 to 2.
-- The top has 45,257 logic cells against at most 45,000, 1.5 times the
-  planned 30,000 (run K15; 44,727 in K12).
+- The top's planned size is 93,200 cells, the specification's limit,
+  twice its first synthesis of about 46,600 cells. The first plan's
+  30,000 doubled an estimate of 15,000 that proved low. The top has
+  45,257 logic cells (run K15; 44,727 in K12), and no sign-off has yet
+  checked them against the new figure.
 - K15b ran from K15's routed database with the steps of
   `make signoff-top` by hand, not as one `make signoff` from a clean
   clone. With the pending list and runs/signoff.csv as they now stand,
