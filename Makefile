@@ -572,10 +572,10 @@ TOP_CHECK_STAGE  ?= 4_place
 .PHONY: check-floorplan-lane check-floorplan-top check-floorplan-lane-fault \
         check-floorplan-top-fault ci-flow
 
-# $(call check_floorplan,LEVEL,DATABASE,REPORT)
+# $(call check_floorplan,LEVEL,DATABASE,REPORT[,1 for a final database])
 define check_floorplan
 @mkdir -p $(dir $(3))
-LEVEL=$(1) CHECK_DB=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(3)
+LEVEL=$(1) CHECK_DB=$(2) CHECK_FINAL=$(4) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(3)
 endef
 
 # $(call check_floorplan_fault,LEVEL,DATABASE,FAULT,CHECK,REPORT)
@@ -606,10 +606,10 @@ check-floorplan-top-fault: $(TOP)/$(TOP_CHECK_STAGE).odb
 .PHONY: check-final-lane check-final-top
 
 check-final-lane: $(LANE)/6_final.odb
-	$(call check_floorplan,lane,$<,$(LANE)/reports/check_final.txt)
+	$(call check_floorplan,lane,$<,$(LANE)/reports/check_final.txt,1)
 
 check-final-top: $(TOP)/6_final.odb
-	$(call check_floorplan,top,$<,$(TOP)/reports/check_final.txt)
+	$(call check_floorplan,top,$<,$(TOP)/reports/check_final.txt,1)
 
 # The lane through global placement, held to its floorplan targets
 ci-flow:

@@ -134,6 +134,17 @@ proc in_band {value} {
   return [expr {$value >= $::utilization_low && $value <= $::utilization_high}]
 }
 
+# Before the tree and repair the cells fill less than they will, so the
+# lower bound holds only on a final database
+set final_database [expr {[info exists ::env(CHECK_FINAL)] && $::env(CHECK_FINAL) eq "1"}]
+
+proc used_in_band {value} {
+  if {$::final_database} {
+    return [in_band $value]
+  }
+  return [expr {$value <= $::utilization_high}]
+}
+
 # ==================================================================
 # Fault runs
 # ==================================================================
@@ -182,8 +193,13 @@ if {$fault eq "utilization"} {
 }
 set lanes [lmap name [lsort -dictionary [lmap lane $lanes {$lane getName}]] {$block findInst $name}]
 
-set band [format "target %.0f%% (%.0f%% to %.0f%%)" [expr {100 * $utilization_target}] \
-  [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
+if {$final_database} {
+  set band [format "target %.0f%% (%.0f%% to %.0f%%)" [expr {100 * $utilization_target}] \
+    [expr {100 * $utilization_low}] [expr {100 * $utilization_high}]]
+} else {
+  set band [format "target %.0f%%, at most %.0f%% before the final database" \
+    [expr {100 * $utilization_target}] [expr {100 * $utilization_high}]]
+}
 
 check "utilization setting" [in_band $utilization] \
   [format "%.2f against %.2f to %.2f" $utilization $utilization_low $utilization_high]
@@ -195,11 +211,11 @@ if {[llength $lanes]} {
   set lane_high [tcl::mathfunc::max {*}[lmap lane $lanes {[$lane getBBox] yMax}]]
   set placeable [expr {[area $die] - [microns [expr {[$die xMax] - [$die xMin]}]] * [microns [expr {$lane_high - $lane_low}]]}]
   set used      [expr {($cell_area + $macro_area) / $placeable}]
-  check "utilization" [in_band $used] \
+  check "utilization" [used_in_band $used] \
     [format "%.1f%% of %.0f um2 placeable, %s" [expr {100 * $used}] $placeable $band]
 } else {
   set used [expr {$cell_area / [area $core]}]
-  check "utilization" [in_band $used] \
+  check "utilization" [used_in_band $used] \
     [format "%.1f%% of %.0f um2 core, %s" [expr {100 * $used}] [area $core] $band]
 }
 
