@@ -446,48 +446,86 @@ $(TOP_VIEWS)/craterellus_%.sdc: constraints/craterellus_%.sdc
 # Clock report
 # ==================================================================
 
-# Insertion and skew per lane at SS, from the latest top database with
-# a tree, or the stage named on the command line. The routed database
-# is read with its extracted parasitics.
-CLOCK_STAGE ?= $(notdir $(basename $(lastword $(wildcard $(TOP)/5_1_cts.odb $(TOP)/5_2_repair.odb $(TOP)/6_final.odb))))
-CLOCK_SPEF  := $(if $(filter 6_final,$(CLOCK_STAGE)),$(TOP)/6_final.spef)
+# Insertion, skew and gate enable slack at SS, TT and FF in both
+# modes, from the latest top database with a tree, or the stage named
+# on the command line. The routed database is read with its extracted
+# parasitics.
+CLOCK_STAGE   ?= $(notdir $(basename $(lastword $(wildcard $(TOP)/5_1_cts.odb $(TOP)/5_2_repair.odb $(TOP)/6_final.odb))))
+CLOCK_SPEF    := $(if $(filter 6_final,$(CLOCK_STAGE)),$(TOP)/6_final.spef)
+CLOCK_DIR     := $(TOP)/reports/clock/$(CLOCK_STAGE)
+CLOCK_CORNERS := ss tt ff
+CLOCK_MODES   := func shift
+CLOCK_VIEWS   := $(foreach corner,$(CLOCK_CORNERS),$(foreach mode,$(CLOCK_MODES),$(corner)_$(mode)))
 
-# $(call clock_report,LATENCY,REPORT)
+CLOCK_RESULTS  := $(foreach view,$(CLOCK_VIEWS) ss_func_trunk,$(CLOCK_DIR)/$(view).tcl)
+LANE_LATENCIES := $(foreach view,$(CLOCK_VIEWS),$(TOP)/reports/lane_latency_$(view).txt)
+
+# One OpenSTA session per corner and mode, because with several
+# corners loaded the fast view can take the slow delays. The session
+# named ss_func_trunk reads the trunk and H-tree with their
+# capacitance doubled.
+$(CLOCK_DIR)/%.tcl: $(TOP)/$(CLOCK_STAGE).odb $(CLOCK_SPEF) flow/clock_report.tcl flow/clock_latency.tcl \
+    $(TOP_BASE) constraints/craterellus_func.sdc constraints/craterellus_shift.sdc \
+    $(foreach corner,$(CLOCK_CORNERS),$(LANE_VIEWS)/lane_$(corner).lib)
+	@mkdir -p $(CLOCK_DIR)
+	CLOCK_STEP=measure CLOCK_DB=$(TOP)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(CLOCK_SPEF) \
+	  CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
+	  TRUNK_SPEF=$(if $(filter trunk,$(word 3,$(subst _, ,$*))),$(CLOCK_DIR)/trunk.spef) CLOCK_RESULT=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit flow/clock_report.tcl > $(CLOCK_DIR)/$*.log 2>&1 || \
+	  { rm -f $@; tail -n 30 $(CLOCK_DIR)/$*.log; exit 1; }
+
+# $(call clock_report,LATENCY_DIR,REPORT)
 define clock_report
-CLOCK_DB=$(TOP)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(CLOCK_SPEF) LANE_LATENCY_FILE=$(1) CLOCK_REPORT=$(2) \
-  $(OPENROAD) -no_init -no_splash -exit flow/clock_report.tcl > $(basename $(2)).log 2>&1
+{ rm -f $(2); CLOCK_STEP=report CLOCK_RESULT_DIR=$(CLOCK_DIR) LANE_LATENCY_DIR=$(1) CLOCK_REPORT=$(2) \
+  $(OPENROAD) -no_init -no_splash -exit flow/clock_report.tcl > $(basename $(2)).log 2>&1; }
 endef
 
-clock-report: $(TOP)/$(CLOCK_STAGE).odb $(LANE_LATENCY)
-	$(call clock_report,$(LANE_LATENCY),$(TOP)/reports/clock_report.txt) || \
-	  { tail -n 30 $(TOP)/reports/clock_report.log; exit 1; }
+clock-report: $(CLOCK_RESULTS) $(LANE_LATENCIES)
+	$(call clock_report,$(TOP)/reports,$(TOP)/reports/clock_report.txt) || \
+	  { cat $(TOP)/reports/clock_report.txt || tail -n 30 $(TOP)/reports/clock_report.log; exit 1; }
 	cat $(TOP)/reports/clock_report.txt
 
-# The same report with each lane's clk_acc latency 150 ps longer,
-# which must fail on skew
-clock-report-fault: $(TOP)/$(CLOCK_STAGE).odb $(LANE_LATENCY)
-	awk '/^clk_acc/ {$$3 += 150; $$4 += 150; $$5 += 150} {print}' $(LANE_LATENCY) > $(TOP)/reports/lane_latency_fault.txt
-	! $(call clock_report,$(TOP)/reports/lane_latency_fault.txt,$(TOP)/reports/clock_report_fault.txt)
-	grep '^FAIL' $(TOP)/reports/clock_report_fault.txt
+# The same report with every clk_acc latency table 150 ps longer, which
+# must fail on skew at SS in each lane
+CLOCK_FAULT := $(TOP)/reports/clock_fault
 
-# The lane's own clock latency behind its pins, from its routed views
-# once they exist and from its repaired tree until then
+clock-report-fault: $(CLOCK_RESULTS) $(LANE_LATENCIES)
+	@mkdir -p $(CLOCK_FAULT)
+	for table in $(LANE_LATENCIES); do \
+	  awk '/^clk_acc/ {$$3 += 150; $$4 += 150; $$5 += 150} {print}' $$table > $(CLOCK_FAULT)/$$(basename $$table); \
+	done
+	! $(call clock_report,$(CLOCK_FAULT),$(CLOCK_FAULT)/clock_report.txt)
+	grep '^FAIL' $(CLOCK_FAULT)/clock_report.txt
+	test $$(grep -c '^FAIL ss func u_lane_[0-7] skew ' $(CLOCK_FAULT)/clock_report.txt) -eq 8
+
+# The lane's own clock latency behind its pins at each corner and mode,
+# from its routed database once it exists and from its repaired tree
+# until then. The kit has one set of extraction rules, so every corner
+# reads the one SPEF of the routed lane.
 ifeq ($(LANE_VIEW_SOURCE),$(LANE_FINAL))
 LANE_CLOCK_DB   := $(LANE_FINAL)
-LANE_CLOCK_SPEF := $(LANE_VIEWS)/lane_ss.spef
+LANE_CLOCK_SPEF := $(LANE)/6_final.spef
 else
 LANE_CLOCK_DB   := $(LANE)/5_2_repair.odb
 LANE_CLOCK_SPEF :=
 endif
 
-$(TOP)/stamps/lane_latency: FORCE
-	+@$(call stamp,$@,$(OPENROAD_RELEASE),$(LANE_CLOCK_DB) $(LANE_CLOCK_SPEF) flow/lane_latency.tcl \
-	  flow/clock_latency.tcl $(LANE_BASE) constraints/lane_func.sdc)
+LANE_LATENCY_STAMPS := $(foreach view,$(CLOCK_VIEWS),$(TOP)/stamps/lane_latency_$(view))
+.SECONDARY: $(LANE_LATENCY_STAMPS)
 
-$(LANE_LATENCY): $(TOP)/stamps/lane_latency
+$(TOP)/stamps/lane_latency_%: FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE) $*,$(LANE_CLOCK_DB) $(LANE_CLOCK_SPEF) flow/lane_latency.tcl \
+	  flow/clock_latency.tcl $(LANE_BASE) constraints/lane_$(word 2,$(subst _, ,$*)).sdc)
+
+$(TOP)/reports/lane_latency_%.txt: $(TOP)/stamps/lane_latency_%
 	@mkdir -p $(TOP)/reports $(TOP)/logs
 	LANE_CLOCK_DB=$(LANE_CLOCK_DB) LANE_CLOCK_SPEF=$(LANE_CLOCK_SPEF) LANE_LATENCY_FILE=$@ \
-	  $(call openroad_stage,lane,flow/lane_latency.tcl,$(TOP)/logs/lane_latency.log)
+	  CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
+	  $(call openroad_stage,lane,flow/lane_latency.tcl,$(TOP)/logs/lane_latency_$*.log)
+
+# Clock tree synthesis balances to the table at SS in functional mode
+$(LANE_LATENCY): $(TOP)/reports/lane_latency_ss_func.txt
+	cp $< $@
 
 # ==================================================================
 # Checks across the hierarchy and on routed databases
