@@ -25,10 +25,11 @@ set mode_names {func functional shift {scan shift}}
 # Helpers
 # ==================================================================
 
-# Copy of a SPEF with every ground and coupling capacitance of the
-# named nets doubled, with their totals. Returns their ground and
-# their coupling capacitance in fF before doubling.
-proc double_net_capacitance {source target names} {
+# Copy of a SPEF with every coupling capacitance of the named nets
+# doubled, and their totals raised to match. Returns their ground and
+# their coupling capacitance in fF before doubling. Each named net is
+# held until its END, because its total comes first.
+proc double_net_coupling {source target names} {
   set in  [open $source]
   set out [open $target w]
   fconfigure $in  -buffersize 1048576
@@ -38,6 +39,7 @@ proc double_net_capacitance {source target names} {
   set scale   ""
   set section ""
   set inside  0
+  set held    {}
   set doubled {}
   set ground   0.0
   set coupling 0.0
@@ -64,11 +66,21 @@ proc double_net_capacitance {source target names} {
               error "$source has two D_NETs for $net"
             }
             lappend doubled $net
-            set line [format "*D_NET %s %.9g" [lindex $words 1] [expr {2 * [lindex $words 2]}]]
+            set net_name  [lindex $words 1]
+            set net_total [lindex $words 2]
+            set net_added 0.0
+            set held {}
+            continue
           }
         }
         *END {
-          set inside 0
+          if {$inside} {
+            puts $out [format "*D_NET %s %.9g" $net_name [expr {$net_total + $net_added}]]
+            foreach held_line $held {
+              puts $out $held_line
+            }
+            set inside 0
+          }
         }
         default {
           if {[regexp {^\*(NAME_MAP|CAP|RES|CONN|PORTS)$} [lindex $words 0] -> section]} {
@@ -82,11 +94,16 @@ proc double_net_capacitance {source target names} {
       if {[llength $words] == 3} {
         set ground [expr {$ground + $value}]
       } else {
-        set coupling [expr {$coupling + $value}]
+        set coupling  [expr {$coupling + $value}]
+        set net_added [expr {$net_added + $value}]
+        set line "[join [lrange $words 0 end-1]] [format %.9g [expr {2 * $value}]]"
       }
-      set line "[join [lrange $words 0 end-1]] [format %.9g [expr {2 * $value}]]"
     }
-    puts $out $line
+    if {$inside} {
+      lappend held $line
+    } else {
+      puts $out $line
+    }
   }
   close $in
   close $out
@@ -358,16 +375,15 @@ proc report {} {
   set coupling  [dict get $allowance coupling]
   puts $channel ""
   puts $channel "Trunk crosstalk allowance at SS, functional mode:"
-  puts $channel "Each capacitance of the trunk and H-tree nets listed below is doubled in a copy of the SPEF:"
-  puts $channel [format "%.1f fF to ground and %.1f fF of coupling, %.1f fF in all, are read as %.1f fF. The coupling" \
-    $ground $coupling [expr {$ground + $coupling}] [expr {2 * ($ground + $coupling)}]]
-  puts $channel "is so counted twice and the ground capacitance is doubled as well, so the bound column bounds"
-  puts $channel "the insertion with the trunk's coupling counted twice from above."
+  puts $channel "Each coupling capacitance of the trunk and H-tree nets listed below is doubled in a copy of the"
+  puts $channel [format "SPEF: %.1f fF to ground and %.1f fF of coupling, %.1f fF in all, are read as %.1f fF, which" \
+    $ground $coupling [expr {$ground + $coupling}] [expr {$ground + 2 * $coupling}]]
+  puts $channel "counts the coupling twice, as for neighbours switching against the clock edge."
   set nets [dict get $allowance nets]
   for {set index 0} {$index < [llength $nets]} {incr index 5} {
     puts $channel "  [join [lrange $nets $index [expr {$index + 4}]] {, }]"
   }
-  puts $channel [format "%-5s %9s %9s %9s %9s" lane max_ps bound_ps added_ps skew_ps]
+  puts $channel [format "%-5s %9s %9s %9s %9s" lane max_ps doubled_ps added_ps skew_ps]
   set ss_rows [dict get $rows ss func]
   for {set lane 0} {$lane < 8} {incr lane} {
     set before [latest $ss_rows $lane]
@@ -435,8 +451,8 @@ read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
 
 # Trunk allowance: the trunk and H-tree nets are read from a copy of
-# the SPEF with all their capacitance doubled, ground as well as
-# coupling, which bounds a Miller factor of two from above
+# the SPEF with their coupling capacitance doubled, a Miller factor of
+# two for neighbours that switch against the clock edge
 set spef      $::env(CLOCK_SPEF)
 set allowance {}
 if {$::env(TRUNK_SPEF) ne ""} {
@@ -455,7 +471,7 @@ if {$::env(TRUNK_SPEF) ne ""} {
   if {[llength $trunk] == 0} {
     error "no trunk or H-tree net in $::env(CLOCK_DB)"
   }
-  lassign [double_net_capacitance $spef $::env(TRUNK_SPEF) [lsort $trunk]] ground coupling
+  lassign [double_net_coupling $spef $::env(TRUNK_SPEF) [lsort $trunk]] ground coupling
   set allowance [list nets [lsort $trunk] ground $ground coupling $coupling]
   set spef $::env(TRUNK_SPEF)
 }
