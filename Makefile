@@ -598,6 +598,36 @@ check-routed-top-fault: $(TOP)/6_final.odb
 	$(call check_routed_fault,top,$<,slvt,slvt share,$(TOP)/reports/check_routed_slvt.txt)
 	$(call check_routed_fault,top,$<,layer,signal layers,$(TOP)/reports/check_routed_layer.txt)
 
+# Global-route estimate against the extraction of the routed top on
+# the worst setup paths at SS, net by net. The route before the
+# threshold swap is read with its extraction, so that both carry the
+# netlist of the global route. The inputs are not prerequisites, so
+# that the check starts no stage of the flow, and a missing one fails
+# it. The fault run reads the global route as the routed database,
+# which has no wires and must fail.
+CORR_DB       ?= $(if $(filter 6_3_eco,$(TOP_FINISH_FROM)),$(TOP)/6_2_detail_route.odb,$(TOP)/6_final.odb)
+CORR_SPEF     ?= $(if $(filter 6_3_eco,$(TOP_FINISH_FROM)),$(TOP)/6_3_eco_input.spef,$(TOP)/6_final.spef)
+CORR_LAYER_RC ?=
+CORR_REPORTS  := $(TOP)/reports/correlation
+
+# $(call correlation,DATABASE,REPORT)
+define correlation
+LEVEL=top CORR_DB=$(1) CORR_SPEF=$(CORR_SPEF) CORR_LAYER_RC=$(CORR_LAYER_RC) CORR_REPORT=$(2) \
+  $(OPENROAD) -no_init -no_splash -exit scripts/correlation.tcl > $(2).log 2>&1
+endef
+
+.PHONY: correlation correlation-fault
+
+correlation:
+	@mkdir -p $(CORR_REPORTS)
+	$(call correlation,$(CORR_DB),$(CORR_REPORTS)/correlation) || { tail -n 30 $(CORR_REPORTS)/correlation.log; exit 1; }
+	sed '/^All nets$$/,$$d' $(CORR_REPORTS)/correlation.txt
+
+correlation-fault:
+	@mkdir -p $(CORR_REPORTS)
+	! $(call correlation,$(TOP)/6_1_global_route.odb,$(CORR_REPORTS)/fault)
+	grep 'has no routed signal wires' $(CORR_REPORTS)/fault.log
+
 # ==================================================================
 # Floorplan checks and CI
 # ==================================================================
