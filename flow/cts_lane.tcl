@@ -48,7 +48,11 @@ proc mean {values} {
 
 # clk_acc gets a string of buffers between its port and its root, on
 # a column under the pin, until its mean is within half a buffer of
-# that of clk_dp at SS
+# that of clk_dp at SS less the routed offset. Routing made clk_acc
+# 15 ps later against clk_dp than this estimate read (run L8: 0.3 ps
+# estimated, clk_acc 14.7 ps later routed), so the estimate aims at
+# clk_dp being 15 ps later.
+set routed_offset 15.0
 set delay_cell  BUFx2_ASAP7_75t_L
 set delay_limit 12
 set pin         [[$block findBTerm clk_acc] getBBox]
@@ -59,7 +63,7 @@ set delays      {}
 set gap [expr {[mean [sink_latencies clk_dp ss]] - [mean [sink_latencies clk_acc ss]]}]
 set step 10.0
 puts [format "Branch gap before delays: %.1f ps" $gap]
-while {$gap > $step / 2 && [llength $delays] < $delay_limit} {
+while {$gap - $routed_offset > $step / 2 && [llength $delays] < $delay_limit} {
   set name clk_acc_delay_[llength $delays]
   insert_buffer -net clk_acc -buffer_cell $delay_cell -buffer_name $name \
     -net_name clk_acc_delay_net -location [list $delay_x [expr {$delay_y - 0.54 * [llength $delays]}]]

@@ -45,17 +45,14 @@ set tap_master [[ord::get_db] findMaster $tap_cell]
 # Repair and the clock tree add their own share. Taps stand at both
 # row ends and, staggered, at twice the tap distance in between.
 set placed_area [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
-set core_area   [expr {$placed_area / $utilization}]
-set rows        [expr {sqrt($core_area * $aspect_ratio) / $row_height}]
-set taps        [expr {$rows * (2 + sqrt($core_area / $aspect_ratio) / (2 * $tap_distance))}]
+set core_width  [expr {floor($core_width_target / $site_width) * $site_width}]
+set core_height [expr {$placed_area / $utilization / $core_width}]
+set taps        [expr {$core_height / $row_height * (2 + $core_width / (2 * $tap_distance))}]
 set core_area   [expr {($placed_area + $taps * [master_area $tap_master]) / $utilization}]
 
-# Width on whole sites and height on whole row pairs, so that the
-# rails of the grid start and end alike
-set core_width  [expr {sqrt($core_area / $aspect_ratio)}]
-set core_height [expr {$core_width * $aspect_ratio}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
+# Height on whole row pairs, so that the rails of the grid start and
+# end alike
+set core_height [expr {ceil($core_area / $core_width / (2 * $row_height)) * 2 * $row_height}]
 
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]

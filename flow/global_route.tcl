@@ -11,9 +11,12 @@ open_tree_checkpoint 5_2_repair
 # Layers
 # ==================================================================
 
-# Clock wires were estimated on M5, so the tree keeps to M4 and above
+# Clock wires were estimated on M5, so the tree keeps to M4 and above.
+# The global route keeps 20% of each layer for the detailed route. With
+# 25%, the second repair round of run L11 stopped on congestion (GRT-0232)
+# at the north edge, where the hold pads of the ports stand.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.20
 
 # ==================================================================
 # Global route
@@ -36,8 +39,10 @@ report_stage 6_1_global_route_before_repair
 # SLVT stays open to repair.
 use_flavours {L SL}
 
+# Hold keeps 10 ps, since extraction took 3 ps of the 5 ps margin of
+# run L8 and flat timing adds the top's skew at the lane's ports
 set setup_margin 10
-set hold_margin  5
+set hold_margin  10
 
 foreach round {1 2} {
   if {$round > 1 && [sta::worst_slack_cmd max] >= 0} break

@@ -36,12 +36,16 @@ set keep_registers    {}
 # Floorplan
 # ==================================================================
 
-# Placement, the clock tree and hold repair are taken to add 8% to the
-# scan netlist. Placement alone added 3% once setup was within 20 ps,
-# and 12% while it was 115 ps short.
+# Placement, the clock tree and hold repair are taken to add 11% to the
+# scan netlist, as they did in run L8 (10.8%).
 set utilization       0.58
-set repair_growth     0.08
-set aspect_ratio      [expr {119.5 / 48.5}]
+set repair_growth     0.11
+
+# The die of 90,300 um2 at 2.5:1 is 475 um wide. Eight lanes with
+# their channels and end gaps of 35.8 um fill that width, so each lane
+# die is 54.9 um wide and its core 52.74 um. The core takes the height
+# that its area needs.
+set core_width_target 52.74
 set core_margin       1.08
 set tap_distance      25
 
@@ -50,7 +54,31 @@ set tap_distance      25
 # ==================================================================
 
 set place_density     0.70
+
+# Buffers of timing-driven placement are kept, as in run L8, where the
+# lane closed with them
+set place_keep_resize 1.0
 set place_flavours    {L}
+
+# Longest wire that repair leaves without a repeater, as at the top
+set max_wire_length   120
+
+# In run L9 offset[10] to offset_q[10] missed hold by 0.9 ps at FF after
+# the 10 ps margin, because the extraction moved the register nearest
+# the mean clock arrival, from which the port budgets count, against the
+# port registers. Repair before routing pads the register inputs for
+# 6 ps more. The same pad at the global route took 349 buffers and its
+# incremental route did not end, and with the macros' read data padded
+# as well the global route ended with 7 overflows beside the cm1 pins.
+# The read data need no pad, since the macro's own access time of
+# 218 ps stands in front of them.
+set port_hold_pad     6
+
+proc hold_pad_ports {} {
+  return [list \
+    clk_dp  [concat $::dp_register_inputs $::dp_pin_inputs] \
+    clk_acc $::acc_register_inputs]
+}
 
 # ==================================================================
 # Routing

@@ -18,7 +18,14 @@ use_flavours {L SL}
 set setup_margin 5
 set hold_margin  10
 
-repair_design
+# Port hold counts from the register nearest the mean clock arrival,
+# which the extraction can move against the port registers. The level
+# names the input ports that repair pads for more.
+foreach {clock ports} [hold_pad_ports] {
+  set_input_delay {*}[at_mean_arrival $clock] -min -$port_hold_pad $ports
+}
+
+repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
