@@ -7,8 +7,9 @@ source flow/platform.tcl
 source flow/$::env(LEVEL)_settings.tcl
 source flow/report.tcl
 
-# Results must not depend on the machine, so the count is fixed
-set_thread_count 8
+# Results must not depend on the machine, so the count is fixed. A
+# trial beside another run may set FLOW_THREADS.
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 set report_dir $build_dir/reports
 file mkdir $report_dir

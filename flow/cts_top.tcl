@@ -40,9 +40,9 @@ for {set lane 0} {$lane < 8} {incr lane} {
   lappend lanes [$block findInst u_lane_$lane]
 }
 
-# Taps stand in the rows between the lanes' north edge and the
-# macros, straight above each lane's clock pins. The trunk and the
-# H-tree run six rows higher.
+# Taps stand in the band's second row, straight above each lane's
+# clock pins. The trunk and the H-tree run in the seventh row of the
+# slab.
 set lane_top [expr {[[[lindex $lanes 0] getBBox] yMax] + round($lane_halo * $dbu)}]
 set rows {}
 foreach row [$block getRows] {
@@ -57,10 +57,31 @@ foreach item $rows {
 }
 set strip_y [microns [lindex $rows 0 0]]
 
-# The macro drivers stand in the top row of the slab, under the pairs
-set macro_row_y [microns [lindex $rows end 0]]
+# The slab is the part of the band that the macros leave free over the
+# full width. The trunk runs in it, and the macro drivers stand in its
+# row next to the macros' clock pins.
+set macro_low  [[$block getDieArea] yMax]
+set macro_high 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $lane_master} {
+    set macro_low  [expr {min($macro_low, [[$inst getBBox] yMin] - round($macro_halo * $dbu))}]
+    set macro_high [expr {max($macro_high, [[$inst getBBox] yMax] + round($macro_halo * $dbu))}]
+  }
+}
+set slab_rows {}
+foreach item $band_rows {
+  set row_y [lindex $item 0]
+  if {$row_y + [[[lindex $item 1] getSite] getHeight] <= $macro_low || $row_y >= $macro_high} {
+    lappend slab_rows $item
+  }
+}
+if {$macro_edge eq "north"} {
+  set macro_row_y [microns [lindex $slab_rows end 0]]
+} else {
+  set macro_row_y [microns [lindex $slab_rows 0 0]]
+}
 set tap_y   [microns [lindex $band_rows 1 0]]
-set trunk_y [microns [lindex $band_rows 6 0]]
+set trunk_y [microns [lindex $slab_rows 6 0]]
 
 # Site grid of the rows
 set site_width [[[lindex $rows 0 1] getSite] getWidth]
@@ -113,10 +134,12 @@ proc move_pin {iterm net} {
 }
 
 # Flop that drives a net through buffers and inverters, with those
-# cells, so that the chain can be placed as one
+# cells, so that the chain can be placed as one. Repair gives the long
+# enable and reset nets a repeater every 120 um, so a chain can hold
+# several.
 proc driver_chain {net} {
   set cells {}
-  for {set depth 0} {$depth < 4} {incr depth} {
+  for {set depth 0} {$depth < 16} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -256,7 +279,7 @@ foreach iterm $select_pins {
   $iterm disconnect
 }
 
-set select_y [microns [lindex $band_rows 3 0]]
+set select_y [microns [lindex $slab_rows 3 0]]
 set start_x  [microns [$core xMin]]
 set mux_x    [microns [[$bus_mux getBBox] xMin]]
 set count    [expr {max(1, int(ceil(($mux_x - $start_x) / 80.0)))}]
@@ -556,6 +579,15 @@ foreach inst [concat $clock_cells $delays $select_cells] {
 }
 foreach net [concat $trunk_nets $tap_nets] {
   $net setDoNotTouch 1
+}
+
+# The trunk and the H-tree take 160 nm wires 96 nm from their
+# neighbours on M6 and M7: a fifth of the plain resistance and about a
+# third of the coupling to the buses beside them (review R6-1). With the
+# grid's M6 free of pads, the wide wire passes wherever the plain one did.
+create_ndr -name trunk -width {M6:M7 0.16} -spacing {M6:M7 0.096}
+foreach net $trunk_nets {
+  assign_ndr -ndr trunk -net [$net getName]
 }
 
 # ==================================================================

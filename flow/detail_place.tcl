@@ -12,7 +12,7 @@ use_flavours $place_flavours
 # ==================================================================
 
 estimate_parasitics -placement
-repair_design
+repair_design -max_wire_length $max_wire_length
 global_connect
 
 # ==================================================================

@@ -98,9 +98,11 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set band_height [expr {max($band_minimum, $top_area / $utilization / $die_width - $strip_height)}]
 }
 
-# Core height on whole row pairs, with the band taking the rounding
+# Core height on whole row pairs, with the band taking the rounding.
+# It rounds down, so that the die stays within the area that the
+# utilization gives.
 set die_height  [expr {$strip_height + $lane_height + $band_height}]
-set core_height [expr {ceil(($die_height - 2 * $core_margin) / (2 * $row_height)) * 2 * $row_height}]
+set core_height [expr {floor(($die_height - 2 * $core_margin) / (2 * $row_height)) * 2 * $row_height}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 set band_bottom [expr {$strip_height + $lane_height}]
 set band_height [expr {$die_height - $band_bottom}]
@@ -159,13 +161,19 @@ proc lane_memory {lane memory} {
 }
 
 # Each pair stands over the lane pins of its two memories, both pin
-# edges facing the channel between them. The macros line the north
-# edge, so that the buses along the band run in the slab of rows below
-# them and never over a macro, where only M6 runs horizontally. Both
-# are mirrored in y and stand on one south edge, which puts their
-# clock, enable and address pins next to the slab and their read data
-# at the far end.
-set macro_bottom [expr {$die_height - $core_margin - $macro_halo - $macro_height}]
+# edges facing the channel between them, and the pairs of the band
+# stand on one edge line. Along the north edge of the die the slab lies
+# below them, and both macros are mirrored in y, which puts their
+# clock, enable and address pins next to the slab. Along the lanes'
+# north edge the slab lies above them, and the macros keep those pins
+# at their north end. Either way the read data leave at the far end.
+if {$macro_edge eq "north"} {
+  set macro_bottom [expr {$die_height - $core_margin - $macro_halo - $macro_height}]
+  set orientations {R180 MX}
+} else {
+  set macro_bottom [expr {$band_bottom + $lane_halo + $macro_halo}]
+  set orientations {MY R0}
+}
 set macros {}
 foreach lane $lanes {
   set lane_x [microns [[$lane getBBox] xMin]]
@@ -181,9 +189,9 @@ foreach lane $lanes {
     set x [expr {$lane_x + ($low + $high - $pair_width) / 2}]
     set x [expr {max($lane_x, min($lane_x + $lane_width - $pair_width, $x))}]
 
-    place_macro -macro_name [$west getName] -location [list $x $macro_bottom] -orientation R180
+    place_macro -macro_name [$west getName] -location [list $x $macro_bottom] -orientation [lindex $orientations 0]
     place_macro -macro_name [$east getName] \
-      -location [list [expr {$x + $west_width + $pair_channel}] $macro_bottom] -orientation MX
+      -location [list [expr {$x + $west_width + $pair_channel}] $macro_bottom] -orientation [lindex $orientations 1]
     foreach macro [list $west $east] {
       odb::dbBox_create $macro [to_dbu $macro_halo] [to_dbu $macro_halo] [to_dbu $macro_halo] [to_dbu $macro_halo]
       $macro setPlacementStatus FIRM
@@ -196,19 +204,14 @@ foreach lane $lanes {
 # Rows and keep-outs
 # ==================================================================
 
-# Rows stay only in the strip and in the slab under the macros. The
-# short row pieces between the macros would draw cells whose nets
-# cross the macros, and most of them miss the M7 straps.
+# Rows stay in the strip, in the slab and between the macro pairs,
+# never beside the lanes. tapcell cuts them around the macros.
 set die        [$block getDieArea]
 set lane_low   [expr {[[[lindex $lanes 0] getBBox] yMin] - [to_dbu $lane_halo]}]
 set lane_high  [expr {[[[lindex $lanes 0] getBBox] yMax] + [to_dbu $lane_halo]}]
-set macro_low  [$die yMax]
-foreach macro $macros {
-  set macro_low [expr {min($macro_low, [[$macro getBBox] yMin] - [to_dbu $macro_halo])}]
-}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {([$box yMax] > $lane_low && [$box yMin] < $lane_high) || [$box yMax] > $macro_low} {
+  if {[$box yMax] > $lane_low && [$box yMin] < $lane_high} {
     odb::dbRow_destroy $row
   }
 }
@@ -231,7 +234,10 @@ foreach {west east} $edges {
 tapcell \
   -distance       $tap_distance \
   -tapcell_master $tap_cell \
-  -endcap_master  $tap_cell
+  -endcap_master  $tap_cell \
+  -halo_width_x   $macro_halo \
+  -halo_width_y   $macro_halo \
+  -row_min_width  $row_minimum
 
 # ==================================================================
 # Pins

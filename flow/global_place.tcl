@@ -22,8 +22,9 @@ global_connect
 # Global placement
 # ==================================================================
 
-# Timing-driven placement sizes and buffers cells of its own
-global_placement -timing_driven -density $place_density
+# Timing-driven placement sizes and buffers cells of its own, and keeps
+# them below the overflow set for the level
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 global_connect
 estimate_parasitics -placement
 

@@ -58,13 +58,28 @@ set cap_margin   10
 foreach round {1 2} {
   if {$round > 1 && [sta::worst_slack_cmd max] >= 0} break
   global_route -start_incremental
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
   repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
   detailed_placement
   check_placement -verbose
   global_connect
   global_route -end_incremental -congestion_report_file $report_dir/6_1_congestion_round_$round.rpt
+  estimate_parasitics -global_routing
+  puts [format "Setup after round %d, incremental route: %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+
+  # The incremental route's congestion passes rip up nets that repair
+  # never touched and route them again without regard to resistance. In
+  # run K13 a solver sum's buffered net to its eight result copies went
+  # from 147 um on M6 to 230 um on M2 and M3, and its loads from +6 ps
+  # to -132 ps. So every net is routed again from scratch, with the
+  # worst tenth by the new slack first (run K16: -45.1 ps against
+  # -115.0 ps on the same placement).
+  global_route \
+    -congestion_iterations 50 \
+    -congestion_report_file $report_dir/6_1_congestion_full_$round.rpt \
+    -resistance_aware \
+    -critical_nets_percentage 10
   estimate_parasitics -global_routing
   puts [format "Setup after round %d: %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 }

@@ -38,15 +38,16 @@ set abc_delay_ps      650
 # the register file and the solver, the register file's lanes each
 # have a copy of the decoded address, and each lane has its own copy of
 # the sweep word address.
-set keep_registers    {u_exchange.* u_output.* rst_lane_n rst_top_n rst_regs_n rst_solver_n u_regs.access_addr u_regs.access_lane_* u_sequencer.hist_addr}
+set keep_registers    {u_exchange.* u_output.* rst_lane_n rst_top_n rst_regs_n rst_solver_n u_regs.access_addr u_regs.access_lane_* u_seq.hist_addr}
 
 # ==================================================================
 # Floorplan
 # ==================================================================
 
-# Top cells and macros over the band and the port strip
+# Top cells and macros over the band and the port strip. Placement,
+# the trees and repair added 11.7% to the scan netlist in run K15.
 set utilization       0.52
-set repair_growth     0.08
+set repair_growth     0.12
 set core_margin       0.54
 set tap_distance      25
 
@@ -59,14 +60,21 @@ set lane_halo         1.0
 set lane_channel      4.0
 set lane_grid         0.432
 
-# Band above the lanes: a slab of rows along the lanes' north edge
-# and the macros along the north edge of the die. About 800 bits run
-# along the slab at its middle (exchange, sweep read bus, previous-lane
-# wraps, coefficients). In global-route trials a 31.4 um slab did not
-# converge on M2 to M7 and a 36.7 um slab did.
-set slab_minimum      36.8
+# Band above the lanes: a slab of rows along the lanes' north edge,
+# the macros along the north edge of the die and rows between the macro
+# pairs. The band takes the height that the utilization gives. About
+# 800 bits run along the band at its middle (exchange, sweep read bus,
+# previous-lane wraps, coefficients), on M2, M4 and M6 in the slab and
+# on M6 over the macros. The slab keeps at least ten rows.
+set slab_minimum      10.8
 
-# Macros in mirrored pairs over each lane, pin edges facing
+# Row pieces between the macros narrower than an M7 strap pitch of each
+# net could miss the straps, so they are dropped
+set row_minimum       6.0
+
+# Macros in mirrored pairs over each lane, pin edges facing, along the
+# north edge of the die
+set macro_edge        north
 set macro_halo        1.0
 set pair_channel      3.0
 set macro_pairs       {{am0 cm0} {am1 cm1}}
@@ -76,7 +84,27 @@ set macro_pairs       {{am0 cm0} {am1 cm1}}
 # ==================================================================
 
 set place_density     0.60
+
+# Timing-driven placement buffers at two points of its spreading, at
+# about 63% and 19% overflow. In run K15 the buffers of the first stood
+# up to 130 ps of wire from their loads once the cells had spread, so
+# only those of the second are kept. With none kept, repair built chains
+# of sixty buffers on the high-fanout nets (-1,348 ps after placement).
+set place_keep_resize 0.3
 set place_flavours    {L}
+
+# Longest wire that repair leaves without a repeater. At the platform's
+# mean signal RC (32 ohm and 0.173 fF per um) a 120 um wire has an
+# Elmore delay of 40 ps, 4.5% of the period, and a BUFx4 at SS drives
+# it with about 125 ps of slew.
+set max_wire_length   120
+
+# The top's ports need no hold pad before routing
+set port_hold_pad     0
+
+proc hold_pad_ports {} {
+  return {}
+}
 
 # ==================================================================
 # Routing
