@@ -432,3 +432,98 @@ in the following table.
      - --
      - --
      - static timing on run K8's database
+
+Review of the outline at the utilization targets
+================================================
+
+The outline was re-derived from the utilization targets and the die-area
+limit (specification, section 8.1): a die of 473.9 x 190.1 um at 2.49:1,
+lanes of 54.864 x 124.2 um, and a band of 61.6 um with rows between the
+macro pairs, a slab of about 24 um under the macros and the long buses on
+M6 over them. The sequencer drives each lane's ``hist_addr`` from a copy of
+its own, and nets over 120 um get repeaters before routing. The plan was
+reviewed against the requirements and the specification alone, and the
+findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 10 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R7-1
+     - The track counts of the band ignore the grid's M6 pads. Every rail
+       climbs straight to M7, so each M7 strap column holds an M6 pad at
+       every rail, and a horizontal M6 wire passes a column in only 20 of
+       32 row gaps (R6-3): about 56 M6 tracks in a 24 um slab, not 380.
+       The rows between the pairs put such columns across the full macro
+       height at every gap, so M6 over the macros also drops to about 82
+       tracks. At the middle of the band about 645 tracks remain for 800
+       bits, before any local wiring.
+     - serious
+     - The top's rows take the lanes' grid: M5 straps lift the rails to
+       horizontal M6 straps, which meet the M7 straps. No pad stands at
+       the rails on M6, and the M6 straps take about 15% of the layer.
+       Run K17 routed the plan with the old grid and run K18 with the new
+       one.
+     - global-route trials K17 and K18
+   * - R7-2
+     - The latest sink at SS was 595.6 ps in run K8, and the new die
+       moves the tap of lane 7 about 16 um further east, so the trunk
+       grows by 8 to 14 um and the latest sink lands at about 601 to
+       605 ps. The trunk's M6 runs beside the slab's buses, and with its
+       coupling counted twice the sink moves to about 700 ps (R6-1).
+     - serious
+     - The trunk and the H-tree take twice the plain spacing on M6 and
+       M7 (run K19), which the new grid leaves room for. The clock report
+       gives the insertion with the trunk's capacitance doubled and fails
+       over 600 ps.
+     - global-route trial K19, clock report of the final run
+   * - R7-3
+     - With the band rounded down to whole row pairs, the top's cells at
+       about 8,040 um2 give 52.14% against the 52% target, and rounding
+       up gives a die of 90,336 um2, over the 90,300 um2 limit.
+     - minor
+     - None. The die stays within its limit, so the band rounds down, and
+       the utilization target holds within one point, as the floorplan
+       check measures on the final database.
+     - floorplan check of the final run
+   * - R7-4
+     - The band is sized from run K15's top of about 8,040 um2, while the
+       planned size is 93,200 cells. At that size the band would need
+       about 89 um and the outline would be 2.18:1.
+     - minor
+     - None. The planned size is the sign-off's size limit, twice the
+       first synthesis, and not the floorplan's basis. The flow sizes the
+       outline from the synthesized netlist of each run. Section 8.1 says
+       so.
+     - floorplan report of each run
+   * - R7-5
+     - The lane's origin puts its M6 tracks half a pitch off the top's.
+     - minor
+     - None. No signal pin of the lane is on M6. The side pins are on M4,
+       and the supply pins on M6 are met by the top's M7 straps with
+       vias, which need no track phase.
+     - floorplan check (pin layers)
+   * - R7-6
+     - The eight ``hist_addr`` copies share their input and clock, so
+       synthesis would merge them into one register again.
+     - minor
+     - Synthesis keeps them, with the other register copies, and the
+       netlist of run K17 holds all 56 flops.
+     - synthesis of run K17
+   * - R7-7
+     - No fault found in the lane and die arithmetic, the lane pin counts
+       against the north edge's M3 and M5 tracks, the vertical tracks at
+       the macro columns, the macro bus lengths (25 to 59 um) against the
+       read data's 60 ps, the 120 um repeater rule, the port budgets, the
+       latency, the solve time, or the macro power and the drop shares.
+       Static drop with the new grid, the M4 use of the via arrays and
+       per-lane skew and hold at FF on the new die could not be judged
+       from the documents.
+     - --
+     - --
+     - --

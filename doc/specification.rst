@@ -294,7 +294,7 @@ window.
 
 ``crt_sequencer`` runs on the root clock. It steps through the phases of the
 following table, running windows back to back while ``CTRL.EN`` is set. It drives ``hist_mode`` for each lane
-and ``hist_addr`` for all, and sends the enables of the nine regional gates
+and ``hist_addr`` from one register copy per lane, and sends the enables of the nine regional gates
 one cycle before they must take effect.
 
 ==========  =====  =============================  ====================  ====================================
@@ -442,14 +442,16 @@ timed both ways. ``hclk`` is asynchronous to ``clk_smp``.
 which selects ``scan_clk`` when ``test_mode`` is high. A balanced trunk climbs
 to the band, runs east to the middle of the die and ends in a three-level
 H-tree with one tap above each lane, about 590 um from the pin to the farthest tap on the measured die.
-The trunk is built by script from placed buffers on M6 and M7 at the
-plain width and spacing, and the global router keeps every clock net that
-drives no register pin on those two layers. The layers allow only widths of
-32, 160, 288, 416 and 544 nm, and the grid's M6 pad rows stand 216 nm
-apart and need 72 nm from any wire, so a 160 nm wire cannot pass them. A
-minimum-width wire passes a strap column in 20 of every 32 row gaps. The
-trunk nets are not shielded, and more than half of their capacitance is
-coupling to the band's buses (design review, R6-1). The tree builder builds
+The trunk is built by script from placed buffers on M6 and M7, and the
+global router keeps every clock net that drives no register pin on those
+two layers. The trunk and H-tree nets take a non-default rule of 160 nm
+wires 96 nm from their neighbours. The layers allow only widths of 32, 160,
+288, 416 and 544 nm, so 160 nm is the next legal width, with a fifth of the
+plain wire's resistance, and the wider spacing takes about two thirds of
+the coupling to the band's buses away. At the plain rule more than half of
+the trunk's capacitance was coupling, and with it counted twice the latest
+sink moved from 584.9 to 686.4 ps (design review, R6-1 and R7-2). The wide
+wire fits because the grid leaves M6 free of pads (section 9). The tree builder builds
 only the leaf nets below the taps. ``hclk`` has its own local tree behind a second
 mux. When ``test_mode`` is high that mux takes the sample root, tapped from
 the east H-tree branch, so that in shift the ``hclk`` registers are clocked
@@ -546,50 +548,42 @@ and no clear command reaches a lane that is still held.
 8.1 Outline
 -----------
 
-The outline follows from the two utilization targets, 58% in the lanes and
-52% at the top, from the cell areas of the first synthesis, and from the
-wiring that runs along the band. The plan started from 0.14 um2 per cell and
-15,000 top cells, which gave a die of about 424 x 170 um. The measured areas
-and the band's wiring give the figures in the following table. The flow
-computes the same figures from the synthesized netlists, so the outline
-follows the RTL.
+The outline is a rectangle of 2.5:1 at the two utilization targets, 58% in
+the lanes and 52% at the top. The die area follows from the final cell areas
+of runs L8 (lane) and K15 (top), and its width from the area and the aspect
+ratio. The lanes fill the width, so the lane core is as wide as eight lanes
+and their channels allow and as tall as its area needs. The band takes the
+height that the top's utilization gives. The flow computes these figures from
+the synthesized netlists, as in the following table.
 
 =========================  ===================================================  ===================
 Quantity                   Derivation                                           Value
 =========================  ===================================================  ===================
-Lane cells (T = 6)         first synthesis                                      23,843, 3,106 um2
-Lane core                  scan cell area plus 8% for repair and the tree, at   52.596 x 126.360 um
-                           58%, aspect of the plan (48.5 by 119.5)
-Lane pitch and origin      52.596 + 4 channel and 4, on the 0.432 um grid       56.592, 3.888 um
-Die width                  2 x 3.888 + 7 x 56.592 + 52.596                      456.5 um
+Die area                   8 lanes + band + strip at the targets (runs L8,      at most 90,300 um2
+                           K15), 4 um channels
+Die width at 2.5:1         sqrt(90,300 x 2.5)                                   475 um
+Lane die width             (475 - 35.8 of channels and end gaps) / 8            54.9 um
+Lane core width            54.9 - 2 x 1.08 margin, on whole sites               52.704 um
+Lane core area             scan cell area x 1.11 for repair and the tree        6,432 um2
+                           (10.8% in run L8), taps, at 58%
+Lane core height           area / width, on whole row pairs                     122.04 um
+Lane die                   52.704 + 2.16 by 122.04 + 2.16                       54.864 x 124.200 um
+Lane pitch and origin      54.864 + 4 channel and 4, on the 0.432 um grid       58.752, 3.888 um
+Die width                  2 x 3.888 + 7 x 58.752 + 54.864                     473.9 um
 Port strip                 port buffers, lane origin on the 2.16 um grid        4.32 um
-Top cells placed           (6,197 synthesized + 663 scan) x 1.08                7,409 um2
+Top cells placed           scan cell area x 1.12 (11.7% in run K15)             about 8,040 um2
 Macros                     16 x 280.9 + 16 x 234.1                              8,240 um2
-Band by area               (7,409 + 8,240 + taps) / 0.52 / 456.5 - 4.32         about 62 um
-Slab under the macros      global-route trials of run K3                        36.8 um
-Band by wiring             1 lane halo + 36.8 + 2 halos + 33.6 macro + 0.54     73.9 um
-Band height                the larger, on whole row pairs                       73.98 um
-Die height                 4.32 strip + 126.36 lane + 73.98 band                204.66 um
-Aspect ratio               456.5 / 204.7                                        2.23:1
-Top placeable area         456.5 x (4.32 + 73.98)                               35,745 um2
-Top utilization            (7,409 + 8,240 + taps) / 35,745                      43.9% planned
+Band                       (cells + macros + taps) / 0.52 / 473.9 - 4.32,       about 61.6 um
+                           the die on whole row pairs, rounded down
+Die height                 4.32 strip + 124.2 lane row + band                   about 190 um
+Aspect ratio               473.9 / 190                                          about 2.49:1
 =========================  ===================================================  ===================
 
-Lane utilization is the lane's cell area over its core. Top utilization is the
-top's cell and macro area over the area that the top can place in, which is
-the band and the port strip. The top came out at about 46,600 cells, three
-times the plan's estimate, mostly in the register file and the solver. The
-band is set by its wiring rather than its area. About 800 bits run along the
-band at its middle: the exchange, the 256-bit sweep read bus, the
-previous-lane wraps and the coefficients. In the global-route trials of run
-K3 a slab of 31.4 um did not converge and one of 36.7 um did, so the slab
-is at least 36.8 um tall. The top therefore stays below its 52% limit, and
-the outline, at 2.23:1, is closer to square than the requirement's rectangle
-of about 2.5:1. That deviation is open.
-
-The RTL is frozen at commit 8c1773c, and with it this floorplan: a die of
-456.5 x 204.7 um (93,430 um2) with a core of 455.4 x 203.6 um. A later RTL
-change needs a reason from a report, a review or a failing test.
+Lane utilization is the lane's cell area, taps included, over its core. Top
+utilization is the top's cell and macro area over the area that the top can
+place in, which is the die less the lane row. Both are measured on the final
+databases by the project's floorplan check, which also holds the die to 2.4
+to 2.6:1 and to the die-area limit.
 
 8.2 Placement
 -------------
@@ -601,24 +595,39 @@ south to north in every lane. The lane origins lie on the 0.432 um grid of the
 sites and of the M3 and M5 tracks, and on the 2.16 um grid of the rows and M4
 tracks, so every copy of the one abstract meets the top's tracks in the same
 phase. A 4.32 um strip of top rows along the south edge holds the
-``adc_data`` port buffers. The channels between the lanes are 4 um wide (the
-specification allows 12 um) and carry routing only, under a placement
+``adc_data`` port buffers. The channels between the lanes are 3.9 um wide
+(the specification allows 12 um) and carry routing only, under a placement
 blockage.
 
-The band runs over the full width above the lanes. Its lower part is a slab of
-rows along the lanes' north edge, and its upper part holds the macros along
-the north edge of the die. Each lane's four macros stand above it in two
-mirrored pairs with a 1 um halo, aligned on their north edges, the pin edges
-of each pair facing a shared 3 um channel. No rows are made between the
-macros, so every top cell stands in the slab or the strip and every bus along
-the band runs in the slab on M2, M4 and M6. Over a macro only M6 runs
-horizontally, so a bus that crossed the macros would need more than twice
-their height. The macro pins reach the slab down the pair channel and over
-the macros on M5 and M7. The lane's exchange banks, output and ``prv``
-banks, tap and regional gate sit in the slab above the lane. The sequencer
-and the solver spread over lanes 2 to 5, the AHB slave sits at the east end
-and the clock and scan muxes at the west end. The lanes route on M1 to M6 and
-the top on M1 to M7.
+The band runs over the full width above the lanes. Its macros line the north
+edge of the die, each lane's four above it in two mirrored pairs with a 1 um
+halo, the pin edges of each pair facing a shared 3 um channel. Each pair is
+centred over the lane pins of its two memories. Below the macros lies a slab
+of rows over the full width, about 24 um tall, and rows also fill the spaces
+between the pairs (about 9 um inside a lane and 10 um across a channel) and
+the 5.6 um under each 64x64 macro. Row pieces narrower than 6 um are dropped,
+since they could miss the M7 straps of one net. The lane's exchange banks,
+output and ``prv`` banks, tap and regional gate sit in the slab above the
+lane. The sequencer and the solver spread over lanes 2 to 5, the AHB slave
+sits at the east end and the clock and scan muxes at the west end.
+
+About 800 bits run along the band at its middle: the exchange, the 256-bit
+sweep read bus, the previous-lane wraps and the coefficients. The slab
+carries about 500 horizontal tracks on M4 and, with the grid's M6 straps,
+about 320 on M6 in its 24 um, with M2 mostly taken by the cells. M6 over
+the macros adds about 470 tracks in their 35.6 um. The macros block M1 to
+M4 only, and the grid keeps M5 and M6 over them free apart from its straps
+and the stacks onto their supply bars, so the global route takes the long
+buses over the macros on M6 where the slab is full. The trunk and the
+H-tree run in the slab on M6 and M7. The lanes route on M1 to M6 and the
+top on M1 to M7.
+
+Any net longer than 120 um gets repeaters before routing. At the mean signal
+RC of the kit (32 ohm and 0.173 fF per um) a 120 um wire has an Elmore delay
+of 40 ps, 4.5% of the period, and a BUFx4 at SS drives it with about 125 ps
+of slew. A register that drives several lanes across the band has one copy
+per lane, placed at that lane (the sweep word address ``hist_addr``, the
+lane resets and the capture banks).
 
 8.3 Lane pin plan
 -----------------
@@ -639,7 +648,7 @@ east              ``hist_mode``, ``hist_addr``, ``rst_n``,
 ================  ==============================================  ====  =========
 
 Every north pin opens into the slab, so no pin lies in a macro's shadow. The
-macro buses run 39 to 71 um from the lane's edge to the macro pins. The
+macro buses run about 26 to 58 um from the lane's edge to the macro pins. The
 macros are mirrored in y, so the clock, enable, address and write-mask pins
 are the nearest and the read data the farthest, which stays inside the 60 ps
 that the read data's budget leaves for the top's wire (section 11).
@@ -656,13 +665,19 @@ Level  Grid                                Supply pins             Drop limit
 =====  ==================================  ======================  ==========
 lane   M1 and M2 rails, M5 and M6 straps   M6                      1.0%
 top    M1 and M2 rails in its own rows,    bump points on M9,      2.0%
-       M7 straps onto the macros' M4       50 um pitch
+       M5 and M6 straps as in the lane,    50 um pitch
+       M7 straps onto the macros' M4
        bars, mesh on M7, M8 and M9
 =====  ==================================  ======================  ==========
 
-The top's stacks from the rails to the M7 straps take single V6 cuts 80 nm
-apart, since the default V6 arrays break the 45 nm cut spacing. Their V2 to
-V5 cuts keep the default arrays, which stand on the M3 tracks. The stacks
+The top's rails reach M7 as the lane's do, through M5 straps and horizontal
+M6 straps 5.4 um apart. A stack from every rail straight to M7 would leave
+an M6 pad at each rail under each M7 strap, and a horizontal M6 wire passes
+such a column in only 20 of every 32 row gaps, so M6 over the rows would
+carry about 2.3 tracks per um instead of 15.6 (design review, R7-1). The M6
+straps take about 15% of the layer, and the rest is free for the buses along
+the band and for the trunk. The cuts from M6 to M7 stand 0.34 um by 0.08 um
+apart, since the default V6 arrays break the 45 nm cut spacing. The stacks
 onto the macros' bars take a cut every 80 nm.
 
 Only the bump points are given to the drop analysis as supplies. The

@@ -199,6 +199,7 @@ changes since the freeze are listed below.
 | the register arrays of `crt_calib_regs`, `crt_read_bus` and `crt_solver_ensemble` are packed | RTL check of run K4: synthesis inferred memories from them and widened their words, so 245 register names did not match the RTL |
 | the bus clock mux takes the sample root on its test leg, not the `scan_clk` port | shift-mode hold of run K4 (-316 ps between the bus and sample domains) and slew on the 450 um `scan_clk` net to the mux |
 | `rst_top_n` has two copies on the same stage, `rst_regs_n` for `crt_calib_regs` and `rst_solver_n` for the solver and its read bus, and each lane's registers in `crt_calib_regs` have their own copy of the registered lane match and field index | setup of run K10: 858 endpoints missed, about 350 of them behind the single reset register and about 290 behind the one address register whose decode spans the band (-198.5 ps) |
+| the sequencer drives each lane's `hist_addr` from a register copy of its own (eight copies of the sweep word address), kept apart in synthesis | flat timing of run K15: one register drove `hist_addr` to all eight lanes, and the routed net of bit 6, 290 um from one buffer to six lane pins, reached lane 0 at 1.7 ns of slew (-216.6 ps) |
 
 `scripts/equiv_change.sh FILE COMMIT` proves one module equivalent to its
 version at a commit with Yosys (`equiv_make`, `equiv_simple` and
