@@ -28,15 +28,15 @@ lane,bench_solve_cycles,1278
 lane,bench_traffic_end_ns,16723
 lane,bench_traffic_start_ns,363
 lane,bench_uncounted_events,0
-lane,cell_area_um2,3689.13
-lane,core_area_um2,6264.15
-lane,die_area_um2,6646.03
+lane,cell_area_um2,3689.92
+lane,core_area_um2,6432
+lane,die_area_um2,6814.11
 lane,excepted_endpoints,0
 lane,exceptions,1
-lane,hold_slack_ns,0.001952
+lane,hold_slack_ns,0.003342
 lane,period_ns,0.8889
-lane,power_mw,16.9173
-lane,setup_slack_ns,0.022146
+lane,power_mw,16.9768
+lane,setup_slack_ns,0.027826
 lane,synth_cells,23880
 lane,timed_endpoints,14847
-lane,wire_length_um,104632
+lane,wire_length_um,105186
