@@ -498,6 +498,26 @@ clock-report-fault: $(CLOCK_RESULTS) $(LANE_LATENCIES)
 	grep '^FAIL' $(CLOCK_FAULT)/clock_report.txt
 	test $$(grep -c '^FAIL ss func u_lane_[0-7] skew ' $(CLOCK_FAULT)/clock_report.txt) -eq 8
 
+# Clock arrival at the adc_data launch registers inside the lanes and
+# at the top's ddc_data output bank, at SS, TT and FF. The lane and the
+# top each take a session of their own at every corner.
+PORT_DIR     := $(TOP)/reports/port_arrival
+PORT_LANES   := $(foreach corner,ss tt ff,$(PORT_DIR)/lane_$(corner).tcl)
+PORT_REPORTS := $(foreach corner,ss tt ff,$(PORT_DIR)/port_arrival_$(corner).txt)
+
+.PHONY: port-arrival
+port-arrival: $(PORT_LANES) $(PORT_REPORTS)
+	cat $(PORT_REPORTS)
+
+$(PORT_DIR)/lane_%.tcl: $(LANE)/6_final.odb scripts/port_arrival.tcl constraints/lane_func.sdc
+	@mkdir -p $(PORT_DIR)
+	PORT_STEP=lane CORNER=$* PORT_DB=$< PORT_SPEF=$(LANE)/6_final.spef PORT_RESULT=$@ \
+	  $(call openroad_stage,lane,scripts/port_arrival.tcl,$(PORT_DIR)/lane_$*.log)
+
+$(PORT_DIR)/port_arrival_%.txt: $(TOP)/6_final.odb $(PORT_DIR)/lane_%.tcl constraints/craterellus_func.sdc
+	PORT_STEP=top CORNER=$* PORT_DB=$< PORT_SPEF=$(TOP)/6_final.spef PORT_LANE=$(PORT_DIR)/lane_$*.tcl PORT_RESULT=$@ \
+	  $(call openroad_stage,top,scripts/port_arrival.tcl,$(PORT_DIR)/top_$*.log)
+
 # The lane's own clock latency behind its pins at each corner and mode,
 # from its routed database once it exists and from its repaired tree
 # until then. The kit has one set of extraction rules, so every corner
