@@ -81,6 +81,8 @@
       "+test=ahb_reset",
       "+test=crossing_min",
       "+test=resets",
+      "+test=reset_crossing",
+      "+test=reset_random",
       "+test=registers"
     ]
   },

@@ -27,6 +27,162 @@ uncounted_events          0      0
 The lane's configuration runs the same bench through ``u_lane_0`` to
 ``u_lane_7`` and passes too.
 
+1.1 Runs
+--------
+
+The testbench runs are listed in the following table. Each is selected by
+``+test=NAME`` and has a budget of 40 s in the sign-off.
+
+==================  ==========================================================
+Run                 Purpose
+==================  ==========================================================
+``workload``        sustained windows, the figures that the locked goals read
+``model_ramp``      corrected stream and window sums of the model's ramp case
+``model_tone``      corrected stream and window sums of the model's tone case
+``forwarding``      word forwarding in the histogram engines
+``zero_sum``        steps of each quantity sum to zero
+``gates_clear``     clear pass after ``rst_n`` in each window phase and after scan
+``ahb_reset``       ``hresetn`` alone in writes, ERROR responses and lists
+``crossing_min``    lanes below XMIN keep their mu
+``resets``          reset values, ``rst_n`` in a window, each reset in a write
+``reset_crossing``  each reset in every cycle of a register transfer
+``reset_random``    resets of random kind, length and time from random states
+``registers``       register map, aliases and writes in every apply cycle
+==================  ==========================================================
+
+1.2 Reset tests
+---------------
+
+The resets, their minimum lengths and the behaviour after each are given in
+the Craterellus-TIC Interface Specification, sections 3.2 and 3.3. The
+following table gives the runs that cover each reset requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Requirement
+     - Runs
+     - Check
+   * - ``rst_n`` alone in mid-traffic
+     - ``resets``, ``gates_clear``, ``reset_crossing``, ``reset_random``
+     - reset values, discarded window, clear pass, ERROR while in reset,
+       next window counted
+   * - ``hresetn`` alone in mid-traffic
+     - ``ahb_reset``, ``reset_crossing``, ``reset_random``
+     - settings and coefficients kept, the window runs on and applies as
+       modelled
+   * - access in the first cycle after ``hresetn``
+     - ``ahb_reset``, ``reset_crossing``, ``reset_random``
+     - reads and a write in the first ``hclk`` cycle are served, with no
+       data of a dropped transfer
+   * - access in the first cycle after ``rst_n``
+     - ``reset_crossing``, ``reset_random``, ``resets``
+     - the first transfer whose address phase starts 16 ns or more after
+       the rise is served at once, with the reset value
+   * - ``rst_n`` alone at 32 ``clk_smp`` cycles
+     - ``resets``, ``reset_crossing``, ``reset_random``
+     - low across exactly 32 rising edges
+   * - ``hresetn`` alone at 2 ``hclk`` cycles
+     - ``ahb_reset``, ``reset_crossing``, ``reset_random``
+     - low at exactly 2 rising edges
+   * - both resets together
+     - ``resets``, ``reset_crossing``, ``reset_random``, ``gates_clear``
+     - both at their minimum lengths, the slave and the sample domain
+       both recover
+   * - random start state
+     - ``reset_random``
+     - see below
+   * - reset in each cycle of a transfer between clocks
+     - ``reset_crossing``
+     - see below
+
+``reset_crossing`` lands ``rst_n``, alone and together with a 2-cycle
+``hresetn`` pulse, in each of the 36 ``clk_smp`` cycles from the address
+phase of a register read and of a register write, which spans the longest
+transfer (a write with 6 wait states). ``rst_n`` is held for exactly 32
+cycles. A read that is answered OKAY must return the value from before the
+reset, and the register must read its reset value after release, so a
+request that crossed late cannot take effect. It then moves the release of
+``rst_n`` across an access in steps of one ``clk_smp`` cycle, from before
+the rise to more than 16 ns after it, with reset lengths of 32 to 36
+cycles. An
+access whose address phase starts before the rise must end with ERROR, one
+that starts 16 ns or more after it must be served, and in between an ERROR
+write must have no effect and an OKAY write must take effect. Last, it
+pulses ``hresetn`` in each of the first 8 ``hclk`` cycles of a read, at
+both phases of ``hclk`` against ``clk_smp``, and checks that the transfers
+from the first cycle after the pulse return their own data.
+
+``reset_random`` runs 16 trials. Each trial writes random settings and four
+random coefficients, drives a tone of random frequency, amplitude and
+noise, starts a window or stays idle, and then applies ``rst_n``,
+``hresetn`` or both, at a random ``clk_smp`` cycle and sub-cycle phase,
+with random register reads in flight. Half of the resets are held at their
+minimum lengths and the others up to 8 ``clk_smp`` or 2 ``hclk`` cycles
+longer. After ``rst_n`` every register must read its reset value and the
+next window must count cleanly. After ``hresetn`` alone the settings and
+coefficients must be kept and a running window must apply as modelled.
+In a window ``rst_n`` lands at most 900 cycles after the accumulation, well
+before the apply, because the scoreboard cannot tell whether a reset near
+the apply cut it. ``gates_clear`` also lands ``rst_n`` in the sweep and the
+solve. No run lands it in the apply cycle itself.
+
+The bench starts from the simulator's zero power-up state (Verilator,
+``--x-initial unique`` without a random reset seed), so a random state at
+power-up is not simulated by the bench. The four-state reset check
+(section 4) starts from unknown values instead.
+
+Note that ``hclk`` and ``clk_smp`` run at a fixed ratio of 4.5 in the
+bench, so an ``hresetn`` edge meets ``clk_smp`` at two phases only. The
+sub-cycle phase of ``rst_n`` is random in ``reset_random`` only.
+
+1.3 Reset test results
+----------------------
+
+``signoff run signoff/craterellus.toml --only bench`` passes all twelve
+runs (17 of 17 items, 70 s with two jobs). ``reset_crossing`` simulates
+66 us in about 1.0 s and ``reset_random`` 174 us in about 2.8 s, against
+the watchdog of 400 us and the budget of 40 s. ``reset_random`` also passed
+with nine other simulator seeds. Neither run found a fault in the RTL.
+
+Each new run was seen to fail on a copy of the RTL with a planted fault
+from ``tests/faults/``, with the results in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Fault
+     - Runs that fail
+     - First failure of the new run
+   * - ``read_data_cleared``
+     - ``reset_crossing``
+     - ``rst_n 9 clk_smp cycles into a read: read returned 0x00000000
+       with OKAY, expected 0x000000da from before the reset``
+   * - ``handshake_ignores_reset``
+     - ``reset_crossing``, ``resets``
+     - ``rst_n 0 clk_smp cycles into a read: read returned 0x00000008
+       with OKAY, expected 0x000000c8 from before the reset``
+   * - ``acknowledge_kept_in_reset``
+     - ``reset_crossing``, ``resets``
+     - ``AHB: transfer at 0x010 hangs``
+   * - ``ready_seen_late``
+     - ``reset_crossing``, ``reset_random``, ``resets``, ``gates_clear``
+     - ``STEP_GAIN read with its address phase 18.8 ns after rst_n rose:
+       response 1``
+   * - ``xmin_kept_in_reset``
+     - ``reset_random``
+     - ``0x01c reads 0x00000083 after reset, expected 0x00000040``
+
+``read_data_cleared`` clears the bridge's held read data on ``rst_n``, so
+a read acknowledged a few cycles before the reset reaches the bridge is
+answered OKAY with zero. Only a reset in those few ``clk_smp`` cycles finds
+it, and no older run does. Checks that no planted fault has yet failed are
+ERROR for an access that starts before the rise of ``rst_n``, no effect of
+an ERROR write and effect of an OKAY write around the release, and the
+data of the reads after ``hresetn`` cuts a read.
+
 2 Coverage
 ==========
 

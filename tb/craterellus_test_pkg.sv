@@ -48,6 +48,7 @@ package craterellus_test_pkg;
   localparam logic [191:0] MARK_BLOCK = {6{32'hA5A5_5A5A}};
 
   localparam string QUANTITY_NAME [3] = '{"GAIN", "OFFSET", "MU"};
+  localparam string RESET_KIND    [3] = '{"rst_n", "hresetn", "both resets"};
 
   class craterellus_test;
 
@@ -1674,6 +1675,297 @@ package craterellus_test_pkg;
     endtask
 
     // ================================================================
+    // Resets across the bridge
+    // ================================================================
+
+    // First hclk cycle whose address phase starts at least 16 ns after
+    // the rise of rst_n, where every access must be served
+    task first_served_access(input real released_ns, input logic [31:0] expected, input string what);
+      ahb_xfer_t item;
+      real       offset_ns;
+      @(posedge bus.hclk);
+      while ($realtime < released_ns + 16.0)
+        @(posedge bus.hclk);
+      offset_ns = $realtime - released_ns;
+      item = xfer(0, REG_STEP_GAIN);
+      master.single(item, 1);
+      if (item.resp != RESP_OKAY || item.rdata !== expected)
+        bench_fail($sformatf("%s: STEP_GAIN read with its address phase %0.1f ns after rst_n rose: response %0d, data 0x%08h, expected 0x%08h",
+                             what, offset_ns, item.resp, item.rdata, expected));
+    endtask
+
+    // rst_n, alone or with hresetn, asserted in the given clk_smp cycle of
+    // a remote access and held for exactly its minimum length
+    task reset_in_crossing(input bit both, input bit write, input int cycle);
+      ahb_xfer_t   item;
+      logic [31:0] earlier;
+      logic [31:0] value;
+      real         released_ns;
+      string       what;
+      what = $sformatf("rst_n %0d clk_smp cycles into a %s", cycle, direction_text(write));
+      if (both)
+        what = {what, ", with hresetn"};
+      earlier = 32'(200 + 2 * cycle + both);
+      value = 32'(300 + 2 * cycle + both);
+      write_setting(REG_STEP_GAIN, earlier);
+      item = write ? xfer(1, REG_STEP_GAIN, value) : xfer(0, REG_STEP_GAIN);
+      fork
+        master.single(item);
+        begin
+          @(posedge bus.hclk);
+          @(posedge bus.clk_smp);
+          repeat (cycle) @(posedge bus.clk_smp);
+          assert_sample_reset();
+          fork
+            begin
+              repeat (32) @(posedge bus.clk_smp);
+              release_sample_reset();
+              released_ns = $realtime;
+            end
+            if (both) begin
+              @(posedge bus.hclk);
+              bus.hresetn <= 0;
+              repeat (2) @(posedge bus.hclk);
+              bus.hresetn <= 1;
+            end
+          join
+        end
+      join
+
+      // the access ends unless hresetn dropped it
+      if (item.resp == RESP_ABORT && !both)
+        bench_fail({what, ": the access never ended"});
+      if (!write && item.resp == RESP_OKAY && item.rdata !== earlier)
+        bench_fail($sformatf("%s: read returned 0x%08h with OKAY, expected 0x%08h from before the reset", what, item.rdata, earlier));
+
+      first_served_access(released_ns, 32'd8, what);
+      step_reg[Q_GAIN] = 8;
+      wait_ready();
+    endtask
+
+    // An access whose address phase starts in the given hclk cycle after
+    // rst_n falls. The reset is held for 32 to 36 cycles, so over the
+    // lengths the address phase meets every clk_smp cycle around release.
+    task access_across_release(input bit write, input int edges, input int extra);
+      ahb_xfer_t   item;
+      real         started_ns;
+      real         released_ns;
+      string       what;
+      item = write ? xfer(1, REG_STEP_GAIN, 32'(400 + 8 * edges + extra)) : xfer(0, REG_STEP_GAIN);
+      write_setting(REG_STEP_GAIN, 32'(500 + 8 * edges + extra));
+      @(posedge bus.clk_smp);
+      assert_sample_reset();
+      fork
+        begin
+          repeat (32 + extra) @(posedge bus.clk_smp);
+          release_sample_reset();
+          released_ns = $realtime;
+        end
+        begin
+          repeat (edges) @(posedge bus.hclk);
+          started_ns = $realtime;
+          master.single(item, 1);
+        end
+      join
+      what = $sformatf("%s with its address phase %0.1f ns after rst_n rose", direction_text(write), started_ns - released_ns);
+
+      if (started_ns < released_ns && item.resp != RESP_ERROR)
+        bench_fail($sformatf("%s: response %0d while the sample domain was in reset, expected ERROR", what, item.resp));
+      if (started_ns >= released_ns + 16.0 && item.resp != RESP_OKAY)
+        bench_fail($sformatf("%s: response %0d, expected OKAY", what, item.resp));
+      if (item.resp != RESP_OKAY && item.resp != RESP_ERROR)
+        bench_fail($sformatf("%s: the access never ended", what));
+      if (!write && item.resp == RESP_OKAY && item.rdata !== 32'd8)
+        bench_fail($sformatf("%s: read 0x%08h, expected the reset value", what, item.rdata));
+
+      // an ERROR has no effect, an OKAY write takes effect
+      first_served_access(released_ns, write && item.resp == RESP_OKAY ? item.wdata : 32'd8, what);
+      step_reg[Q_GAIN] = longint'(write && item.resp == RESP_OKAY ? item.wdata : 32'd8);
+      wait_ready();
+    endtask
+
+    // hresetn in the given hclk cycle of a remote read. The next read, to
+    // another register, must not see the data of the dropped one.
+    task ahb_reset_in_read(input int cycle, input bit late);
+      ahb_xfer_t item;
+      ahb_xfer_t list [$];
+      write_setting(REG_STEP_OFFSET, 32'(600 + cycle));
+      write_setting(REG_STEP_MU, 32'(700 + cycle));
+      if (late)
+        @(posedge bus.hclk);
+      item = xfer(0, REG_STEP_OFFSET);
+      fork
+        master.single(item);
+        begin
+          @(posedge bus.hclk);
+          repeat (cycle) @(posedge bus.hclk);
+          bus.hresetn <= 0;
+          repeat (2) @(posedge bus.hclk);
+          bus.hresetn <= 1;
+        end
+      join
+      if (item.resp == RESP_ERROR)
+        bench_fail($sformatf("read cut by hresetn in cycle %0d ended with ERROR", cycle));
+      if (item.resp == RESP_OKAY && item.rdata !== 32'(600 + cycle))
+        bench_fail($sformatf("read cut by hresetn in cycle %0d returned 0x%08h", cycle, item.rdata));
+
+      list = '{xfer(0, REG_STEP_MU), xfer(1, REG_XMIN, 32'(800 + cycle)), xfer(0, REG_XMIN), xfer(0, REG_STEP_OFFSET)};
+      master.run(list, 1);
+      foreach (list[index])
+        if (list[index].resp != RESP_OKAY)
+          bench_fail($sformatf("transfer %0d after hresetn in cycle %0d of a read ended with response %0d", index, cycle, list[index].resp));
+      if (list[0].rdata !== 32'(700 + cycle) || list[2].rdata !== 32'(800 + cycle) || list[3].rdata !== 32'(600 + cycle))
+        bench_fail($sformatf("after hresetn in cycle %0d of a read: STEP_MU 0x%08h, XMIN 0x%08h, STEP_OFFSET 0x%08h",
+                             cycle, list[0].rdata, list[2].rdata, list[3].rdata));
+      xmin_reg = 800 + cycle;
+    endtask
+
+    task test_reset_crossing();
+      set_impairments();
+      use_tone(0.0131, 600.0, 0.3, 900);
+      prologue();
+
+      // rst_n alone and with hresetn in every clk_smp cycle of an access
+      for (int both = 0; both < 2; both++)
+        for (int write = 0; write < 2; write++)
+          for (int cycle = 0; cycle < 36; cycle++)
+            reset_in_crossing(1'(both), 1'(write), cycle);
+
+      // the release in every clk_smp cycle around an access
+      for (int write = 0; write < 2; write++)
+        for (int edges = 4; edges < 14; edges++)
+          for (int extra = 0; extra < 5; extra++)
+            access_across_release(1'(write), edges, extra);
+
+      // hresetn in every hclk cycle of a read, at both clock phases
+      for (int late = 0; late < 2; late++)
+        for (int cycle = 0; cycle < 8; cycle++)
+          ahb_reset_in_read(cycle, 1'(late));
+
+      check_settings("after the crossing resets");
+      check_coefficients("after the crossing resets");
+      write_control(0, 6);
+      single_window(READ_QUICK);
+    endtask
+
+    // ================================================================
+    // Resets from a random state
+    // ================================================================
+
+    task random_settings();
+      write_control(0, $urandom_range(5, 7));
+      write_setting(REG_STEP_GAIN, $urandom_range(1, 40));
+      write_setting(REG_STEP_OFFSET, $urandom_range(1, 40));
+      write_setting(REG_STEP_MU, $urandom_range(1, 40));
+      write_setting(REG_XMIN, $urandom_range(0, 200));
+      repeat (4)
+        case ($urandom_range(0, 2))
+          Q_GAIN:   write_coefficient(Q_GAIN, $urandom_range(0, 7), $urandom_range(7800, 8600), 1'($urandom));
+          Q_OFFSET: write_coefficient(Q_OFFSET, $urandom_range(0, 7), int'($urandom_range(0, 400)) - 200, 1'($urandom));
+          default:  write_coefficient(Q_MU, $urandom_range(0, 7), int'($urandom_range(0, 100)) - 50, 1'($urandom));
+        endcase
+    endtask
+
+    // Reads that leave no trace, so they may run into any reset
+    task background_reads(input int count);
+      ahb_xfer_t list [$];
+      logic [11:0] names [6];
+      names = '{REG_ID, REG_STATUS, REG_CTRL, REG_XMIN, REG_STEP_MU, lane_reg(3, LREG_GAIN)};
+      repeat (count)
+        list.push_back(xfer(0, names[$urandom_range(0, 5)]));
+      master.run(list);
+    endtask
+
+    task random_reset_trial(input int trial);
+      int          kind;
+      int          delay;
+      int          sample_length;
+      int          bus_length;
+      bit          running;
+      real         released_ns;
+      ahb_xfer_t   item;
+      logic [31:0] status;
+      string       what;
+      kind = $urandom_range(0, 2);
+      sample_length = 32 + $urandom_range(0, 8) * (1 - $urandom_range(0, 1));
+      bus_length = 2 + $urandom_range(0, 2) * (1 - $urandom_range(0, 1));
+      use_tone(0.005 + 0.03 * real'($urandom_range(0, 1000)) / 1000.0, 200.0 + real'($urandom_range(0, 1400)), 0.1, $urandom_range(0, 900));
+      random_settings();
+      running = 1'($urandom);
+      if (running) begin
+        start_window();
+        write_control(0, ctrl_k);
+      end
+      // The scoreboard cannot follow an apply that rst_n may or may not
+      // have cut, so rst_n lands before the solve ends.
+      delay = running && kind != 1 ? $urandom_range(0, (1 << ctrl_k) + 900) : $urandom_range(0, 60 << ctrl_k);
+      what = $sformatf("trial %0d, %s %0d cycles into", trial, RESET_KIND[kind], delay);
+      what = {what, running ? " a window" : " an idle time"};
+      $display("random reset %s", what);
+
+      // reset at a random time and clk_smp phase, with reads in flight
+      fork
+        background_reads($urandom_range(4, 12));
+        begin
+          repeat (delay) @(posedge bus.clk_smp);
+          #($urandom_range(0, 800) / 1000.0);
+          if (kind != 1) begin
+            board.open_skip(board.last + 1);
+            bus.rst_n = 0;
+          end
+          fork
+            if (kind != 0) begin
+              @(posedge bus.hclk);
+              bus.hresetn <= 0;
+              repeat (bus_length) @(posedge bus.hclk);
+              bus.hresetn <= 1;
+            end
+            if (kind != 1) begin
+              repeat (sample_length) @(posedge bus.clk_smp);
+              release_sample_reset();
+              released_ns = $realtime;
+            end
+          join
+
+          // hresetn alone: a read in the first cycle after it rises
+          if (kind == 1) begin
+            item = xfer(0, REG_XMIN);
+            master.single(item, 1);
+            if (item.resp != RESP_OKAY || item.rdata !== 32'(xmin_reg))
+              bench_fail($sformatf("%s: XMIN read in the first cycle after hresetn: response %0d, data 0x%08h",
+                                   what, item.resp, item.rdata));
+          end
+        end
+      join
+
+      if (kind == 1) begin
+        // hresetn alone keeps every setting and lets the window run on
+        if (running) begin
+          read_status(status);
+          if (status_windows(status) == (windows & 'hFFFF))
+            wait_apply(12000);
+          else
+            windows++;
+          process_window(READ_QUICK);
+        end
+        check_settings({what, ", settings"});
+        check_coefficients({what, ", coefficients"});
+      end else begin
+        first_served_access(released_ns, 32'd8, what);
+        wait_ready();
+        check_reset_map();
+      end
+      single_window(READ_QUICK);
+    endtask
+
+    task test_reset_random();
+      set_impairments();
+      prologue();
+      for (int trial = 0; trial < 16; trial++)
+        random_reset_trial(trial);
+    endtask
+
+    // ================================================================
     // Registers
     // ================================================================
 
@@ -2415,17 +2707,19 @@ package craterellus_test_pkg;
     task run(input string name);
       longint largest;
       case (name)
-        "workload":     test_workload();
-        "model_ramp":   test_model("ramp");
-        "model_tone":   test_model("tone");
-        "forwarding":   test_forwarding();
-        "zero_sum":     test_zero_sum();
-        "gates_clear":  test_gates_clear();
-        "ahb_reset":    test_ahb_reset();
-        "crossing_min": test_crossing_min();
-        "resets":       test_resets();
-        "registers":    test_registers();
-        default:        bench_fail({"unknown test ", name});
+        "workload":       test_workload();
+        "model_ramp":     test_model("ramp");
+        "model_tone":     test_model("tone");
+        "forwarding":     test_forwarding();
+        "zero_sum":       test_zero_sum();
+        "gates_clear":    test_gates_clear();
+        "ahb_reset":      test_ahb_reset();
+        "crossing_min":   test_crossing_min();
+        "resets":         test_resets();
+        "reset_crossing": test_reset_crossing();
+        "reset_random":   test_reset_random();
+        "registers":      test_registers();
+        default:          bench_fail({"unknown test ", name});
       endcase
 
       // the scoreboard catches up with the stream
