@@ -554,7 +554,10 @@ of runs L8 (lane) and K15 (top), and its width from the area and the aspect
 ratio. The lanes fill the width, so the lane core is as wide as eight lanes
 and their channels allow and as tall as its area needs. The band takes the
 height that the top's utilization gives. The flow computes these figures from
-the synthesized netlists, as in the following table.
+the synthesized netlists, as in the following table, so the outline follows
+the netlist of each run. The planned size of 93,200 top cells is the
+sign-off's size limit, twice the first synthesis, and not the floorplan's
+basis.
 
 =========================  ===================================================  ===================
 Quantity                   Derivation                                           Value
@@ -569,7 +572,7 @@ Lane core area             scan cell area x 1.11 for repair and the tree        
 Lane core height           area / width, on whole row pairs                     122.04 um
 Lane die                   52.704 + 2.16 by 122.04 + 2.16                       54.864 x 124.200 um
 Lane pitch and origin      54.864 + 4 channel and 4, on the 0.432 um grid       58.752, 3.888 um
-Die width                  2 x 3.888 + 7 x 58.752 + 54.864                     473.9 um
+Die width                  2 x 3.888 + 7 x 58.752 + 54.864                      473.9 um
 Port strip                 port buffers, lane origin on the 2.16 um grid        4.32 um
 Top cells placed           scan cell area x 1.12 (11.7% in run K15)             about 8,040 um2
 Macros                     16 x 280.9 + 16 x 234.1                              8,240 um2

@@ -53,6 +53,14 @@ L8    be86e3c  lane   sign-off     +22.1     0        +2.0   0         0    3,68
 K15   22004cc  top    sign-off     -35.9     -344     -9.1   0         0    16,237       top_k15.rst
 K15b  eef11ae  top    sign-off     -35.6     -376     -9.1   0         0    16,237       top_k15.rst
 K16   --       top    global rte   -45.1     -147     +7.9   0         --   16,239       top_k15.rst
+L9    170a977  lane   sign-off     +13.5     0        -0.9   0         0    3,680        top_k17.rst
+L13   170a977  lane   sign-off     +27.8     0        +3.3   0         0    3,690        top_k17.rst
+K17   --       top    global rte   --        --       --     --        --   16,408       top_k17.rst
+K18   --       top    global rte   --        --       --     --        --   16,408       top_k17.rst
+K19   --       top    global rte   --        --       --     43,872    --   16,408       top_k17.rst
+K20   --       top    global rte   --        --       --     26,684    --   16,408       top_k17.rst
+K21   --       top    global rte   --        --       --     14,574    --   16,408       top_k17.rst
+K22   --       top    global rte   --        --       --     14,870    --   16,329       top_k17.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -115,6 +123,13 @@ checks and a sign-off with ``--record``, which wrote runs/signoff.csv.
 K16 took K13's placement through a global
 route that routes every net again after each repair round, in a scratch
 copy at four threads; its row is the routed estimate at the end.
+L9 and L13 hardened the lane at the outline of the targets from the
+flow of commit 170a977 in the main build; L13 ended in SIGNOFF PASS and
+was recorded. K17 to K22 took the top on that outline to its global route
+in scratch copies at four or six threads with L9's lane. None finished its
+global route: their overflow is that of two congestion rounds on the same
+placement with each run's layer reserve, from a separate session, and
+their area the cells and macros after the shift-hold stage.
 K6a is K6's first global route with an earlier version of its script (see
 its record). K6's timing and area are from the routed estimate after the
 repair rounds, and its DRC figure is the router's markers when it was

@@ -20,32 +20,29 @@ exchange and output banks red, the read bus purple and other cells brown.
 
 ## Status
 
-The **lane partition is signed off**: the installed `signoff` gave
-`SIGNOFF PASS lane` on commit 3ef1710 (run L3), again after a rebuild from
-a clean checkout of commit b9a5c20 (run L4, the same netlist byte for
-byte), again on commit cd1a6f1 after the top's RTL changes (run L5), and in
-`make signoff` on clean clones of commits 183948d (run L6), 0358520
-(run L7) and be86e3c (run L8).
-The **top level is not signed off**. Two `make signoff` runs on clean
-clones built both levels to GDS and ran the sign-off and the project's own
-checks at each: run K12 on commit 0358520 (runs/top_k12.rst) and run K15
-on the frozen RTL with the register file's reset and access copies, whose
-clone moved from commit be86e3c to 22004cc as the flow was fixed during
-the run (runs/top_k15.rst). The figures below from K15 and K15b are the latest. Its new
-repair stage swaps the failing paths' cells to SLVT twins on the routed
-layout and took setup from -125.4 ps to -35.9 ps, but it saved the layout
-without the router's patches, so K15's sign-off also failed DRC, LVS and
-the router's check. Commit eef11ae fixes the stage, and run K15b, which
-takes K15's routed database through the fixed stage to a new sign-off,
-then passed DRC, LVS, the router's check and crossings, and recorded its
-figures in runs/signoff.csv: SIGNOFF FAIL with 26 checks passed, where
-size failed because the clone's pending list did not yet list it, and record only on an old pending row that nothing failed under. Open with
-their figures in `signoff/pending`: setup -35.6 ps on 25 endpoints and
-hold -9.1 ps on 43, slew on 255 pins, flat timing (-216.3 ps through a
-1.7 ns slew into the lanes) and the top's cell count (45,257 against
-the 45,000 of the first plan, which the planned size of 93,200 cells has
-since replaced). The RTL was frozen at commit 8c1773c and changed since for
-four reasons from the sign-off (section Freeze).
+The **lane partition is signed off** at the outline of the targets: the
+installed `signoff` gave `SIGNOFF PASS lane` for run L13 (54.864 x
+124.2 um, 58.0% utilization, setup +27.8 ps, hold +3.3 ps at FF), built by
+make from the flow of commit 170a977 and recorded in runs/signoff.csv
+(runs/top_k17.rst). Earlier lanes on the old outline passed in runs L3 to
+L8.
+The **top level is not signed off**. Its flow now builds the outline that
+the utilization targets and the die-area limit give, 473.9 x 190.1 um
+(90,080 um2, 2.49:1), with rows between the macro pairs, the lanes' grid
+of M5 and M6 straps, a wide and spaced trunk rule and repeaters on long
+nets. On that outline the top's global route has not finished in six
+trials (K17 to K22): the band lost 12.4 um and a sixth of its horizontal
+tracks, and the buses that cross its middle did not shrink, so two
+congestion rounds leave 14,574 to 43,872 overflows against 7,315 on the
+old outline (runs/top_k17.rst). The latest routed top is run K15b on the
+old outline (456.5 x 204.7 um), whose figures below stand until a top on
+the new outline is routed: SIGNOFF FAIL with setup -35.6 ps on 25
+endpoints, hold -9.1 ps on 43, slew on 255 pins and flat timing
+-216.3 ps, and its die area of 93,430 um2 misses the limit. The clock
+report now counts the trunk's coupling twice, and K15b's latest sink moves
+to 686.4 ps with it. The RTL was frozen at commit 8c1773c and changed since
+for five reasons from the sign-off (section Freeze). All open items stand
+in `signoff/pending` with their figures.
 
 The following table compares the specification's targets with the figures
 measured so far. Each figure names its run, and the run table
@@ -58,22 +55,24 @@ measured so far. Each figure names its run, and the run table
 | Solve time, end of accumulation to apply | at most 4,096 cycles | 1,278 cycles | B1, L3 |
 | Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
-| Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +22.1 ps, hold +2.0 ps (sign-off, extracted) | L3, L4 |
+| Top size | at most 93,200 cells planned | 45,257 logic cells (size check passes on K15b's netlist) | K15b |
+| Lane setup and hold, SS and FF, both modes, 5% OCV | 888.9 ps | setup +27.8 ps, hold +3.3 ps (sign-off, extracted) | L13 |
 | Top setup and hold (sign-off, lanes by their Liberty views) | 888.9 ps | setup -35.6 ps (func, SS), hold -9.1 ps (func and shift, FF) | K15b |
 | Flat timing across the hierarchy | 888.9 ps | setup -216.3 ps (func, SS), hold -9.1 ps (func and shift, FF) | K15b |
-| Insertion delay from the corner pin | at most 600 ps | lanes 544.8 to 567.2 ps, macros 539.6 to 579.0 ps, top registers 538.4 to 584.9 ps (extracted) | K15 |
+| Insertion delay from the corner pin | at most 600 ps | lanes 544.8 to 567.2 ps, macros 539.6 to 579.0 ps, top registers 538.4 to 584.9 ps (extracted); 686.4 ps at the latest with the trunk's coupling counted twice | K15, K15b |
 | Skew across a lane and its macros | at most 100 ps | 12.4 to 25.5 ps (extracted) | K15 |
 | Skew at the output port registers (sign-off) | 44.4 ps | 24.4 ps at SS | K15 |
-| Utilization | lanes 58%, top 52% | lane 55.5% placed, 59.5% after repair; top 45.4% | L3, K15 |
-| Channels between lanes | at most 12 um | 3.9 to 4 um | K12 |
-| Outline | rectangle of about 2.5:1 | 456.5 x 204.7 um, 2.23:1 | K12 |
-| SLVT share | at most 28% of cells | lane 2.9%, top 1.7% | L3, K15 |
+| Utilization | lanes 58%, top 52%, each within one point | lane 58.0% (final); top 52.6% after the tree on the new outline, 45.4% on K15b's routed top | L13, K19, K15b |
+| Channels between lanes | at most 12 um | 3.9 um | K17 |
+| Outline | rectangle of about 2.5:1 | floorplan 473.9 x 190.1 um, 2.49:1 (not yet routed); routed top 456.5 x 204.7 um, 2.23:1 | K17, K15b |
+| Die area | at most 90,300 um2 | floorplan 90,080 um2 (not yet routed); routed top 93,430 um2 | K17, K15b |
+| SLVT share | at most 28% of cells | lane 2.7%, top 1.7% | L13, K15 |
 | Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K15 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.38%; top 0.73% VDD, 0.80% VSS | L7, K15 |
-| DRC and LVS | clean | lane clean; top DRC, LVS and the router's checker clean | L7, K15b |
+| Static IR drop | 1.0% lane, 2.0% top | lane 0.40% VDD, 0.34% VSS; top 0.73% VDD, 0.80% VSS | L13, K15 |
+| DRC and LVS | clean | lane clean; top DRC, LVS and the router's checker clean | L13, K15b |
 | Coverage of the RTL | 90% lines and branches | 98.4% lines, 97.5% branches | M4 |
-| Power in the workload | none | lane 16.9 mW, top 210.0 mW | L7, K15 |
-| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L8, K15 |
+| Power in the workload | none | lane 17.0 mW, top 210.0 mW | L13, K15 |
+| Scan shift through every chain | every chain | lane 2 chains, top 18 chains | L13, K15 |
 
 ### Closed
 
@@ -83,7 +82,7 @@ measured so far. Each figure names its run, and the run table
   (R6, whose serious finding is open).
 - Bit-exact Python reference model and the test cases it writes.
 - Full RTL of both levels, with T = 6 chosen by trial synthesis.
-- Self-checking testbench of ten runs, passing at both levels with
+- Self-checking testbench of twelve runs, passing at both levels with
   coverage and mutants.
 - SBY proofs of the histogram engine's word forwarding and of the bin rule.
 - Constraints of both levels in both modes.
@@ -120,66 +119,66 @@ measured so far. Each figure names its run, and the run table
   placed and final databases, routed-database check (SLVT share, layers),
   flat timing, clock report.
 
+- The lane at the outline of the targets, 54.864 x 124.2 um at 58.0%,
+  signed off (run L13), with `clk_acc` within 6.7 ps of `clk_dp` once
+  routed and its port registers padded for hold before routing.
+- Review of the outline at the targets (R7), with the grid's M6 pads
+  (R7-1) fixed by the lanes' grid of M5 and M6 straps, and review R3-1
+  decided on the mean-arrival convention.
+- Clock report at SS, TT and FF in both modes, with the gates' enable
+  slack and the trunk's coupling counted twice; correlation of the routed
+  estimate against the extraction net by net (`make correlation`); port
+  arrival at each corner for the integration notes (`make
+  port-arrival`); floorplan check of the aspect ratio, the die area and
+  utilization within one point. Each is shown failing on a bad input.
+- Reset runs of the requirements: each reset alone in mid-traffic, the
+  first access after each reset, the minimum lengths alone and together,
+  resets of random kind, length and time from random states, and a reset
+  in every cycle of a register transfer between the clocks (runs
+  `resets`, `ahb_reset`, `reset_crossing` and `reset_random`; the plan is
+  in runs/function.rst).
+- Per-lane copies of the sweep word address (`hist_addr`), repeaters on
+  nets over 120 um, placement buffers kept only from 30% overflow, and a
+  full reroute after each repair round of the top's global route.
+
 ### Open
 
-- Top setup (run K15b): -35.6 ps on 25 endpoints after the swap stage, from
-  `hist_addr[6]` to lane 0 and from `rst_regs_n` to `u_regs.xsum`; the
-  paths left are SLVT already. Before the swap the extraction read
-  -125.4 ps on 692 endpoints, mostly the register file's and the solver's
-  result registers and the coefficient registers.
-- The routed estimate reads too much slack: -10.6 ps on 9 endpoints in
-  K15's global route against -125.4 ps extracted, as on run K10's netlist
-  (123 ps on average at the failing endpoints, from coupling capacitance
-  above the kit's layer values and 2.7 times the vias). The detailed route
-  climbs through the layers on long nets: the 290 um `hist_addr[6]` net
-  changes layer every few microns, extracts at 112 fF and reaches lane 0
-  at 1.7 ns of slew. A wire model scaled to the extraction (run K14) left
-  a previous-lane wrap at -2,115.6 ps and is not in the flow.
-- The global route's incremental reroute after repair moves nets that
-  repair never touched onto M2 and M3 (run K13's placement: +6.3 ps in
-  repair, -131.8 ps after the reroute). A full reroute after each round
-  read -45.1 ps there against -115.0 ps (run K16), but has run on one
-  placement only and is not in the flow.
-- Top hold -9.1 ps at FF on 43 endpoints (run K15), between the solver's
-  result registers and the register file; the tree's groups stand up to
-  69 ps apart at FF on these pairs (K12). Hold repair after routing is
-  open.
-- Slew on 255 pins at SS (run K15; 72 in K12). The worst pins are on nets
-  of buffers that timing-driven placement added at 63% overflow and kept,
-  which end 70 to 120 um from their drivers once the cells spread.
-- Flat timing (run K15): -216.6 ps at SS, since the 1.7 ns slew at the
-  lane pins runs on into lanes 0 to 2.
-- The top's planned size is 93,200 cells, the specification's limit,
-  twice its first synthesis of about 46,600 cells. The first plan's
-  30,000 doubled an estimate of 15,000 that proved low. The top has
-  45,257 logic cells (run K15; 44,727 in K12), and no sign-off has yet
-  checked them against the new figure.
-- K15b ran from K15's routed database with the steps of
-  `make signoff-top` by hand, not as one `make signoff` from a clean
-  clone. With the pending list and runs/signoff.csv as they now stand,
-  `signoff run --only size,record` on K15b's build reads record passed
-  and size open; no full sign-off has run with them.
+- The top's global route on the outline of the targets has not finished
+  (runs K17 to K22): nearly all overflow is horizontal on M2, M4 and M6
+  over the middle 200 um of the band, where the solver, the register file
+  and the sequencer stand and the read bus, exchange and wraps pass. A
+  lower placement density leaves it as it is. Taking demand off the middle
+  (a sweep read bus of half the width at two cycles a word, which fits the
+  solve budget) is the next step, and no top on this outline has been
+  routed, so its timing, slew, clock report and sign-off are not known.
+  `make signoff` on the committed flow therefore stops at the top's
+  global route.
+- Until then the routed top is run K15b on the old outline: setup -35.6 ps
+  on 25 endpoints and hold -9.1 ps on 43 after the swap stage, slew on 255
+  pins, flat timing -216.3 ps, die area 93,430 um2 against 90,300 um2,
+  and the trunk allowance at 686.4 ps against 600 ps.
+- The routed estimate reads about 115 ps too much slack (K15: -10.6 ps
+  estimated, -125.4 ps extracted). `make correlation` traces it to 2.3
+  times the planned vias (4.2 times on V5) and 27% more capacitance on the
+  long nets, 65% of it coupling; no single set of layer values calibrates
+  the estimate. The grid's M6 pads, which the global router counts as free
+  track, are one cause and are gone from the flow; a top routed without
+  them has not been measured yet.
+- Repair after routing that sizes cells and adds buffers: the cause of the
+  broken untouched nets of run K7's trial is found (runs/top_k17.rst,
+  section 6), and a trial on K15b reached 264 markers in its incremental
+  route before stopping on a pin across a worker edge. The flow's repair
+  stage still only swaps thresholds.
 - The top's leaf groups are balanced by their means on placement
-  parasitics, in steps of one BUFx2, and stand 32 ps apart by mean once
-  extracted (run K10; 42 ps in K8). Balancing on routed delays is open.
-  A 150 um wire limit with 50 ps of setup margin in the routed repair made
-  the routed estimate worse (run K11, -181.7 ps) and was taken out.
-- The trunk takes the plain routing rule since run K7, in place of the
-  plan's double width and spacing, which the layers' width table does not
-  allow. Its review (R6) found the unshielded trunk's coupling, more than
-  half of its capacitance, outside every timing check: doubling it would
-  put the latest sink about 100 ps over 600 ps. Twice the plain spacing on
-  the trunk nets kept the top's global route from converging (run K13b,
-  20 overflows), so a VSS shield or a crosstalk allowance is still open.
-- Repair after routing that sizes cells or adds buffers (hold above
-  all) needs a detailed route of the changed nets, which stopped on broken
-  connections of untouched nets in run K7's trial (runs/top_k7.rst,
-  section 3), so the repair stage only swaps thresholds.
-- The outline is 2.23:1 against about 2.5:1 (review R4-4), and the lane's
-  utilization after repair is 59.5% against 58%.
-- The converter input's reference (review R3-1): the block relies on the
-  chip balancing the converter's launch to the port registers' mean
-  arrival.
+  parasitics and stand 32 ps apart by mean once extracted (run K10).
+  Balancing on routed delays is open.
+- The top's Liberty views do not yet carry the mean clock arrival and its
+  spread at the port registers that the integration notes give (review
+  R3-1, decided).
+- Three checks of `reset_crossing` (ERROR for an access that starts
+  before the release, the effect of ERROR and OKAY writes across it, and
+  the data after `hresetn` cuts a read) have not been seen to fail on a
+  planted fault, and no run lands `rst_n` in the apply cycle.
 - Mutant survivors that no port-level test could separate are listed in
   runs/function.rst and runs/lane_full_pass.rst.
 
@@ -187,9 +186,10 @@ measured so far. Each figure names its run, and the run table
 
 The RTL was frozen at commit 8c1773c.
 Coverage (90% of lines and branches) and mutants run in CI on every landing.
-The frozen floorplan, derived from the utilization targets and the band's
-wiring (design specification, section 8.1), has a die of 456.5 x 204.7 um
-(93,430 um2), lanes of 52.6 x 126.4 um and a core of 455.4 x 203.6 um. Later
+The floorplan frozen with it, 456.5 x 204.7 um (93,430 um2), missed the
+outline of about 2.5:1 and both utilization targets, so it was re-derived
+from the targets and the die-area limit (design specification, section
+8.1): 473.9 x 190.1 um (90,080 um2), lanes of 54.864 x 124.2 um. Later
 RTL changes need a reason from a report, a review or a failing test. The
 changes since the freeze are listed below.
 
