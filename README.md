@@ -166,9 +166,11 @@ measured so far. Each figure names its run, and the run table
   them has not been measured yet.
 - Repair after routing that sizes cells and adds buffers: the cause of the
   broken untouched nets of run K7's trial is found (runs/top_k17.rst,
-  section 6), and a trial on K15b reached 264 markers in its incremental
-  route before stopping on a pin across a worker edge. The flow's repair
-  stage still only swaps thresholds.
+  section 6). Trials on K15b's route brought the incremental route down
+  to 264 markers before a pin across a worker edge stopped it, and, with
+  the workers' edges on site lines, through three passes without a broken
+  net to 2,671 markers when it was stopped. The flow's repair stage still
+  only swaps thresholds.
 - The top's leaf groups are balanced by their means on placement
   parasitics and stand 32 ps apart by mean once extracted (run K10).
   Balancing on routed delays is open.
