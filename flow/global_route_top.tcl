@@ -16,7 +16,12 @@ open_tree_checkpoint 5_3_shift_hold
 # M5, where the router left them in run K4, its stages took 50 to
 # 86 ps each. Nets into register clock pins route like signals.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Each layer keeps 15% of its tracks in reserve for the detailed route.
+# On the outline at the targets, 25% left 43,872 overflows after two
+# rounds and 15% left 14,574 (runs K19 and K21); with the lanes' M6
+# open to the top (abstract.tcl), 15% left 9,407 on K21's placement.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
 
 # ==================================================================
 # Global route
