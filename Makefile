@@ -387,6 +387,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(TOP)/klayout.lyt $(LANE)/6_final.gds
 # so it stays out of the views that the top is built against
 LANE_HANDOFF := $(LANE_VIEWS)/lane.gds $(LANE_VIEWS)/lane_tt.lib $(LANE_VIEWS)/lane_func.sdc $(LANE_VIEWS)/lane_shift.sdc
 TOP_VIEWS    := $(TOP)/views
+PORT_DIR     := $(TOP)/reports/port_arrival
 TOP_HANDOFF  := $(foreach file,craterellus.lef craterellus_ss.lib craterellus_tt.lib craterellus_ff.lib craterellus.v \
                 craterellus.spef craterellus.gds craterellus_func.sdc craterellus_shift.sdc,$(TOP_VIEWS)/$(file))
 
@@ -421,10 +422,22 @@ $(TOP)/stamps/7_views: $(TOP)/6_final.odb FORCE
 $(TOP_VIEWS)/craterellus.lef: $(TOP)/stamps/7_views
 	VIEW_SOURCE=$(TOP)/6_final.odb $(call openroad_stage,top,flow/abstract.tcl,$(TOP)/logs/7_views_lef.log)
 
-$(TOP_VIEWS)/craterellus_%.lib: $(TOP)/stamps/7_views
+# The model's arcs hold the insertion, and the mean clock arrival at
+# the port registers and its spread are added as bus attributes
+$(TOP_VIEWS)/craterellus_%.lib: $(TOP)/stamps/7_views $(PORT_DIR)/port_arrival_%.txt scripts/liberty_arrival.py
 	@mkdir -p $(TOP_VIEWS)
 	VIEW_SOURCE=$(TOP)/6_final.odb VIEW_SPEF=$(TOP)/6_final.spef CORNER=$* \
 	  $(call openroad_stage,top,flow/views.tcl,$(TOP)/logs/7_views_$*.log)
+	python3 scripts/liberty_arrival.py --liberty $@ --arrival $(PORT_DIR)/port_arrival_$*.txt \
+	  --corner $* --out $@.arrival
+	mv $@.arrival $@
+
+# A report of another corner must stop the annotation
+.PHONY: liberty-arrival-fault
+liberty-arrival-fault: $(TOP_VIEWS)/craterellus_ss.lib $(PORT_DIR)/port_arrival_ss.txt
+	! python3 scripts/liberty_arrival.py --liberty $< --arrival $(PORT_DIR)/port_arrival_ss.txt \
+	  --corner ff --out $(TOP_VIEWS)/fault_ff.lib
+	test ! -e $(TOP_VIEWS)/fault_ff.lib
 
 $(TOP_VIEWS)/craterellus.v: $(TOP)/6_final.odb
 	@mkdir -p $(TOP_VIEWS)
@@ -501,7 +514,6 @@ clock-report-fault: $(CLOCK_RESULTS) $(LANE_LATENCIES)
 # Clock arrival at the adc_data launch registers inside the lanes and
 # at the top's ddc_data output bank, at SS, TT and FF. The lane and the
 # top each take a session of their own at every corner.
-PORT_DIR     := $(TOP)/reports/port_arrival
 PORT_LANES   := $(foreach corner,ss tt ff,$(PORT_DIR)/lane_$(corner).tcl)
 PORT_REPORTS := $(foreach corner,ss tt ff,$(PORT_DIR)/port_arrival_$(corner).txt)
 

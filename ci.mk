@@ -59,4 +59,4 @@ signoff:
 signoff-faults:
 	$(MAKE) scan-fault-lane scan-fault-top clock-report-fault flat-timing-fault \
 	  check-routed-lane-fault check-routed-top-fault \
-	  check-floorplan-lane-fault check-floorplan-top-fault
+	  check-floorplan-lane-fault check-floorplan-top-fault liberty-arrival-fault

@@ -78,11 +78,13 @@ corner and added to the top's arrival at each lane's ``clk_dp`` pin.
 ``make port-arrival`` repeats the measurement on the current databases.
 
 The block's hand-off Liberty (``craterellus_ss.lib``, ``craterellus_tt.lib``
-and ``craterellus_ff.lib``) does not yet carry these figures. Its port arcs
-refer to the ``clk_smp`` pin with the insertion folded into each arc, and it
-holds one minimum and one maximum clock tree path on ``clk_smp`` and on
-``hclk``, but neither the mean arrival at the port registers nor their spread.
-Until it does, the table above is the reference for the chip's tree.
+and ``craterellus_ff.lib``) refers its port arcs to the ``clk_smp`` pin with
+the insertion folded into each arc. Each view also gives the arrival at the
+port registers of its own corner on the ``adc_data`` and ``ddc_data`` buses,
+as the user attributes ``port_register_clock_arrival_min``, ``_mean`` and
+``_max`` in ps from the ``clk_smp`` pin, defined in the library group. They
+are taken from ``make port-arrival`` on the same routed database when the
+views are written.
 
 3 Resets
 ========
