@@ -83,6 +83,7 @@
       "+test=resets",
       "+test=reset_crossing",
       "+test=reset_random",
+      "+test=reset_apply",
       "+test=registers"
     ]
   },

@@ -47,6 +47,7 @@ Run                 Purpose
 ``resets``          reset values, ``rst_n`` in a window, each reset in a write
 ``reset_crossing``  each reset in every cycle of a register transfer
 ``reset_random``    resets of random kind, length and time from random states
+``reset_apply``     ``rst_n`` in every cycle around the apply of a window
 ``registers``       register map, aliases and writes in every apply cycle
 ==================  ==========================================================
 
@@ -65,7 +66,8 @@ following table gives the runs that cover each reset requirement.
      - Runs
      - Check
    * - ``rst_n`` alone in mid-traffic
-     - ``resets``, ``gates_clear``, ``reset_crossing``, ``reset_random``
+     - ``resets``, ``gates_clear``, ``reset_crossing``, ``reset_random``,
+       ``reset_apply``
      - reset values, discarded window, clear pass, ERROR while in reset,
        next window counted
    * - ``hresetn`` alone in mid-traffic
@@ -77,11 +79,11 @@ following table gives the runs that cover each reset requirement.
      - reads and a write in the first ``hclk`` cycle are served, with no
        data of a dropped transfer
    * - access in the first cycle after ``rst_n``
-     - ``reset_crossing``, ``reset_random``, ``resets``
+     - ``reset_crossing``, ``reset_random``, ``resets``, ``reset_apply``
      - the first transfer whose address phase starts 16 ns or more after
        the rise is served at once, with the reset value
    * - ``rst_n`` alone at 32 ``clk_smp`` cycles
-     - ``resets``, ``reset_crossing``, ``reset_random``
+     - ``resets``, ``reset_crossing``, ``reset_random``, ``reset_apply``
      - low across exactly 32 rising edges
    * - ``hresetn`` alone at 2 ``hclk`` cycles
      - ``ahb_reset``, ``reset_crossing``, ``reset_random``
@@ -96,23 +98,28 @@ following table gives the runs that cover each reset requirement.
    * - reset in each cycle of a transfer between clocks
      - ``reset_crossing``
      - see below
+   * - ``rst_n`` in the apply of a window
+     - ``reset_apply``
+     - see below
 
 ``reset_crossing`` lands ``rst_n``, alone and together with a 2-cycle
 ``hresetn`` pulse, in each of the 36 ``clk_smp`` cycles from the address
 phase of a register read and of a register write, which spans the longest
-transfer (a write with 6 wait states). ``rst_n`` is held for exactly 32
-cycles. A read that is answered OKAY must return the value from before the
-reset, and the register must read its reset value after release, so a
-request that crossed late cannot take effect. It then moves the release of
-``rst_n`` across an access in steps of one ``clk_smp`` cycle, from before
-the rise to more than 16 ns after it, with reset lengths of 32 to 36
-cycles. An
-access whose address phase starts before the rise must end with ERROR, one
-that starts 16 ns or more after it must be served, and in between an ERROR
-write must have no effect and an OKAY write must take effect. Last, it
-pulses ``hresetn`` in each of the first 8 ``hclk`` cycles of a read, at
-both phases of ``hclk`` against ``clk_smp``, and checks that the transfers
-from the first cycle after the pulse return their own data.
+transfer (a write with 6 wait states). For the write, the internal reset of
+the register file falls from the cycle in which it takes the write to 35
+cycles after it (seen with a probe on a scratch copy). ``rst_n`` is held
+for exactly 32 cycles. A read that is answered OKAY must return the value
+from before the reset, and the register must read its reset value after
+release, so a request that crossed late cannot take effect. It then moves
+the release of ``rst_n`` across an access in steps of one ``clk_smp``
+cycle, from before the rise to more than 16 ns after it, with reset lengths
+of 32 to 36 cycles. An access whose address phase starts before the rise
+must end with ERROR, one that starts 16 ns or more after it must be served,
+and in between an ERROR write must have no effect and an OKAY write must
+take effect. Last, it pulses ``hresetn`` in each of the first 8 ``hclk``
+cycles of a read, at both phases of ``hclk`` against ``clk_smp``, and
+checks that the transfers from the first cycle after the pulse return their
+own data.
 
 ``reset_random`` runs 16 trials. Each trial writes random settings and four
 random coefficients, drives a tone of random frequency, amplitude and
@@ -126,7 +133,28 @@ coefficients must be kept and a running window must apply as modelled.
 In a window ``rst_n`` lands at most 900 cycles after the accumulation, well
 before the apply, because the scoreboard cannot tell whether a reset near
 the apply cut it. ``gates_clear`` also lands ``rst_n`` in the sweep and the
-solve. No run lands it in the apply cycle itself.
+solve, and ``reset_apply`` in the apply itself.
+
+``reset_apply`` first measures the lag from the address phase of a CTRL
+write that sets EN to the apply mark of its window (the window end on
+``ddc_data`` plus ``SOLVE_CYCLES``), in two windows of K = 5. The write is
+placed at an ``hclk`` edge at least 0.2 ``clk_smp`` cycles from a sample
+edge, so that its request always reaches the sample domain after the same
+number of edges. The two lags must agree, as must a third measured after
+the trials. Each trial moves the settings and two coefficients off their
+reset values, starts such a window and pulls ``rst_n`` low for exactly 32
+cycles at one cycle from 21 before the predicted mark to 2 after it. The
+mark trails the binning by at most the latency of 17 cycles and the
+internal reset trails the pin by 3, so the 24 trials meet both apply cycles
+at the pin and inside. After release the first access from 16 ns on must be
+served, every register must read its reset value, the stream must follow
+the reset coefficients and the next window must count cleanly. The stream
+is not compared from 40 cycles before the mark to the release, since the
+new coefficients may or may not reach the lanes before the reset does. A
+probe on a scratch copy placed the apply one cycle before the mark, so the
+trials at -4 and -3 reset the register file in the first and the second
+apply cycle, and in the trial at -1 ``rst_n`` falls at the pin in the apply
+cycle.
 
 The bench starts from the simulator's zero power-up state (Verilator,
 ``--x-initial unique`` without a random reset seed), so a random state at
@@ -140,14 +168,20 @@ sub-cycle phase of ``rst_n`` is random in ``reset_random`` only.
 1.3 Reset test results
 ----------------------
 
-``signoff run signoff/craterellus.toml --only bench`` passes all twelve
-runs (17 of 17 items, 70 s with two jobs). ``reset_crossing`` simulates
-66 us in about 1.0 s and ``reset_random`` 174 us in about 2.8 s, against
-the watchdog of 400 us and the budget of 40 s. ``reset_random`` also passed
-with nine other simulator seeds. Neither run found a fault in the RTL.
+``signoff run signoff/craterellus.toml --only bench`` passes all thirteen
+runs (18 of 18 items, 27 s with four jobs), and the lane's configuration
+passes its three runs. ``reset_crossing`` simulates 66 us in about 0.9 s,
+``reset_random`` 174 us in about 2.3 s and ``reset_apply`` 195 us in about
+2.0 s, against the watchdog of 400 us and the budget of 40 s.
+``reset_random`` also passed with nine other simulator seeds. None of the
+three runs found a fault in the RTL. With the thirteen runs, coverage is
+98.4% of lines and 97.5% of branches, and 28 of 30 mutants are caught, 18
+of 20 in control logic (465 s for the mutants with four jobs). The survivors are items 7, 95 and 98 of section 3
+and the held offset step of item 28, drawn as number 27.
 
-Each new run was seen to fail on a copy of the RTL with a planted fault
-from ``tests/faults/``, with the results in the following table.
+Each reset run was seen to fail on a copy of the RTL with a planted fault
+from ``tests/faults/``. Every fault was run through all thirteen runs,
+with the results in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +189,7 @@ from ``tests/faults/``, with the results in the following table.
 
    * - Fault
      - Runs that fail
-     - First failure of the new run
+     - First failure of a reset run
    * - ``read_data_cleared``
      - ``reset_crossing``
      - ``rst_n 9 clk_smp cycles into a read: read returned 0x00000000
@@ -168,20 +202,64 @@ from ``tests/faults/``, with the results in the following table.
      - ``reset_crossing``, ``resets``
      - ``AHB: transfer at 0x010 hangs``
    * - ``ready_seen_late``
-     - ``reset_crossing``, ``reset_random``, ``resets``, ``gates_clear``
+     - ``reset_crossing``, ``reset_random``, ``reset_apply``, ``resets``,
+       ``gates_clear``
      - ``STEP_GAIN read with its address phase 18.8 ns after rst_n rose:
        response 1``
    * - ``xmin_kept_in_reset``
      - ``reset_random``
      - ``0x01c reads 0x00000083 after reset, expected 0x00000040``
+   * - ``ready_not_synchronized``
+     - ``reset_crossing``
+     - ``read with its address phase -0.2 ns after rst_n rose: response
+       0 while the sample domain was in reset, expected ERROR``
+   * - ``write_skips_ready_check``
+     - ``reset_crossing``
+     - ``write with its address phase -9.1 ns after rst_n rose: STEP_GAIN
+       read with its address phase 18.9 ns after rst_n rose: response 0,
+       data 0x000001b8, expected 0x00000008``
+   * - ``settings_wait_for_clear``
+     - ``reset_crossing``, ``resets``
+     - ``write with its address phase 7.2 ns after rst_n rose: STEP_GAIN
+       read with its address phase 39.2 ns after rst_n rose: response 0,
+       data 0x00000008, expected 0x000001d8``
+   * - ``hresetn_registered``
+     - ``reset_crossing``, ``reset_random``, ``ahb_reset``, ``resets``
+     - ``after hresetn in cycle 0 of a read: STEP_MU 0x00000008, XMIN
+       0x00000320, STEP_OFFSET 0x00000258``
+   * - ``apply_held_in_reset``
+     - ``reset_apply``
+     - ``rst_n -4 cycles from the apply mark: 0x100 reads 0x00002012
+       after reset, expected 0x00002000``
 
 ``read_data_cleared`` clears the bridge's held read data on ``rst_n``, so
 a read acknowledged a few cycles before the reset reaches the bridge is
 answered OKAY with zero. Only a reset in those few ``clk_smp`` cycles finds
-it, and no older run does. Checks that no planted fault has yet failed are
-ERROR for an access that starts before the rise of ``rst_n``, no effect of
-an ERROR write and effect of an OKAY write around the release, and the
-data of the reads after ``hresetn`` cuts a read.
+it, and no older run does.
+
+The next four faults each trip one of the checks of ``reset_crossing``
+around a release. ``ready_not_synchronized`` takes ``ready`` into the slave
+without its synchronizer, so the slave sees the sample domain leave reset
+two ``hclk`` cycles early and serves a read whose address phase starts
+before the rise of ``rst_n``. It fails the check of ERROR for such an
+access. ``write_skips_ready_check`` raises the request of a write without
+looking at ``ready`` first, so a write that starts in reset reaches the
+bridge once it leaves reset, while the slave, still seeing the reset, ends
+it with ERROR. ``settings_wait_for_clear`` drops writes to the global
+settings until the clear pass has ended, so a write that starts 7.2 ns
+after the release is answered OKAY without effect. These two fail the check
+that an ERROR write has no effect and an OKAY write takes effect, one for
+each half. ``hresetn_registered`` delays the slave's reset by one ``hclk``
+cycle, so the transfer in the first cycle after ``hresetn`` rises is missed
+and the read returns stale data. It fails the check of the data after
+``hresetn`` cuts a read, and ``ahb_reset`` catches it too. None of the four
+needed a stronger test.
+
+``apply_held_in_reset`` leaves the sequencer's apply strobe out of its
+reset. When the internal reset starts in the apply cycle, the strobe is
+held through the reset and the apply is taken at release, so the lane 0
+gain reads 8210 instead of 8192. Of all runs only ``reset_apply`` fails on
+it, at the trial at -4.
 
 2 Coverage
 ==========

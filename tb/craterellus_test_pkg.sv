@@ -45,6 +45,14 @@ package craterellus_test_pkg;
   localparam int  LANDED_APPLY   = 1;
   localparam int  LANDED_UNKNOWN = 2;
 
+  // rst_n in the apply. The window end on ddc_data trails the binning by
+  // at most the latency, so the apply lies up to 17 cycles before its
+  // mark. rst_n falls from 4 cycles before the earliest apply, where the
+  // internal reset meets it, to 2 cycles after the latest.
+  localparam int  APPLY_K     = 5;
+  localparam int  APPLY_FIRST = -21;
+  localparam int  APPLY_LAST  = 2;
+
   localparam logic [191:0] MARK_BLOCK = {6{32'hA5A5_5A5A}};
 
   localparam string QUANTITY_NAME [3] = '{"GAIN", "OFFSET", "MU"};
@@ -1493,7 +1501,7 @@ package craterellus_test_pkg;
     // Resets
     // ================================================================
 
-    task check_reset_map();
+    task check_reset_map(input string where = "");
       ahb_xfer_t   list [$];
       logic [31:0] expected [$];
       list = '{xfer(0, REG_ID), xfer(0, REG_CTRL), xfer(0, REG_SOLVE_CYCLES), xfer(0, REG_STEP_GAIN),
@@ -1507,8 +1515,8 @@ package craterellus_test_pkg;
       run_list(list, "reset values");
       foreach (list[index])
         if (list[index].rdata !== expected[index])
-          bench_fail($sformatf("0x%03h reads 0x%08h after reset, expected 0x%08h", list[index].addr, list[index].rdata, expected[index]));
-      expect_read(REG_STATUS, 32'h0000_0011, "STATUS after reset");
+          bench_fail($sformatf("%s0x%03h reads 0x%08h after reset, expected 0x%08h", where, list[index].addr, list[index].rdata, expected[index]));
+      expect_read(REG_STATUS, 32'h0000_0011, {where, "STATUS after reset"});
     endtask
 
     // STATUS is read back to back from the release of rst_n, so the
@@ -1963,6 +1971,105 @@ package craterellus_test_pkg;
       prologue();
       for (int trial = 0; trial < 16; trial++)
         random_reset_trial(trial);
+    endtask
+
+    // ================================================================
+    // rst_n in the apply
+    // ================================================================
+
+    // Window started by a CTRL write whose address phase is at an hclk
+    // edge at least 0.2 cycles from any clk_smp edge, so that the request
+    // always reaches the sample domain after the same number of edges
+    task timed_window(input int k, output real control_at);
+      ahb_xfer_t item;
+      real       fraction;
+      ctrl_k = k;
+      latch_settings();
+      window_floor = board.last - 40;
+      item = xfer(1, REG_CTRL, {19'b0, 5'(k), 7'b0, 1'b1});
+      do begin
+        @(posedge bus.hclk);
+        control_at = smp_position();
+        fraction = control_at - $floor(control_at);
+      end while (fraction < 0.2 || fraction > 0.8);
+      master.single(item, 1);
+      if (item.resp != RESP_OKAY)
+        bench_fail($sformatf("CTRL write of a timed window ended with response %0d", item.resp));
+      ctrl_enable = 1;
+      enable_done = item.done_cycle;
+      wait_run();
+      write_control(0, k);
+    endtask
+
+    // Cycles from the CTRL address phase to the apply mark, which is the
+    // window end on ddc_data plus SOLVE_CYCLES
+    task apply_lag(input int k, output longint lag);
+      real control_at;
+      timed_window(k, control_at);
+      wait_apply(12000);
+      process_window(READ_QUICK);
+      if (window_end[serial] < 0)
+        bench_fail("the window end is not unique, the apply mark cannot be measured");
+      lag = window_end[serial] + longint'(last_solve) - longint'($floor(control_at));
+    endtask
+
+    // rst_n falls the given number of cycles after the predicted apply
+    // mark and is held for exactly its minimum length. Settings and
+    // coefficients are moved off their reset values first.
+    task reset_in_apply(input int k, input longint lag, input int distance);
+      real    control_at;
+      real    released_ns;
+      longint mark;
+      string  what;
+      what = $sformatf("rst_n %0d cycles from the apply mark", distance);
+      write_setting(REG_STEP_GAIN, 32'(20 + (distance & 7)));
+      write_setting(REG_STEP_OFFSET, 12);
+      write_setting(REG_STEP_MU, 16);
+      write_setting(REG_XMIN, 4);
+      write_coefficient(Q_GAIN, distance & 7, 8300 - 9 * (distance & 7), 0);
+      write_coefficient(Q_OFFSET, (distance + 3) & 7, 40, 1);
+      timed_window(k, control_at);
+      mark = longint'($floor(control_at)) + lag;
+
+      // The stream is skipped from well before the apply, since the new
+      // coefficients may or may not reach the lanes before the reset does.
+      board.open_skip(mark - 40);
+      while (board.last < mark + distance)
+        @(posedge bus.clk_smp);
+      assert_sample_reset();
+      repeat (32) @(posedge bus.clk_smp);
+      release_sample_reset();
+      released_ns = $realtime;
+
+      first_served_access(released_ns, 32'd8, what);
+      wait_ready();
+      check_reset_map({what, ": "});
+      write_control(0, k);
+      single_window(READ_QUICK);
+      $display("%s: reset values, next window counted cleanly", what);
+    endtask
+
+    task test_reset_apply();
+      longint lag;
+      longint again;
+      set_impairments();
+      use_tone(0.0157, 500.0, 0.4, 600);
+      prologue();
+      measure_clocks();
+      write_setting(REG_XMIN, 4);
+      apply_lag(APPLY_K, lag);
+      apply_lag(APPLY_K, again);
+      if (again != lag)
+        bench_fail($sformatf("apply mark %0d and %0d cycles after CTRL in two timed windows", lag, again));
+      $display("apply mark %0d cycles after the CTRL address phase", lag);
+
+      for (int distance = APPLY_FIRST; distance <= APPLY_LAST; distance++)
+        reset_in_apply(APPLY_K, lag, distance);
+
+      // the mark has not moved
+      apply_lag(APPLY_K, again);
+      if (again != lag)
+        bench_fail($sformatf("apply mark %0d cycles after CTRL after the resets, %0d before", again, lag));
     endtask
 
     // ================================================================
@@ -2718,6 +2825,7 @@ package craterellus_test_pkg;
         "resets":         test_resets();
         "reset_crossing": test_reset_crossing();
         "reset_random":   test_reset_random();
+        "reset_apply":    test_reset_apply();
         "registers":      test_registers();
         default:          bench_fail({"unknown test ", name});
       endcase

@@ -82,7 +82,7 @@ measured so far. Each figure names its run, and the run table
   (R6, whose serious finding is open).
 - Bit-exact Python reference model and the test cases it writes.
 - Full RTL of both levels, with T = 6 chosen by trial synthesis.
-- Self-checking testbench of twelve runs, passing at both levels with
+- Self-checking testbench of thirteen runs, passing at both levels with
   coverage and mutants.
 - SBY proofs of the histogram engine's word forwarding and of the bin rule.
 - Constraints of both levels in both modes.
@@ -133,10 +133,11 @@ measured so far. Each figure names its run, and the run table
   utilization within one point. Each is shown failing on a bad input.
 - Reset runs of the requirements: each reset alone in mid-traffic, the
   first access after each reset, the minimum lengths alone and together,
-  resets of random kind, length and time from random states, and a reset
-  in every cycle of a register transfer between the clocks (runs
-  `resets`, `ahb_reset`, `reset_crossing` and `reset_random`; the plan is
-  in runs/function.rst).
+  resets of random kind, length and time from random states, a reset
+  in every cycle of a register transfer between the clocks, and `rst_n`
+  in every cycle around the apply of a window (runs `resets`,
+  `ahb_reset`, `reset_crossing`, `reset_random` and `reset_apply`; the
+  plan is in runs/function.rst).
 - Per-lane copies of the sweep word address (`hist_addr`), repeaters on
   nets over 120 um, placement buffers kept only from 30% overflow, and a
   full reroute after each repair round of the top's global route.
@@ -177,10 +178,6 @@ measured so far. Each figure names its run, and the run table
 - The top's Liberty views do not yet carry the mean clock arrival and its
   spread at the port registers that the integration notes give (review
   R3-1, decided).
-- Three checks of `reset_crossing` (ERROR for an access that starts
-  before the release, the effect of ERROR and OKAY writes across it, and
-  the data after `hresetn` cuts a read) have not been seen to fail on a
-  planted fault, and no run lands `rst_n` in the apply cycle.
 - Mutant survivors that no port-level test could separate are listed in
   runs/function.rst and runs/lane_full_pass.rst.
 
