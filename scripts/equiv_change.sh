@@ -17,8 +17,8 @@ out=build/equiv/$module
 rm -rf $out
 mkdir -p $out
 
-git show "$commit:$file" | sed "s/^module $module (/module gold (/" > $out/gold.sv
-sed "s/^module $module (/module gate (/" "$file" > $out/gate.sv
+git show "$commit:$file" | sed -E "s/^module $module( |#|\()/module gold\1/" > $out/gold.sv
+sed -E "s/^module $module( |#|\()/module gate\1/" "$file" > $out/gate.sv
 if [ -n "$patch" ]; then
   patch -s $out/gate.sv < "$patch"
 fi
