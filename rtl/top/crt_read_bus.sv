@@ -74,19 +74,30 @@ module crt_read_bus #(
 
   assign select = select_q[READ_DELAY-1];
 
+  // Each half is a chain through its four lanes, from the die's edge
+  // towards the solver, and each lane's word joins it above that lane.
+  // The links are kept through synthesis so that the bus carries 256
+  // wires at any point of the band, where an OR tree placed at the
+  // half's middle drew every lane's read data to it.
+  (* keep *) logic [4*256-1:0] west_chain;
+  (* keep *) logic [4*256-1:0] east_chain;
+
+  function automatic logic [255:0] lane_word(input int lane);
+    return {cm1_rdata[64*lane +: 64], cm0_rdata[64*lane +: 64],
+            am1_rdata[64*lane +: 64], am0_rdata[64*lane +: 64]};
+  endfunction
+
   always_comb begin
-    west_word = '0;
-    east_word = '0;
-    for (int lane = 0; lane < 4; lane++) begin
-      west_word |= {256{select[lane]}} & {cm1_rdata[64*lane +: 64],
-                                          cm0_rdata[64*lane +: 64],
-                                          am1_rdata[64*lane +: 64],
-                                          am0_rdata[64*lane +: 64]};
-      east_word |= {256{select[lane+4]}} & {cm1_rdata[64*(lane+4) +: 64],
-                                            cm0_rdata[64*(lane+4) +: 64],
-                                            am1_rdata[64*(lane+4) +: 64],
-                                            am0_rdata[64*(lane+4) +: 64]};
+    for (int link = 0; link < 4; link++) begin
+      west_chain[256*link +: 256] = {256{select[link]}} & lane_word(link);
+      east_chain[256*link +: 256] = {256{select[7-link]}} & lane_word(7 - link);
+      if (link > 0) begin
+        west_chain[256*link +: 256] |= west_chain[256*(link-1) +: 256];
+        east_chain[256*link +: 256] |= east_chain[256*(link-1) +: 256];
+      end
     end
+    west_word = west_chain[3*256 +: 256];
+    east_word = east_chain[3*256 +: 256];
   end
 
   always_ff @(posedge clk) begin

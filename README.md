@@ -199,6 +199,7 @@ changes since the freeze are listed below.
 | the bus clock mux takes the sample root on its test leg, not the `scan_clk` port | shift-mode hold of run K4 (-316 ps between the bus and sample domains) and slew on the 450 um `scan_clk` net to the mux |
 | `rst_top_n` has two copies on the same stage, `rst_regs_n` for `crt_calib_regs` and `rst_solver_n` for the solver and its read bus, and each lane's registers in `crt_calib_regs` have their own copy of the registered lane match and field index | setup of run K10: 858 endpoints missed, about 350 of them behind the single reset register and about 290 behind the one address register whose decode spans the band (-198.5 ps) |
 | the sequencer drives each lane's `hist_addr` from a register copy of its own (eight copies of the sweep word address), kept apart in synthesis | flat timing of run K15: one register drove `hist_addr` to all eight lanes, and the routed net of bit 6, 290 um from one buffer to six lane pins, reached lane 0 at 1.7 ns of slew (-216.6 ps) |
+| each half of the sweep read bus is a chain through its four lanes, from the die's edge towards the solver, with the links kept through synthesis | global route of run K23 on the outline at the targets: the OR tree of each half stood at the half's middle and drew the 256 read-data bits of every lane to it (12,114 overflows after two rounds, 4,129 with the chain) |
 
 `scripts/equiv_change.sh FILE COMMIT` proves one module equivalent to its
 version at a commit with Yosys (`equiv_make`, `equiv_simple` and
@@ -208,6 +209,11 @@ points), and leaves 35 points unproven with the planted fault
 `tests/faults/regs_lane_index.patch`. The reset copies in `craterellus`
 were not proved this way, since the script takes one module without its
 submodules; the testbench covers them.
+
+The read-bus chain is proved equivalent to the tree of commit 00b9135
+(1,372 of 1,372 points), and the planted fault
+`tests/faults/read_chain_lane.patch`, which joins lane 5's word in lane
+4's link, leaves 256 points unproven.
 
 The packed arrays were proved equivalent to the frozen modules with Yosys
 (`equiv_make`, `equiv_simple`, `equiv_induct`) in a scratch run for review
