@@ -83,7 +83,6 @@
       "+test=resets",
       "+test=reset_crossing",
       "+test=reset_random",
-      "+test=reset_apply",
       "+test=registers"
     ]
   },

@@ -45,9 +45,9 @@ Run                 Purpose
 ``ahb_reset``       ``hresetn`` alone in writes, ERROR responses and lists
 ``crossing_min``    lanes below XMIN keep their mu
 ``resets``          reset values, ``rst_n`` in a window, each reset in a write
-``reset_crossing``  each reset in every cycle of a register transfer
+``reset_crossing``  each reset in every cycle of a register transfer, then
+                    ``rst_n`` in every cycle around the apply of a window
 ``reset_random``    resets of random kind, length and time from random states
-``reset_apply``     ``rst_n`` in every cycle around the apply of a window
 ``registers``       register map, aliases and writes in every apply cycle
 ==================  ==========================================================
 
@@ -66,8 +66,7 @@ following table gives the runs that cover each reset requirement.
      - Runs
      - Check
    * - ``rst_n`` alone in mid-traffic
-     - ``resets``, ``gates_clear``, ``reset_crossing``, ``reset_random``,
-       ``reset_apply``
+     - ``resets``, ``gates_clear``, ``reset_crossing``, ``reset_random``
      - reset values, discarded window, clear pass, ERROR while in reset,
        next window counted
    * - ``hresetn`` alone in mid-traffic
@@ -79,11 +78,11 @@ following table gives the runs that cover each reset requirement.
      - reads and a write in the first ``hclk`` cycle are served, with no
        data of a dropped transfer
    * - access in the first cycle after ``rst_n``
-     - ``reset_crossing``, ``reset_random``, ``resets``, ``reset_apply``
+     - ``reset_crossing``, ``reset_random``, ``resets``
      - the first transfer whose address phase starts 16 ns or more after
        the rise is served at once, with the reset value
    * - ``rst_n`` alone at 32 ``clk_smp`` cycles
-     - ``resets``, ``reset_crossing``, ``reset_random``, ``reset_apply``
+     - ``resets``, ``reset_crossing``, ``reset_random``
      - low across exactly 32 rising edges
    * - ``hresetn`` alone at 2 ``hclk`` cycles
      - ``ahb_reset``, ``reset_crossing``, ``reset_random``
@@ -99,7 +98,7 @@ following table gives the runs that cover each reset requirement.
      - ``reset_crossing``
      - see below
    * - ``rst_n`` in the apply of a window
-     - ``reset_apply``
+     - ``reset_crossing``
      - see below
 
 ``reset_crossing`` lands ``rst_n``, alone and together with a 2-cycle
@@ -133,9 +132,11 @@ coefficients must be kept and a running window must apply as modelled.
 In a window ``rst_n`` lands at most 900 cycles after the accumulation, well
 before the apply, because the scoreboard cannot tell whether a reset near
 the apply cut it. ``gates_clear`` also lands ``rst_n`` in the sweep and the
-solve, and ``reset_apply`` in the apply itself.
+solve, and ``reset_crossing`` in the apply itself.
 
-``reset_apply`` first measures the lag from the address phase of a CTRL
+After its transfer trials, ``reset_crossing`` goes on in the same run to
+the apply, since the sign-off's bench takes at most twelve runs. It first
+measures the lag from the address phase of a CTRL
 write that sets EN to the apply mark of its window (the window end on
 ``ddc_data`` plus ``SOLVE_CYCLES``), in two windows of K = 5. The write is
 placed at an ``hclk`` edge at least 0.2 ``clk_smp`` cycles from a sample
@@ -168,20 +169,24 @@ sub-cycle phase of ``rst_n`` is random in ``reset_random`` only.
 1.3 Reset test results
 ----------------------
 
-``signoff run signoff/craterellus.toml --only bench`` passes all thirteen
-runs (18 of 18 items, 27 s with four jobs), and the lane's configuration
-passes its three runs. ``reset_crossing`` simulates 66 us in about 0.9 s,
-``reset_random`` 174 us in about 2.3 s and ``reset_apply`` 195 us in about
-2.0 s, against the watchdog of 400 us and the budget of 40 s.
+``signoff run signoff/craterellus.toml --only bench`` passes all twelve
+runs (17 of 17 items, 38 s with four jobs), and the lane's configuration
+passes its three runs. ``reset_crossing`` simulates 261 us in about 3.7 s
+and ``reset_random`` 174 us in about 2.3 s, against the watchdog of 400 us
+and the budget of 40 s.
 ``reset_random`` also passed with nine other simulator seeds. None of the
-three runs found a fault in the RTL. With the thirteen runs, coverage is
+runs found a fault in the RTL. With the apply trials in their own run,
+thirteen in all, coverage was
 98.4% of lines and 97.5% of branches, and 28 of 30 mutants are caught, 18
 of 20 in control logic (465 s for the mutants with four jobs). The survivors are items 7, 95 and 98 of section 3
 and the held offset step of item 28, drawn as number 27.
 
 Each reset run was seen to fail on a copy of the RTL with a planted fault
-from ``tests/faults/``. Every fault was run through all thirteen runs,
-with the results in the following table.
+from ``tests/faults/``. Every fault was run through the thirteen runs of
+that layout, with the apply trials in a run of their own, and the results
+are in the following table. The apply trials now end the run
+``reset_crossing``, which fails on ``apply_held_in_reset`` with the same
+first failure.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +207,7 @@ with the results in the following table.
      - ``reset_crossing``, ``resets``
      - ``AHB: transfer at 0x010 hangs``
    * - ``ready_seen_late``
-     - ``reset_crossing``, ``reset_random``, ``reset_apply``, ``resets``,
+     - ``reset_crossing``, ``reset_random``, apply trials, ``resets``,
        ``gates_clear``
      - ``STEP_GAIN read with its address phase 18.8 ns after rst_n rose:
        response 1``
@@ -228,7 +233,7 @@ with the results in the following table.
      - ``after hresetn in cycle 0 of a read: STEP_MU 0x00000008, XMIN
        0x00000320, STEP_OFFSET 0x00000258``
    * - ``apply_held_in_reset``
-     - ``reset_apply``
+     - apply trials (``reset_crossing``)
      - ``rst_n -4 cycles from the apply mark: 0x100 reads 0x00002012
        after reset, expected 0x00002000``
 
@@ -258,8 +263,8 @@ needed a stronger test.
 ``apply_held_in_reset`` leaves the sequencer's apply strobe out of its
 reset. When the internal reset starts in the apply cycle, the strobe is
 held through the reset and the apply is taken at release, so the lane 0
-gain reads 8210 instead of 8192. Of all runs only ``reset_apply`` fails on
-it, at the trial at -4.
+gain reads 8210 instead of 8192. Only the apply trials fail on it, at the
+trial at -4.
 
 2 Coverage
 ==========

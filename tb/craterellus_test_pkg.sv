@@ -2049,12 +2049,11 @@ package craterellus_test_pkg;
       $display("%s: reset values, next window counted cleanly", what);
     endtask
 
+    // Runs after test_reset_crossing, in the same run, since the bench
+    // takes at most twelve runs
     task test_reset_apply();
       longint lag;
       longint again;
-      set_impairments();
-      use_tone(0.0157, 500.0, 0.4, 600);
-      prologue();
       measure_clocks();
       write_setting(REG_XMIN, 4);
       apply_lag(APPLY_K, lag);
@@ -2823,9 +2822,11 @@ package craterellus_test_pkg;
         "ahb_reset":      test_ahb_reset();
         "crossing_min":   test_crossing_min();
         "resets":         test_resets();
-        "reset_crossing": test_reset_crossing();
+        "reset_crossing": begin
+          test_reset_crossing();
+          test_reset_apply();
+        end
         "reset_random":   test_reset_random();
-        "reset_apply":    test_reset_apply();
         "registers":      test_registers();
         default:          bench_fail({"unknown test ", name});
       endcase

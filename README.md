@@ -82,7 +82,7 @@ measured so far. Each figure names its run, and the run table
   (R6, whose serious finding is open).
 - Bit-exact Python reference model and the test cases it writes.
 - Full RTL of both levels, with T = 6 chosen by trial synthesis.
-- Self-checking testbench of thirteen runs, passing at both levels with
+- Self-checking testbench of twelve runs, passing at both levels with
   coverage and mutants.
 - SBY proofs of the histogram engine's word forwarding and of the bin rule.
 - Constraints of both levels in both modes.
@@ -136,7 +136,7 @@ measured so far. Each figure names its run, and the run table
   resets of random kind, length and time from random states, a reset
   in every cycle of a register transfer between the clocks, and `rst_n`
   in every cycle around the apply of a window (runs `resets`,
-  `ahb_reset`, `reset_crossing`, `reset_random` and `reset_apply`; the
+  `ahb_reset`, `reset_crossing` and `reset_random`; the
   plan is in runs/function.rst).
 - Per-lane copies of the sweep word address (`hist_addr`), repeaters on
   nets over 120 um, placement buffers kept only from 30% overflow, and a
