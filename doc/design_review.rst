@@ -477,11 +477,14 @@ findings are listed in the following table.
        605 ps. The trunk's M6 runs beside the slab's buses, and with its
        coupling counted twice the sink moves to about 700 ps (R6-1).
      - serious
-     - The trunk and the H-tree take twice the plain spacing on M6 and
-       M7 (run K19), which the new grid leaves room for. The clock report
-       gives the insertion with the trunk's capacitance doubled and fails
-       over 600 ps.
-     - global-route trial K19, clock report of the final run
+     - Open. The trunk and the H-tree took a rule of 160 nm wires 96 nm
+       apart (run K19), but the global route could not keep it over the
+       macros, where M6 has seven tracks to a cell and the rule takes
+       five, and restarted its rounds once for each net whose rule it
+       dropped (runs K19 and K24). The rule was withdrawn. The clock
+       report gives the insertion with the trunk's coupling counted twice
+       and fails over 600 ps.
+     - global-route trials K19 and K24, clock report of the final run
    * - R7-3
      - With the band rounded down to whole row pairs, the top's cells at
        about 8,040 um2 give 52.14% against the 52% target, and rounding

@@ -319,7 +319,11 @@ window never mixes two sets of coefficients.
 
 In the sweep the read data travels to the solver on a pipelined bus of fixed
 latency along the band (``crt_read_bus``), with the lane and word of each
-cycle tagged by the sequencer.
+cycle tagged by the sequencer. Each half of the bus is a chain that starts at
+the die's edge and passes its four lanes towards the middle. Each lane ORs its
+gated 256-bit word into the chain above its own macros, and a register at the
+end of each half feeds the solver's OR of the two. The chain's links are kept
+through synthesis, so the bus is 256 wires wide at every point of the band.
 
 5.2 Solve time
 --------------
@@ -444,14 +448,16 @@ to the band, runs east to the middle of the die and ends in a three-level
 H-tree with one tap above each lane, about 590 um from the pin to the farthest tap on the measured die.
 The trunk is built by script from placed buffers on M6 and M7, and the
 global router keeps every clock net that drives no register pin on those
-two layers. The trunk and H-tree nets take a non-default rule of 160 nm
-wires 96 nm from their neighbours. The layers allow only widths of 32, 160,
-288, 416 and 544 nm, so 160 nm is the next legal width, with a fifth of the
-plain wire's resistance, and the wider spacing takes about two thirds of
-the coupling to the band's buses away. At the plain rule more than half of
-the trunk's capacitance was coupling, and with it counted twice the latest
-sink moved from 584.9 to 686.4 ps (design review, R6-1 and R7-2). The wide
-wire fits because the grid leaves M6 free of pads (section 9). The tree builder builds
+two layers. The trunk and H-tree nets route at the plain width and
+spacing. A rule of 160 nm wires 96 nm from their neighbours, the next legal
+width, would give a fifth of the plain wire's resistance and take about two
+thirds of the coupling to the band's buses away. It takes about five M6
+tracks, though, and over the macros M6 has seven to a global-route cell, so
+the global route of the band ran out its rounds with overflow and then
+dropped the rule net by net, starting its rounds again each time (runs K19
+and K24). At the plain rule more than half of the trunk's capacitance is
+coupling, and with it counted twice the latest sink moved from 584.9 to
+686.4 ps in run K15b (design review, R6-1 and R7-2), which stays open. The tree builder builds
 only the leaf nets below the taps. ``hclk`` has its own local tree behind a second
 mux. When ``test_mode`` is high that mux takes the sample root, tapped from
 the east H-tree branch, so that in shift the ``hclk`` registers are clocked
@@ -624,6 +630,16 @@ and the stacks onto their supply bars, so the global route takes the long
 buses over the macros on M6 where the slab is full. The trunk and the
 H-tree run in the slab on M6 and M7. The lanes route on M1 to M6 and the
 top on M1 to M7.
+
+The lane's own wiring takes about 1% of its M6 tracks (run L13), and M6
+carries its supply straps. Its abstract therefore blocks M1 to M5 over the
+whole outline but gives M6 as the shapes that the lane really holds, which
+cover 16.9% of the lane's area on that layer. Over the lane row the top so
+gains about 1,600 horizontal M6 tracks between the lane's straps, twice
+what the slab carries on M4 and M6 together, and the global route
+takes the long buses down over the lanes where the band is full. On run
+K21's placement this halved the overflow after two rounds of the global
+route (16,154 against 9,407 with the lanes' M6 open).
 
 Any net longer than 120 um gets repeaters before routing. At the mean signal
 RC of the kit (32 ohm and 0.173 fF per um) a 120 um wire has an Elmore delay

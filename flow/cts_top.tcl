@@ -581,14 +581,11 @@ foreach net [concat $trunk_nets $tap_nets] {
   $net setDoNotTouch 1
 }
 
-# The trunk and the H-tree take 160 nm wires 96 nm from their
-# neighbours on M6 and M7: a fifth of the plain resistance and about a
-# third of the coupling to the buses beside them (review R6-1). With the
-# grid's M6 free of pads, the wide wire passes wherever the plain one did.
-create_ndr -name trunk -width {M6:M7 0.16} -spacing {M6:M7 0.096}
-foreach net $trunk_nets {
-  assign_ndr -ndr trunk -net [$net getName]
-}
+# The trunk and the H-tree route at the plain width and spacing. A rule of
+# 160 nm wires 96 nm apart (review R6-1) takes about five M6 tracks, and
+# over the macros M6 has seven to a global-route cell. With it, the global
+# route ran out its 50 rounds with overflow, dropped the rule on one net
+# and began another 50, once for each of the nine nets (runs K19 and K24).
 
 # ==================================================================
 # Legal placement

@@ -17,11 +17,13 @@ open_tree_checkpoint 5_3_shift_hold
 # 86 ps each. Nets into register clock pins route like signals.
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M6-M7
 
-# Each layer keeps 15% of its tracks in reserve for the detailed route.
+# Each layer keeps 10% of its tracks in reserve for the detailed route.
 # On the outline at the targets, 25% left 43,872 overflows after two
-# rounds and 15% left 14,574 (runs K19 and K21); with the lanes' M6
-# open to the top (abstract.tcl), 15% left 9,407 on K21's placement.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.15
+# rounds and 15% left 14,574 (runs K19 and K21). With the lanes' M6 open
+# and the read-bus chain, 15% left 4,129 and 10% left 1,409, and the
+# last of it, over the macros of lanes 2 and 3 where M6 is the only
+# horizontal layer, fell from 794 to 164 between rounds 5 and 15 at 10%.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.10
 
 # ==================================================================
 # Global route
