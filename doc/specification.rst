@@ -635,11 +635,12 @@ The lane's own wiring takes about 1% of its M6 tracks (run L13), and M6
 carries its supply straps. Its abstract therefore blocks M1 to M5 over the
 whole outline but gives M6 as the shapes that the lane really holds, which
 cover 16.9% of the lane's area on that layer. Over the lane row the top so
-gains about 1,600 horizontal M6 tracks between the lane's straps, twice
-what the slab carries on M4 and M6 together, and the global route
-takes the long buses down over the lanes where the band is full. On run
-K21's placement this halved the overflow after two rounds of the global
-route (16,154 against 9,407 with the lanes' M6 open).
+gains about 1,600 horizontal M6 tracks between the lane's straps. The
+global route uses little of them for the band's buses (about 3,000 um of
+its 208,000 um of M6 in run K24). Still, on run K21's placement the
+overflow after two rounds of the global route fell from 16,154 to 9,407,
+which the few wires over the lanes alone do not explain. Where the rest of
+the gain arises was not measured.
 
 Any net longer than 120 um gets repeaters before routing. At the mean signal
 RC of the kit (32 ohm and 0.173 fF per um) a 120 um wire has an Elmore delay

@@ -1,0 +1,77 @@
+.. ------------------------------------------------------------------
+.. top_k23.rst
+.. Band demand on the outline at the targets
+.. ------------------------------------------------------------------
+
+==============================================
+Runs K23 and K24: Band Demand at the Targets
+==============================================
+
+Runs K17 to K22 left the global route of the outline at the targets
+(473.9 x 190.1 um) with horizontal overflow over the middle of the band.
+Runs K23 and K24 took two causes of that demand out of the design, both
+with the flow's eight threads from synthesis on, and with the lane of run
+L13 (its routed layout unchanged).
+
+1 Lane M6 Over the Lane Row
+===========================
+
+The lane's abstract blocked every layer up to M6 over its whole outline,
+so over the lane row the top had only M7, which is vertical. The lane's own
+signal wiring takes 1.1% of its M6 tracks (run L13's global route), and
+its M6 otherwise carries the supply straps. The abstract now gives M6 as
+the shapes the lane holds (134 rectangles over 16.9% of the outline) and
+keeps M1 to M5 blocked whole. The following table gives two rounds of the
+global route on run K21's placement, with 15% of each layer in reserve.
+
+=========================  ======  ======  ======  ======  ======  ======  ======
+Lane M6 in the abstract    M2      M3      M4      M5      M6      M7      Total
+=========================  ======  ======  ======  ======  ======  ======  ======
+blocked over the outline   3,088   105     3,874   57      7,340   1,690   16,154
+the lane's own shapes      981     45      1,671   57      5,273   1,380   9,407
+=========================  ======  ======  ======  ======  ======  ======  ======
+
+The global route's M6 resource rose from 686,909 to 1,099,456 edges. The
+guides of run K24 hold only 2,973 um of M6 over the lanes out of 207,661
+um, which alone does not explain the gain. Where the rest of it arises,
+for example in the cells along the lane row's north edge, was not
+measured.
+
+2 Sweep Read Bus as a Chain (K24)
+=================================
+
+Run K23 (the lanes' M6 open, the read bus as before) still left 12,114
+overflows after two rounds on its own placement. A count of the nets that
+cross a vertical line of the band showed the read data of whole lanes
+travelling along it: 256 nets of lane 4's four macros at x = 300 um and
+about 230 of lane 3's at x = 180 um. Each half of the read bus was an OR of
+its four lanes' gated words, and synthesis built it as a tree whose gates
+stood near the middle of the half, so every lane's 256 bits ran to that
+point.
+
+The RTL now builds each half as a chain through its lanes, from the die's
+edge towards the solver, and keeps the links through synthesis, so each
+lane's word joins the bus above its own macros. The chain is equivalent to
+the tree (``scripts/equiv_change.sh``, 1,372 of 1,372 points), and a
+planted fault that joins lane 5's word in lane 4's link leaves 256 points
+unproven. The top grew from 50,364 to 51,895 cells at synthesis (+80 um2).
+
+========================================  ======  ======  ======  ======  ======  ======  ======
+Two rounds at 15% reserve, after repair   M2      M3      M4      M5      M6      M7      Total
+========================================  ======  ======  ======  ======  ======  ======  ======
+K23, OR tree                              1,835   39      3,971   69      5,465   735     12,114
+K24 trial (four threads), chain           350     17      788     31      2,415   528     4,129
+========================================  ======  ======  ======  ======  ======  ======  ======
+
+What is left lies over the macros of lanes 2 and 3 (x from 120 to 240 um),
+on M6, the only horizontal layer there. ``west_q`` stands there (223 of its
+256 flops) at the end of the west chain, and 82 flops of ``east_q`` stand
+west of the middle beside the solver's read registers.
+
+3 Rows Beside the Macros
+========================
+
+A trial without rows beside the macros, so that the top's cells stay in
+the slab, left 9,132 overflows after two rounds on its global placement,
+against 1,824 for K24's, with 18% more wire. The rows between the macro
+pairs stay.
