@@ -61,6 +61,9 @@ K19   --       top    global rte   --        --       --     43,872    --   16,4
 K20   --       top    global rte   --        --       --     26,684    --   16,408       top_k17.rst
 K21   --       top    global rte   --        --       --     14,574    --   16,408       top_k17.rst
 K22   --       top    global rte   --        --       --     14,870    --   16,329       top_k17.rst
+K23   25bd667  top    global rte   --        --       --     12,114    --   --           top_k23.rst
+K24   a3349d1  top    global rte   --        --       --     4,129     --   --           top_k23.rst
+K25   d81b236  top    global rte   -239.2    -26,944  -88.3  969       --   16,449       top_k23.rst
 B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
@@ -130,6 +133,12 @@ in scratch copies at four or six threads with L9's lane. None finished its
 global route: their overflow is that of two congestion rounds on the same
 placement with each run's layer reserve, from a separate session, and
 their area the cells and macros after the shift-hold stage.
+K23 to K25 ran in the main build at eight threads, K23 and K25 from
+synthesis and K24's figure from a copy at four threads. K23 and K24 were
+stopped in their first global route, and their overflow is that of two
+congestion rounds on their placement, from a separate session. K25's row
+is its first global route of 30 rounds before repair, with 235 congested
+cells and the router's overflow summed over the layers.
 K6a is K6's first global route with an earlier version of its script (see
 its record). K6's timing and area are from the routed estimate after the
 repair rounds, and its DRC figure is the router's markers when it was

@@ -75,3 +75,58 @@ A trial without rows beside the macros, so that the top's cells stay in
 the slab, left 9,132 overflows after two rounds on its global placement,
 against 1,824 for K24's, with 18% more wire. The rows between the macro
 pairs stay.
+
+4 Trunk Rule and Global-Route Rounds (K25)
+==========================================
+
+The trunk and the H-tree carried a rule of 160 nm wires 96 nm apart since
+run K19. The rule takes about five M6 tracks, and over the macros a
+global-route cell has seven. Whenever its congestion rounds ran out with
+overflow, the router dropped the rule on one of the nine nets and began
+all its rounds again:
+
+::
+
+    [INFO GRT-0102] Start extra iteration 11/12
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clock_h0_net
+    [INFO GRT-0102] Start extra iteration 1/12
+
+With 50 rounds of about 40 to 90 s each, that is up to ten hours, and
+runs K19 and K23 were stopped inside it. Run K25 builds the trunk at the
+plain rule, so the trunk's crosstalk (review R6-1 and R7-2) is open again.
+
+The last overflow over the macros of lanes 2 and 3 falls slowly. With 10%
+of each layer in reserve, on K24's placement without the rule, the router's
+own reports gave the following congested cells and overflow.
+
+=============  ===============  ========
+Rounds         Congested cells  Overflow
+=============  ===============  ========
+5              --               794
+10             --               477
+15             --               164
+20             99               104
+=============  ===============  ========
+
+A copy of K24's placement in the flow with 50 rounds and no limit stopped
+after them on GRT-0116 with an overflow of 829, and its wire had grown
+from 1,112,165 um after 20 rounds to 1,340,886 um on the detours of the
+later rounds. The flow now ends the congestion rounds after 30 and
+goes on when at most 300 cells are left full, which the detailed route can
+clear, and stops when more are left, as K21's placement would with 8,460.
+K25's first route ended with 235 congested cells and the following
+overflow per layer, in 35 minutes.
+
+::
+
+    M2   875408  287673  32.86%  1 / 0 /  17
+    M4   818767  303953  37.12%  3 / 0 /  49
+    M5   887307  298051  33.59%  1 / 1 /  12
+    M6  1161058  343725  29.60%  3 / 1 / 498
+    M7  1458873  106549   7.30%  1 / 3 / 393
+    Total                              969
+    global route: 235 congested cells in 6_1_congestion.rpt
+
+Its routed estimate before repair read setup -239.2 ps on 480 endpoints,
+hold -88.3 ps on 1,939 and 513 slew misses, against +254.7 ps setup and
++10.0 ps hold after the shift-hold stage on the placement estimate.

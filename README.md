@@ -26,22 +26,28 @@ installed `signoff` gave `SIGNOFF PASS lane` for run L13 (54.864 x
 make from the flow of commit 170a977 and recorded in runs/signoff.csv
 (runs/top_k17.rst). Earlier lanes on the old outline passed in runs L3 to
 L8.
-The **top level is not signed off**. Its flow now builds the outline that
-the utilization targets and the die-area limit give, 473.9 x 190.1 um
-(90,080 um2, 2.49:1), with rows between the macro pairs, the lanes' grid
-of M5 and M6 straps, a wide and spaced trunk rule and repeaters on long
-nets. On that outline the top's global route has not finished in six
-trials (K17 to K22): the band lost 12.4 um and a sixth of its horizontal
-tracks, and the buses that cross its middle did not shrink, so two
-congestion rounds leave 14,574 to 43,872 overflows against 7,315 on the
-old outline (runs/top_k17.rst). The latest routed top is run K15b on the
-old outline (456.5 x 204.7 um), whose figures below stand until a top on
-the new outline is routed: SIGNOFF FAIL with setup -35.6 ps on 25
-endpoints, hold -9.1 ps on 43, slew on 255 pins and flat timing
+The **top level is not signed off**. Its flow builds the outline that the
+utilization targets and the die-area limit give, 473.9 x 190.1 um (90,080
+um2, 2.49:1), with rows between the macro pairs, the lanes' grid of M5 and
+M6 straps and repeaters on long nets. Six trials on that outline (K17 to
+K22) did not finish the global route. Three changes since then took the
+band's demand down (runs K23 to K25, runs/top_k23.rst): the lane's
+abstract leaves its M6 to the top between the lane's supply straps, each
+half of the sweep read bus is a chain through its four lanes instead of
+an OR tree at the half's middle (12,114 overflows after two rounds before,
+4,129 after), and the trunk routes at the plain rule, since the global
+route restarted its rounds each time it dropped the wide rule on a trunk
+net. With 10% of each layer in reserve, run K25's global route ends after
+30 rounds with 235 congested cells over the macros of lanes 2 and 3, which
+the flow leaves to the detailed route. K25 has not been routed in detail,
+so the latest routed top is still run K15b on the old outline (456.5 x
+204.7 um), whose figures below stand: SIGNOFF FAIL with setup -35.6 ps on
+25 endpoints, hold -9.1 ps on 43, slew on 255 pins and flat timing
 -216.3 ps, and its die area of 93,430 um2 misses the limit. The clock
-report now counts the trunk's coupling twice, and K15b's latest sink moves
-to 686.4 ps with it. The RTL was frozen at commit 8c1773c and changed since
-for five reasons from the sign-off (section Freeze). All open items stand
+report counts the trunk's coupling twice, and K15b's latest sink moves to
+686.4 ps with it; with the wide trunk rule withdrawn, that stays open.
+The RTL was frozen at commit 8c1773c and changed since for six reasons
+from the sign-off and the routing trials (section Freeze). All open items stand
 in `signoff/pending` with their figures.
 
 The following table compares the specification's targets with the figures
@@ -141,19 +147,30 @@ measured so far. Each figure names its run, and the run table
 - Per-lane copies of the sweep word address (`hist_addr`), repeaters on
   nets over 120 um, placement buffers kept only from 30% overflow, and a
   full reroute after each repair round of the top's global route.
+- The band's demand at the outline of the targets: the lane's abstract
+  gives its M6 as the shapes the lane holds, each half of the sweep read
+  bus is a chain through its lanes (proved equivalent to the tree, with a
+  planted fault that the proof catches), and the global route ends on a
+  limit of 300 congested cells, which K21's placement would break with
+  8,460 (runs/top_k23.rst).
+- The top's Liberty views carry the clock arrival at the port registers
+  from the port-arrival report of their corner (`scripts/liberty_arrival.py`),
+  and a report of another corner stops the annotation
+  (`make liberty-arrival-fault`).
 
 ### Open
 
-- The top's global route on the outline of the targets has not finished
-  (runs K17 to K22): nearly all overflow is horizontal on M2, M4 and M6
-  over the middle 200 um of the band, where the solver, the register file
-  and the sequencer stand and the read bus, exchange and wraps pass. A
-  lower placement density leaves it as it is. Taking demand off the middle
-  (a sweep read bus of half the width at two cycles a word, which fits the
-  solve budget) is the next step, and no top on this outline has been
-  routed, so its timing, slew, clock report and sign-off are not known.
-  `make signoff` on the committed flow therefore stops at the top's
-  global route.
+- The top on the outline of the targets has not been routed in detail.
+  Its global route (run K25) ends after 30 rounds with 235 congested
+  cells over the macros of lanes 2 and 3, where M6 is the only horizontal
+  layer and the read data and the read-bus chain leave the macros; the
+  flow leaves them to the detailed route, which has not yet run on it. So
+  its timing, slew, clock report and sign-off are not known, and
+  `make signoff` on the committed flow reaches the top's detailed route
+  without a record of its outcome.
+- The trunk and the H-tree route at the plain rule, since the global
+  route could not keep the wide, spaced rule over the macros (review R6-1
+  and R7-2, open).
 - Until then the routed top is run K15b on the old outline: setup -35.6 ps
   on 25 endpoints and hold -9.1 ps on 43 after the swap stage, slew on 255
   pins, flat timing -216.3 ps, die area 93,430 um2 against 90,300 um2,
@@ -175,9 +192,9 @@ measured so far. Each figure names its run, and the run table
 - The top's leaf groups are balanced by their means on placement
   parasitics and stand 32 ps apart by mean once extracted (run K10).
   Balancing on routed delays is open.
-- The top's Liberty views do not yet carry the mean clock arrival and its
-  spread at the port registers that the integration notes give (review
-  R3-1, decided).
+- The top's Liberty views carry the mean clock arrival and its spread at
+  the port registers as bus attributes (review R3-1, decided), but have
+  not been written from a routed top on the new outline.
 - Mutant survivors that no port-level test could separate are listed in
   runs/function.rst and runs/lane_full_pass.rst.
 
