@@ -530,3 +530,79 @@ findings are listed in the following table.
      - --
      - --
      - --
+
+Review of the band's routing changes
+====================================
+
+Runs K23 to K25 changed the routing plan of the band: the lane's abstract
+gives its M6 as the shapes that the lane holds, so the top may route M6
+over the lanes, each half of the sweep read bus is a chain through its
+lanes, the trunk and the H-tree route at the plain rule, and the top's
+global route keeps 10% of each layer and may end with up to 300 congested
+cells over the macros. The changes were reviewed against the requirements
+and the documents alone, and the findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 10 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R8-1
+     - The top's M6 wires over a lane couple into the lane's M5 and M6
+       nets, the ``clk_dp`` tree included, while the lane is signed off
+       on its own extraction and the top reads it by its Liberty views.
+       Nothing limits how much of the lane's M6 the top takes, and more
+       than half of a plain M6 net's capacitance was coupling in R6-1.
+     - serious
+     - Open. The flat timing must read an extraction of the merged
+       layout, with the top's wires over the lanes, rather than each
+       level's own SPEF; the top's M6 over the lanes may be limited to
+       corridors. Neither is in the flow yet.
+     - --
+   * - R8-2
+     - With the lane's M6 open, R7-5's half-pitch offset matters: every
+       lane M6 shape blocks one or two top tracks, and each of the 46
+       strap edges one or two more, so about 1,500 tracks are free over a
+       lane, not 1,600.
+     - minor
+     - None yet. The lane's M6 grid can move by 32 nm at its next
+       hardening, since it has no M6 signal pin.
+     - --
+   * - R8-3
+     - Without a trunk rule the clock report fails by 86.4 ps with the
+       trunk's coupling counted twice (K15b), and the reason given for
+       withdrawing the rule does not cover a rule of plain width and
+       96 nm spacing, which takes three M6 tracks instead of five.
+     - serious
+     - Open. The trunk and the H-tree are to take the 32 nm, 96 nm rule
+       in the next run, with the clock report's allowance as the gate.
+     - --
+   * - R8-4
+     - A limit of 300 congested cells bounds nothing that the detailed
+       route can meet: over the macros a cell edge can take one wire more
+       than the global route's reserve, and an edge two or more over can
+       only detour into full neighbours or over the lanes.
+     - minor
+     - Open. K25's worst edges are 3 over on M6 and on M4. The detailed
+       route must end without markers, and the sign-off's DRC holds the
+       result; a limit per edge of at most the reserve would be the
+       stricter check.
+     - --
+   * - R8-5
+     - No fault found in the read-bus chain's timing (about 630 ps of
+       888.9 ps at SS on the longest lane, four links of about 58.75 um),
+       its latency and tag, hold at FF behind the macro access, the read
+       data's 60 ps wire budget, scan, power, the lane straps against the
+       top's M7, or per-lane skew. The lane's own slacks under the top's
+       wires, the congestion per cell of the runs, the cause of the rest
+       of the overflow gain from the lanes' M6, crosstalk on the H-tree
+       branches and static drop on the new grid could not be judged from
+       the documents.
+     - --
+     - --
+     - --
