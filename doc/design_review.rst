@@ -579,8 +579,11 @@ table.
        withdrawing the rule does not cover a rule of plain width and
        96 nm spacing, which takes three M6 tracks instead of five.
      - serious
-     - Open. The trunk and the H-tree are to take the 32 nm, 96 nm rule
-       in the next run, with the clock report's allowance as the gate.
+     - Open. The trunk and the H-tree are to take the 32 nm, 96 nm rule,
+       with the clock report's allowance as the gate. The global route
+       drops a net's rule and starts its rounds again whenever they end
+       with overflow, even when it may end congested (run K24's trial with
+       12 rounds), so any rule needs a route that ends with none.
      - --
    * - R8-4
      - A limit of 300 congested cells bounds nothing that the detailed
