@@ -637,8 +637,9 @@ whole outline but gives M6 as the shapes that the lane really holds, which
 cover 16.9% of the lane's area on that layer. Over the lane row the top so
 gains about 1,600 horizontal M6 tracks between the lane's straps. The
 global route uses little of them for the band's buses (about 3,000 um of
-its 208,000 um of M6 in run K24). Still, on run K21's placement the
-overflow after two rounds of the global route fell from 16,154 to 9,407,
+its 208,000 um of M6 in run K24). Still, on run K21's placement, with
+the lanes' M6 left unblocked, the overflow after two rounds of the global
+route fell from 16,154 to 9,407,
 which the few wires over the lanes alone do not explain. Where the rest of
 the gain arises was not measured.
 

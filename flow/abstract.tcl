@@ -17,11 +17,10 @@ read_db $::env(VIEW_SOURCE)
 # The lane's own signal wiring uses M6 for about 1% of its tracks (run
 # L13's global route), and M6 carries its supply straps. Over the
 # eight lanes the top's M6 is the only horizontal layer, so the lane's
-# M6 is given as the shapes it really holds, and the top routes its
-# horizontal buses there between the lane's straps (design
-# specification, section 8.3). Blocked whole, it left the band's M2, M4
-# and M6 with twice the overflow in run K21's placement (16,154 against
-# 9,407 after two rounds).
+# M6 is given as the shapes it really holds, and the top may route there
+# between the lane's straps (design specification, section 8.2). On run
+# K21's placement the band's overflow after two rounds was 16,154 with
+# the lane's M6 blocked whole and 9,407 with it left open.
 set open_layers [dict get {lane {M6} top {}} $::env(LEVEL)]
 set lef $view_dir/$design.lef
 

@@ -4,14 +4,16 @@
 .. ------------------------------------------------------------------
 
 ==============================================
-Runs K23 and K24: Band Demand at the Targets
+Runs K23 to K25: Band Demand at the Targets
 ==============================================
 
 Runs K17 to K22 left the global route of the outline at the targets
 (473.9 x 190.1 um) with horizontal overflow over the middle of the band.
-Runs K23 and K24 took two causes of that demand out of the design, both
-with the flow's eight threads from synthesis on, and with the lane of run
-L13 (its routed layout unchanged).
+Runs K23 to K25 took three causes of that demand out of the design, in
+the main build with the flow's eight threads from synthesis on and with
+the lane of run L13 (its routed layout unchanged). The trials that judged
+each change ran in separate sessions, two congestion rounds at a time, on
+the placements named with their figures.
 
 1 Lane M6 Over the Lane Row
 ===========================
@@ -21,18 +23,22 @@ so over the lane row the top had only M7, which is vertical. The lane's own
 signal wiring takes 1.1% of its M6 tracks (run L13's global route), and
 its M6 otherwise carries the supply straps. The abstract now gives M6 as
 the shapes the lane holds (134 rectangles over 16.9% of the outline) and
-keeps M1 to M5 blocked whole. The following table gives two rounds of the
-global route on run K21's placement, with 15% of each layer in reserve.
+keeps M1 to M5 blocked whole. The change was judged by two rounds of the
+global route on run K21's placement with 15% of each layer in reserve,
+once with the lane's M6 blocked and once with no M6 obstruction at all,
+as in the following table. The abstract with the lane's own M6 shapes
+was not measured on that placement. In K23 it gave an M6 resource of
+1,059,235 edges, against 1,099,456 with no obstruction.
 
 =========================  ======  ======  ======  ======  ======  ======  ======
 Lane M6 in the abstract    M2      M3      M4      M5      M6      M7      Total
 =========================  ======  ======  ======  ======  ======  ======  ======
 blocked over the outline   3,088   105     3,874   57      7,340   1,690   16,154
-the lane's own shapes      981     45      1,671   57      5,273   1,380   9,407
+no M6 obstruction          981     45      1,671   57      5,273   1,380   9,407
 =========================  ======  ======  ======  ======  ======  ======  ======
 
 The global route's M6 resource rose from 686,909 to 1,099,456 edges. The
-guides of run K24 hold only 2,973 um of M6 over the lanes out of 207,661
+guides of the K24 trial hold only 2,973 um of M6 over the lanes out of 207,661
 um, which alone does not explain the gain. Where the rest of it arises,
 for example in the cells along the lane row's north edge, was not
 measured.
@@ -41,8 +47,8 @@ measured.
 =================================
 
 Run K23 (the lanes' M6 open, the read bus as before) still left 12,114
-overflows after two rounds on its own placement. A count of the nets that
-cross a vertical line of the band showed the read data of whole lanes
+overflows after two rounds on its own placement. A count, on K21's
+placement, of the nets that cross a vertical line of the band showed the read data of whole lanes
 travelling along it: 256 nets of lane 4's four macros at x = 300 um and
 about 230 of lane 3's at x = 180 um. Each half of the read bus was an OR of
 its four lanes' gated words, and synthesis built it as a tree whose gates
