@@ -146,7 +146,9 @@ A reset of the sample domain alone does the following.
 * The window in progress is discarded without an apply.
 * After release, a clear pass writes zero to every word of all 32 memories
   (128 cycles). ``STATUS.READY`` is 0 until the clear pass has ended, and no
-  window starts before it.
+  window starts before it. Register writes are taken during the clear pass,
+  and a window that a write of ``CTRL.EN`` enables starts when the pass ends.
+  A new ``rst_n`` during the clear pass starts it again after release.
 * An AHB access that needs the sample domain while it is in reset ends with
   an ERROR response and has no effect. The sample domain leaves reset 3
   ``clk_smp`` cycles after ``rst_n`` rises, and the AHB side sees this
@@ -165,7 +167,8 @@ the handshake to the sample domain. Settings, coefficients, results and the
 window in progress are kept, and calibration runs on. An access that was in
 progress when ``hresetn`` fell may or may not have taken effect. A transfer
 whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises
-is served normally.
+is served normally. A transfer whose address phase falls while ``hresetn``
+is low is ignored and answered OKAY with no wait state.
 
 4 Data path
 ===========
@@ -366,11 +369,21 @@ to a read-only register is ignored with OKAY.
 register lives in the sample domain. An access to it is passed over by a
 request and acknowledge handshake with held address and data, and the slave
 inserts wait states (``ahb_hreadyout`` low) until the acknowledge returns,
-about 4 ``hclk`` cycles. While the sample domain is in reset, such an access
-gets ERROR.
+about 4 ``hclk`` cycles. A write takes one cycle more than a read. While the
+sample domain is in reset, such an access gets ERROR.
+
+Register transfers never overlap. A transfer that follows another register
+access directly waits about 2 ``hclk`` cycles more, until the acknowledge of
+the previous access has fallen. A write has landed in the sample domain
+when its transfer ends, so a read that follows it returns the written value
+unless an apply in between has stepped or limited it. No register has a side
+effect on read.
 
 Reads of result registers during an apply may return the old or the new
-value, register by register. ``STATUS.WINDOWS`` tells the two apart.
+value, register by register. ``STATUS.WINDOWS`` tells the two apart. A read
+of a coefficient register during an apply may likewise return the value
+before or after the step, and a read that follows a ``STATUS`` read showing
+the new ``WINDOWS`` count returns the stepped value.
 
 6.2 Map
 -------
@@ -412,9 +425,13 @@ each lane and every address from 0x300 up are not mapped.
 STATUS.PHASE is 0 for clear, 1 idle, 2 accumulate, 3 drain, 4 sweep, 5
 solve and 6 apply. STATUS.READY is 1 once the clear pass after reset has
 ended. STATUS.RUN is 1 from the start of accumulate to the apply. WINDOWS
-counts applies and wraps at 2^16. The coefficient registers read back the
-value in the accumulator (acc >> 3) and the HOLD bit. Results (LANE_STATUS,
-the sums, XMEAN, SOLVE_CYCLES and WINDOWS) change only at apply.
+counts applies and wraps at 2^16. While EN stays 1, PHASE shows idle for
+one cycle between the settle and the next accumulate. The coefficient
+registers read back the value in the accumulator (acc >> 3) and the HOLD
+bit. CTRL, the step registers and XMIN read back the value last written, also
+while the running window uses the values latched at its start, so STATUS
+rather than CTRL.EN shows whether a window runs. Results (LANE_STATUS, the
+sums, XMEAN, SOLVE_CYCLES and WINDOWS) change only at apply.
 
 7 Requests that meet
 ====================
@@ -422,18 +439,26 @@ the sums, XMEAN, SOLVE_CYCLES and WINDOWS) change only at apply.
 The outcome wherever two requests meet on one address or resource is given
 below.
 
-=====================================================  ============================================
+=====================================================  ===============================================
 Case                                                   Outcome
-=====================================================  ============================================
+=====================================================  ===============================================
 One bin hit in consecutive cycles                      each hit counts
 The two bins of one word hit at any distance           each bin counts its own hits
+Last counts of a window and the sweep of their word    counted first, then read and cleared
 AHB write to a coefficient during an apply             the write wins, the lane's step is dropped
+Coefficient read during an apply                       value before or after the step
 AHB write to K, a step or XMIN during a window         takes effect at the next window start
+Read of CTRL, a step or XMIN during a window           the value last written
 Write of CTRL.EN = 0 during a window                   the window runs to its apply, then idle
 Write of CTRL.EN = 1 while a window runs               no effect on it, windows go on
+Register access directly after another                 waits for the previous acknowledge to fall
+Read after a write to the same RW register             the written value, unless an apply changed it
 AHB access while the sample domain is in reset         ERROR, no effect
 AHB access waiting when ``rst_n`` falls                ERROR, no effect
+AHB write during the clear pass after ``rst_n``        taken, windows wait for the clear pass
+``rst_n`` during the clear pass                        the clear pass starts again after release
 ``hresetn`` during an access                           the access may or may not take effect
+AHB transfer while ``hresetn`` is low                  ignored, OKAY with no wait state
 ``rst_n`` during a window                              the window is discarded, then a clear pass
 Result read during an apply                            old or new value, register by register
-=====================================================  ============================================
+=====================================================  ===============================================

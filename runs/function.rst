@@ -371,3 +371,128 @@ one crossing macro turned::
 
 and on a settings copy with the top utilization raised to 0.55, and on the
 lane's floorplan database, which has no scan flops and no grid yet.
+
+6 Interface review
+==================
+
+The Craterellus-TIC Interface Specification was read against the RTL of
+commit 1e90bef (top, lane and common modules) for every case in which two
+requests meet on one address or resource. Most cases were settled by
+reading the code. The bus cases were also run in a short scratch bench
+outside the repository (Verilator 5.046). It holds ``crt_ahb_slave``,
+``crt_ahb_bridge``, ``crt_calib_regs`` and the top's reset synchronizers,
+drives the apply strobe and the window count itself, and runs ``hclk`` and
+``clk_smp`` at the bench's fixed ratio of 4.5. It prints the response, wait
+states and data of each transfer and is not a check. The lanes, the
+sequencer, the solver and the histogram engines were not simulated.
+
+The cases and their results are listed in the following table. "Added"
+means that the specification was silent and the RTL's behaviour was written
+into it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 14 26
+
+   * - Case
+     - Method
+     - Result
+   * - one bin hit in consecutive cycles, two bins of one word
+       (three-deep word forwarding)
+     - read
+     - agrees
+   * - last counts of a window and the sweep of their word (8 drain
+       cycles, write 4 cycles after the request, count first on the write
+       port)
+     - read
+     - agrees, added
+   * - sweep read and zero write of one word
+     - read
+     - agrees
+   * - AHB write to a coefficient before and in each apply cycle
+     - simulated
+     - agrees
+   * - coefficient read in the second apply cycle
+     - simulated
+     - added, see item 2
+   * - result and WINDOWS read in an apply
+     - simulated
+     - agrees
+   * - HOLD written during the solve
+     - read
+     - agrees
+   * - K, a step or XMIN written in a window, also in its first cycle
+     - read
+     - agrees
+   * - readback of CTRL, the steps and XMIN in a window
+     - read
+     - added
+   * - CTRL.EN cleared or set in a window or settle
+     - read
+     - agrees
+   * - STATUS.PHASE and RUN between windows
+     - read
+     - idle cycle added, see item 3
+   * - isolated and back-to-back transfers, read after write, write to a
+       read-only register, ID
+     - simulated
+     - agrees, wait states added
+   * - read side effects
+     - read
+     - none, added
+   * - access during ``rst_n`` and access waiting when ``rst_n`` falls
+     - simulated
+     - see items 1 and 4
+   * - write and ``rst_n`` during the clear pass
+     - read
+     - added
+   * - ``hresetn`` of 2 cycles in each of the first 8 cycles of a read,
+       then a read at once
+     - simulated
+     - agrees
+   * - transfer while ``hresetn`` is low
+     - simulated
+     - added
+   * - ``rst_n`` during a window and its apply
+     - read
+     - agrees
+
+Four disagreements were found. Neither the specification nor the RTL was
+changed for them.
+
+1. Section 7 gives ERROR with no effect for an access waiting when ``rst_n``
+   falls. The internal reset reaches the register file 3 ``clk_smp`` cycles
+   after the pin (``craterellus`` lines 69 to 86), and an access whose
+   request has reached it by then is acknowledged. The slave takes the
+   acknowledge while its synchronized ``ready`` is still high
+   (``crt_ahb_slave`` lines 108 to 116) and ends the transfer with OKAY.
+   A read then returns the value from before the reset, which the bridge
+   keeps (``crt_ahb_bridge`` lines 90 to 94), and a write takes effect
+   until the reset clears it. In the scratch bench, ``rst_n`` falling 0 to
+   5 ``clk_smp`` cycles after the address phase of a read gave ERROR, and 6
+   to 18 cycles, with ``ahb_hreadyout`` still low, gave OKAY and the old
+   value. The register always read its reset value after release. The
+   ``reset_crossing`` run already accepts such an OKAY read (section 1.2).
+2. Section 5.1 has all new coefficients and results take effect in one
+   cycle. The results, WINDOWS and SOLVE_CYCLES are loaded at the end of the
+   first apply cycle and the coefficients at the end of the second
+   (``crt_calib_regs`` lines 211 to 217, 270 to 304 and 326 to 356). A
+   STATUS read taken in the second cycle returned the new WINDOWS, and a
+   GAIN read taken in that cycle the gain before the step.
+   Section 5.4 gives the two cycles, and consecutive bus reads are too far
+   apart to show the difference.
+3. Section 6.2 has STATUS.RUN at 1 from the start of accumulate to the
+   apply. RUN is 1 whenever PHASE is 2 to 6 (``crt_sequencer`` lines 192 to
+   204), so it stays 1 through the 32 settle cycles after the apply and is 0
+   for the one idle cycle before the next accumulate.
+4. The row of section 7 for an access while the sample domain is in reset
+   gives ERROR, but ID is answered OKAY with no wait state in reset
+   (``crt_ahb_slave`` lines 83 to 94 and 146 to 147). Sections 3.2 and 6.1
+   limit ERROR to accesses that need the sample domain and agree with the
+   RTL.
+
+Not checked: the timing of the held request and read data buses across the
+clock crossing and their constraints, clock ratios other than 4.5, the full
+top in simulation for these cases, ``test_mode`` and scan, the data path
+arithmetic and the gate-level netlist. The testbench was not rerun, since
+only documents changed.
