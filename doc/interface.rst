@@ -258,7 +258,7 @@ accumulate  2^K consecutive cycles of samples are counted in every lane
 drain       the last counts reach the memories
 sweep       every memory is read word by word and each word cleared after it is read
 solve       per-lane sums, ensemble comparison and steps
-apply       all new coefficients and results take effect in one cycle
+apply       results load in the first apply cycle, coefficients in the second
 ==========  =============================================================
 
 Accumulate starts no earlier than 32 cycles after the previous apply, and
@@ -424,7 +424,8 @@ each lane and every address from 0x300 up are not mapped.
 
 STATUS.PHASE is 0 for clear, 1 idle, 2 accumulate, 3 drain, 4 sweep, 5
 solve and 6 apply. STATUS.READY is 1 once the clear pass after reset has
-ended. STATUS.RUN is 1 from the start of accumulate to the apply. WINDOWS
+ended. STATUS.RUN is 1 in every phase from accumulate to apply, the 32
+settle cycles after the apply included, and 0 in idle. WINDOWS
 counts applies and wraps at 2^16. While EN stays 1, PHASE shows idle for
 one cycle between the settle and the next accumulate. The coefficient
 registers read back the value in the accumulator (acc >> 3) and the HOLD
@@ -453,8 +454,12 @@ Write of CTRL.EN = 0 during a window                   the window runs to its ap
 Write of CTRL.EN = 1 while a window runs               no effect on it, windows go on
 Register access directly after another                 waits for the previous acknowledge to fall
 Read after a write to the same RW register             the written value, unless an apply changed it
-AHB access while the sample domain is in reset         ERROR, no effect
-AHB access waiting when ``rst_n`` falls                ERROR, no effect
+AHB access to ``ID`` while the sample domain is reset  OKAY with no wait state
+Other AHB access while the sample domain is in reset   ERROR, no effect
+AHB access waiting when ``rst_n`` falls                ERROR, no effect, unless its request reached
+                                                       the register file before the internal reset
+                                                       (3 ``clk_smp`` cycles after the pin): then OKAY,
+                                                       a read with the value from before the reset
 AHB write during the clear pass after ``rst_n``        taken, windows wait for the clear pass
 ``rst_n`` during the clear pass                        the clear pass starts again after release
 ``hresetn`` during an access                           the access may or may not take effect

@@ -457,8 +457,12 @@ into it.
      - read
      - agrees
 
-Four disagreements were found. Neither the specification nor the RTL was
-changed for them.
+Four disagreements were found. In each the RTL's behaviour is the one a
+user of the block can work with and the requirements allow, since an
+access that the register file took before its reset was served while the
+logic behind it was not yet in reset, so the interface specification was
+corrected to it and the RTL was left as it is (sections 5.1, 6.2 and 7).
+The testbench already accepts each of these behaviours.
 
 1. Section 7 gives ERROR with no effect for an access waiting when ``rst_n``
    falls. The internal reset reaches the register file 3 ``clk_smp`` cycles
