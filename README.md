@@ -153,6 +153,12 @@ measured so far. Each figure names its run, and the run table
   planted fault that the proof catches), and the global route ends on a
   limit of 300 congested cells, which K21's placement would break with
   8,460 (runs/top_k23.rst).
+- The interface specification was read against the RTL for every case
+  where requests meet on one address or resource; four places where it
+  disagreed with the RTL were corrected to the RTL (runs/function.rst,
+  section 6).
+- A review of the band's routing changes (design review, R8) found two
+  serious open items, listed below.
 - The top's Liberty views carry the clock arrival at the port registers
   from the port-arrival report of their corner (`scripts/liberty_arrival.py`),
   and a report of another corner stops the annotation
@@ -171,6 +177,12 @@ measured so far. Each figure names its run, and the run table
 - The trunk and the H-tree route at the plain rule, since the global
   route could not keep the wide, spaced rule over the macros (review R6-1
   and R7-2, open).
+- The top's M6 wires over a lane couple into the lane's own nets, which
+  neither the lane's sign-off nor the top's timing by the lane's Liberty
+  views sees; the flat timing would need an extraction of the merged
+  layout (review R8-1, open).
+- The global route may end with up to 300 congested cells, a limit that
+  does not bound what the detailed route can clear (review R8-4).
 - Until then the routed top is run K15b on the old outline: setup -35.6 ps
   on 25 endpoints and hold -9.1 ps on 43 after the swap stage, slew on 255
   pins, flat timing -216.3 ps, die area 93,430 um2 against 90,300 um2,
