@@ -61,6 +61,10 @@ lane's word joins the bus above its own macros. The chain is equivalent to
 the tree (``scripts/equiv_change.sh``, 1,372 of 1,372 points), and a
 planted fault that joins lane 5's word in lane 4's link leaves 256 points
 unproven. The top grew from 50,364 to 51,895 cells at synthesis (+80 um2).
+``signoff run signoff/craterellus.toml --only lock,design,bench,coverage,mutants``
+passed on commit 5587171: 17 of 17 bench items, 98.4% of lines and 97.5%
+of branches covered, and 28 of 30 mutants caught (18 of 20 in control
+logic).
 
 ========================================  ======  ======  ======  ======  ======  ======  ======
 Two rounds at 15% reserve, after repair   M2      M3      M4      M5      M6      M7      Total
