@@ -140,3 +140,10 @@ overflow per layer, in 35 minutes.
 Its routed estimate before repair read setup -239.2 ps on 480 endpoints,
 hold -88.3 ps on 1,939 and 513 slew misses, against +254.7 ps setup and
 +10.0 ps hold after the shift-hold stage on the placement estimate.
+
+The first repair round then ran ``repair_design`` on the routed estimate
+with the 120 um wire limit for more than 90 minutes without ending, where
+K15b's whole global-route stage took 73 minutes, and it was stopped when
+the work was landed. Its cause was not looked into, so K25 has no repaired
+global route, no detailed route and no sign-off. The next run starts again
+from K25's shift-hold stage.
