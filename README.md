@@ -39,8 +39,9 @@ an OR tree at the half's middle (12,114 overflows after two rounds before,
 route restarted its rounds each time it dropped the wide rule on a trunk
 net. With 10% of each layer in reserve, run K25's global route ends after
 30 rounds with 235 congested cells over the macros of lanes 2 and 3, which
-the flow leaves to the detailed route. K25 has not been routed in detail,
-so the latest routed top is still run K15b on the old outline (456.5 x
+the flow leaves to the detailed route. Its first repair round on the
+routed estimate did not end within 90 minutes and was stopped, so K25 has
+not been routed in detail, and the latest routed top is still run K15b on the old outline (456.5 x
 204.7 um), whose figures below stand: SIGNOFF FAIL with setup -35.6 ps on
 25 endpoints, hold -9.1 ps on 43, slew on 255 pins and flat timing
 -216.3 ps, and its die area of 93,430 um2 misses the limit. The clock
@@ -170,7 +171,9 @@ measured so far. Each figure names its run, and the run table
   Its global route (run K25) ends after 30 rounds with 235 congested
   cells over the macros of lanes 2 and 3, where M6 is the only horizontal
   layer and the read data and the read-bus chain leave the macros; the
-  flow leaves them to the detailed route, which has not yet run on it. So
+  flow leaves them to the detailed route, which has not yet run on it,
+  since the first repair round after the global route (`repair_design`
+  with the 120 um wire limit) did not end within 90 minutes. So
   its timing, slew, clock report and sign-off are not known, and
   `make signoff` on the committed flow reaches the top's detailed route
   without a record of its outcome.
