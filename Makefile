@@ -293,13 +293,14 @@ TOP_TREE     := $(TOP_PR) flow/tree_checkpoint.tcl
 TOP_FINISH_FROM ?= 6_3_eco
 LANE_LATENCY := $(TOP)/reports/lane_latency.txt
 
-.PHONY: scan-top cts-top repair-top shift-hold-top global-route-top detail-route-top eco-top finish-top gds-top route-top \
+.PHONY: scan-top cts-top repair-top shift-hold-top first-route-top global-route-top detail-route-top eco-top finish-top gds-top route-top \
         clock-report clock-report-fault
 
 scan-top:         $(TOP)/4_2_scan.odb
 cts-top:          $(TOP)/5_1_cts.odb
 repair-top:       $(TOP)/5_2_repair.odb
 shift-hold-top:   $(TOP)/5_3_shift_hold.odb
+first-route-top:  $(TOP)/6_0_global_route.odb
 global-route-top: $(TOP)/6_1_global_route.odb
 detail-route-top: $(TOP)/6_2_detail_route.odb
 eco-top:          $(TOP)/6_3_eco.odb
@@ -327,7 +328,10 @@ $(TOP)/5_2_repair.odb: $(TOP)/stamps/5_2_repair $(TOP)/5_1_cts.odb
 $(TOP)/5_3_shift_hold.odb: $(TOP)/stamps/5_3_shift_hold $(TOP)/5_2_repair.odb
 	$(call openroad_stage,top,flow/shift_hold_top.tcl,$(TOP)/logs/5_3_shift_hold.log)
 
-$(TOP)/6_1_global_route.odb: $(TOP)/stamps/6_1_global_route $(TOP)/5_3_shift_hold.odb
+$(TOP)/6_0_global_route.odb: $(TOP)/stamps/6_0_global_route $(TOP)/5_3_shift_hold.odb
+	$(call openroad_stage,top,flow/global_route_first_top.tcl,$(TOP)/logs/6_0_global_route.log)
+
+$(TOP)/6_1_global_route.odb: $(TOP)/stamps/6_1_global_route $(TOP)/6_0_global_route.odb
 	$(call openroad_stage,top,flow/global_route_top.tcl,$(TOP)/logs/6_1_global_route.log)
 
 $(TOP)/6_2_detail_route.odb: $(TOP)/stamps/6_2_detail_route $(TOP)/6_1_global_route.odb
@@ -346,8 +350,11 @@ $(TOP)/stamps/5_2_repair: $(TOP)/stamps/5_1_cts FORCE
 $(TOP)/stamps/5_3_shift_hold: $(TOP)/stamps/5_2_repair FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/shift_hold_top.tcl constraints/craterellus_shift.sdc $(TOP_TREE))
 
-$(TOP)/stamps/6_1_global_route: $(TOP)/stamps/5_3_shift_hold FORCE
-	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_top.tcl $(TOP_TREE))
+$(TOP)/stamps/6_0_global_route: $(TOP)/stamps/5_3_shift_hold FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_first_top.tcl flow/global_route_common.tcl $(TOP_TREE))
+
+$(TOP)/stamps/6_1_global_route: $(TOP)/stamps/6_0_global_route FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_top.tcl flow/global_route_common.tcl $(TOP_TREE))
 
 $(TOP)/stamps/6_2_detail_route: $(TOP)/stamps/6_1_global_route FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/detail_route.tcl $(TOP_TREE))
