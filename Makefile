@@ -354,7 +354,7 @@ $(TOP)/stamps/6_0_global_route: $(TOP)/stamps/5_3_shift_hold FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_first_top.tcl flow/global_route_common.tcl $(TOP_TREE))
 
 $(TOP)/stamps/6_1_global_route: $(TOP)/stamps/6_0_global_route FORCE
-	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_top.tcl flow/global_route_common.tcl $(TOP_TREE))
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_top.tcl flow/global_route_common.tcl flow/trunk_route.tcl $(TOP_TREE))
 
 $(TOP)/stamps/6_2_detail_route: $(TOP)/stamps/6_1_global_route FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/detail_route.tcl $(TOP_TREE))
