@@ -446,10 +446,14 @@ timed both ways. ``hclk`` is asynchronous to ``clk_smp``.
 which selects ``scan_clk`` when ``test_mode`` is high. A balanced trunk climbs
 to the band, runs east to the middle of the die and ends in a three-level
 H-tree with one tap above each lane, about 590 um from the pin to the farthest tap on the measured die.
-The trunk is built by script from placed buffers on M6 and M7, and the
-global router keeps every clock net that drives no register pin on those
-two layers. The trunk and H-tree nets route at the plain width and
-spacing. A rule of 160 nm wires 96 nm from their neighbours, the next legal
+The trunk is built by script from placed buffers on one row at the foot of
+the slab, and the global router keeps every clock net that drives no
+register pin on M6 and M7. On that row M6 is nearly full with the band's
+buses, and the global route's congestion rounds drew the trunk and H-tree
+nets up to three times as long as their pins' spread (run K26), so the flow
+draws their routes and guides again as one M6 run along the row, with a
+via stack from each pin, and the detailed route makes room for them. The
+trunk and H-tree nets route at the plain width and spacing. A rule of 160 nm wires 96 nm from their neighbours, the next legal
 width, would give a fifth of the plain wire's resistance and take about two
 thirds of the coupling to the band's buses away. It takes about five M6
 tracks, though, and over the macros M6 has seven to a global-route cell, so
