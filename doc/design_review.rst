@@ -583,7 +583,11 @@ table.
        with the clock report's allowance as the gate. The global route
        drops a net's rule and starts its rounds again whenever they end
        with overflow, even when it may end congested (run K24's trial with
-       12 rounds), so any rule needs a route that ends with none.
+       12 rounds), so any rule needs a route that ends with none. Since
+       run K26 the flow draws the trunk's and H-tree's global routes and
+       guides itself, straight along their row, so the rule could be
+       given to those nets after the global route, for the detailed route
+       alone. That has not been tried.
      - --
    * - R8-4
      - A limit of 300 congested cells bounds nothing that the detailed

@@ -12,67 +12,75 @@ on and the record that explains it. Timing is setup at SS with 5% OCV and
 27 ps uncertainty, and hold at FF, in ps. Area is the placed cell area
 without taps. A dash means the stage did not produce the figure.
 
-====  =======  =====  ===========  ========  =======  =====  ========  ===  ===========  ==================
-Run   Commit   Level  Stage        WNS       TNS      Hold   Overflow  DRC  Area (um2)   Record
-====  =======  =====  ===========  ========  =======  =====  ========  ===  ===========  ==================
-T1    8c1773c  lane   synthesis    --        --       --     --        --   3,114        taps_trial.rst
-P1    --       lane   placement    -115.3    -10,883  -20.0  --        --   --           lane_place.rst
-P2    0b5b9f2  lane   placement    -28.3     -128.1   -19.9  --        --   --           lane_place.rst
-P3    848787f  lane   placement    -17.1     -46.3    -19.6  --        --   3,478        lane_place.rst
-P4    --       top    placement    -52.7     -2,615   +3.4   --        --   15,323       top_place.rst
-P5    848787f  top    placement    -131.9    -5,791   +3.4   --        --   15,316       top_place.rst
-P6    422114c  top    placement    -87.1     -2,120   +3.4   --        --   --           top_place.rst
-P7    8c1773c  top    placement    +6.9      0        +3.4   --        --   15,518       top_place.rst
-L1    --       lane   sign-off     +27.3     0        +2.3   0         0    3,694        lane_full_pass.rst
-L2    --       lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
-L3    3ef1710  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
-K1    2c8b452  top    global rte   -48.5     -48.5    +6.6   129,328   --   --           top_back_end.rst
-K2    2c8b452  top    global rte   +11.7     0        --     60,592    --   --           top_congestion.rst
-K3    b9a5c20  top    global rte   +37.3     0        --     0         --   --           top_floorplan.rst
-L4    b9a5c20  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
-K4    c4dcf4f  top    sign-off     -345.5    -58,730  -316   0         3    15,978       top_full_pass.rst
-K5    ab0c64f  top    sign-off     -345.5    -58,730  -316   0         3    15,978       top_full_pass.rst
-L5    cd1a6f1  lane   sign-off     +22.1     0        +2.0   0         0    3,689        lane_full_pass.rst
-K6a   --       top    global rte   -262.5    -24,897  -1.1   0         --   16,058       top_k6.rst
-K6    1d27950  top    detail rte   +4.3      0        +10.0  0         949  16,099       top_k6.rst
-K6c   --       top    detail rte   -10.0     -16.2    +10.0  0         --   16,097       top_k6.rst
-K7    183948d  top    sign-off     -152.5    -36,579  -68.7  0         1    16,005       top_k7.rst
-L6    183948d  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k7.rst
-K7r   183948d  top    sign-off     -145.9    -34,060  -61.3  0         1    --           top_k7.rst
-K8    68d4245  top    sign-off     -154.5    -48,810  -12.8  0         2    16,076       top_k8.rst
-K9    b282181  top    global rte   -37.8     -308     +10.0  0         --   16,163       top_k8.rst
-K10   abce67e  top    sign-off     -198.5    -36,042  -5.4   0         0    16,174       top_k10.rst
-K11   9a785a2  top    global rte   -181.7    -10,665  +9.9   0         --   16,286       top_k8.rst
-L7    0358520  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k12.rst
-K12   0358520  top    sign-off     -169.5    -53,452  -7.0   0         0    16,171       top_k12.rst
-K13   80dc6c3  top    global rte   -115.0    -2,994   +7.1   0         --   16,232       top_k13.rst
-K13b  --       top    global rte   --        --       --     20        --   --           top_k13.rst
-K14   --       top    global rte   -2,115.6  --       --     0         --   16,823       top_k13.rst
-K12e  --       top    swap repair  -46.8     -1,890   -7.0   0         --   --           top_k15.rst
-L8    be86e3c  lane   sign-off     +22.1     0        +2.0   0         0    3,689        top_k15.rst
-K15   22004cc  top    sign-off     -35.9     -344     -9.1   0         0    16,237       top_k15.rst
-K15b  eef11ae  top    sign-off     -35.6     -376     -9.1   0         0    16,237       top_k15.rst
-K16   --       top    global rte   -45.1     -147     +7.9   0         --   16,239       top_k15.rst
-L9    170a977  lane   sign-off     +13.5     0        -0.9   0         0    3,680        top_k17.rst
-L13   170a977  lane   sign-off     +27.8     0        +3.3   0         0    3,690        top_k17.rst
-K17   --       top    global rte   --        --       --     --        --   16,408       top_k17.rst
-K18   --       top    global rte   --        --       --     --        --   16,408       top_k17.rst
-K19   --       top    global rte   --        --       --     43,872    --   16,408       top_k17.rst
-K20   --       top    global rte   --        --       --     26,684    --   16,408       top_k17.rst
-K21   --       top    global rte   --        --       --     14,574    --   16,408       top_k17.rst
-K22   --       top    global rte   --        --       --     14,870    --   16,329       top_k17.rst
-K23   25bd667  top    global rte   --        --       --     12,114    --   --           top_k23.rst
-K24   a3349d1  top    global rte   --        --       --     4,129     --   --           top_k23.rst
-K25   d81b236  top    global rte   -239.2    -26,944  -88.3  969       --   16,449       top_k23.rst
-B1    8c1773c  top    testbench    --        --       --     --        --   --           function.rst
-C1    848787f  top    coverage     --        --       --     --        --   --           function.rst
-M1    848787f  top    mutants      --        --       --     --        --   --           function.rst
-M2    8c1773c  top    mutants      --        --       --     --        --   --           function.rst
-M3    9048b40  top    mutants      --        --       --     --        --   --           function.rst
-X1    42d4d19  top    xcheck       --        --       --     --        --   --           function.rst
-M4    7721f4d  top    mutants      --        --       --     --        --   --           function.rst
-X2    7721f4d  top    xcheck       --        --       --     --        --   --           function.rst
-====  =======  =====  ===========  ========  =======  =====  ========  ===  ===========  ==================
+====  =======  =====  ===========  ========  =======  =====  ========  =====  ===========  ==================
+Run   Commit   Level  Stage        WNS       TNS      Hold   Overflow  DRC    Area (um2)   Record
+====  =======  =====  ===========  ========  =======  =====  ========  =====  ===========  ==================
+T1    8c1773c  lane   synthesis    --        --       --     --        --     3,114        taps_trial.rst
+P1    --       lane   placement    -115.3    -10,883  -20.0  --        --     --           lane_place.rst
+P2    0b5b9f2  lane   placement    -28.3     -128.1   -19.9  --        --     --           lane_place.rst
+P3    848787f  lane   placement    -17.1     -46.3    -19.6  --        --     3,478        lane_place.rst
+P4    --       top    placement    -52.7     -2,615   +3.4   --        --     15,323       top_place.rst
+P5    848787f  top    placement    -131.9    -5,791   +3.4   --        --     15,316       top_place.rst
+P6    422114c  top    placement    -87.1     -2,120   +3.4   --        --     --           top_place.rst
+P7    8c1773c  top    placement    +6.9      0        +3.4   --        --     15,518       top_place.rst
+L1    --       lane   sign-off     +27.3     0        +2.3   0         0      3,694        lane_full_pass.rst
+L2    --       lane   sign-off     +22.1     0        +2.0   0         0      3,689        lane_full_pass.rst
+L3    3ef1710  lane   sign-off     +22.1     0        +2.0   0         0      3,689        lane_full_pass.rst
+K1    2c8b452  top    global rte   -48.5     -48.5    +6.6   129,328   --     --           top_back_end.rst
+K2    2c8b452  top    global rte   +11.7     0        --     60,592    --     --           top_congestion.rst
+K3    b9a5c20  top    global rte   +37.3     0        --     0         --     --           top_floorplan.rst
+L4    b9a5c20  lane   sign-off     +22.1     0        +2.0   0         0      3,689        lane_full_pass.rst
+K4    c4dcf4f  top    sign-off     -345.5    -58,730  -316   0         3      15,978       top_full_pass.rst
+K5    ab0c64f  top    sign-off     -345.5    -58,730  -316   0         3      15,978       top_full_pass.rst
+L5    cd1a6f1  lane   sign-off     +22.1     0        +2.0   0         0      3,689        lane_full_pass.rst
+K6a   --       top    global rte   -262.5    -24,897  -1.1   0         --     16,058       top_k6.rst
+K6    1d27950  top    detail rte   +4.3      0        +10.0  0         949    16,099       top_k6.rst
+K6c   --       top    detail rte   -10.0     -16.2    +10.0  0         --     16,097       top_k6.rst
+K7    183948d  top    sign-off     -152.5    -36,579  -68.7  0         1      16,005       top_k7.rst
+L6    183948d  lane   sign-off     +22.1     0        +2.0   0         0      3,689        top_k7.rst
+K7r   183948d  top    sign-off     -145.9    -34,060  -61.3  0         1      --           top_k7.rst
+K8    68d4245  top    sign-off     -154.5    -48,810  -12.8  0         2      16,076       top_k8.rst
+K9    b282181  top    global rte   -37.8     -308     +10.0  0         --     16,163       top_k8.rst
+K10   abce67e  top    sign-off     -198.5    -36,042  -5.4   0         0      16,174       top_k10.rst
+K11   9a785a2  top    global rte   -181.7    -10,665  +9.9   0         --     16,286       top_k8.rst
+L7    0358520  lane   sign-off     +22.1     0        +2.0   0         0      3,689        top_k12.rst
+K12   0358520  top    sign-off     -169.5    -53,452  -7.0   0         0      16,171       top_k12.rst
+K13   80dc6c3  top    global rte   -115.0    -2,994   +7.1   0         --     16,232       top_k13.rst
+K13b  --       top    global rte   --        --       --     20        --     --           top_k13.rst
+K14   --       top    global rte   -2,115.6  --       --     0         --     16,823       top_k13.rst
+K12e  --       top    swap repair  -46.8     -1,890   -7.0   0         --     --           top_k15.rst
+L8    be86e3c  lane   sign-off     +22.1     0        +2.0   0         0      3,689        top_k15.rst
+K15   22004cc  top    sign-off     -35.9     -344     -9.1   0         0      16,237       top_k15.rst
+K15b  eef11ae  top    sign-off     -35.6     -376     -9.1   0         0      16,237       top_k15.rst
+K16   --       top    global rte   -45.1     -147     +7.9   0         --     16,239       top_k15.rst
+L9    170a977  lane   sign-off     +13.5     0        -0.9   0         0      3,680        top_k17.rst
+L13   170a977  lane   sign-off     +27.8     0        +3.3   0         0      3,690        top_k17.rst
+K17   --       top    global rte   --        --       --     --        --     16,408       top_k17.rst
+K18   --       top    global rte   --        --       --     --        --     16,408       top_k17.rst
+K19   --       top    global rte   --        --       --     43,872    --     16,408       top_k17.rst
+K20   --       top    global rte   --        --       --     26,684    --     16,408       top_k17.rst
+K21   --       top    global rte   --        --       --     14,574    --     16,408       top_k17.rst
+K22   --       top    global rte   --        --       --     14,870    --     16,329       top_k17.rst
+K23   25bd667  top    global rte   --        --       --     12,114    --     --           top_k23.rst
+K24   a3349d1  top    global rte   --        --       --     4,129     --     --           top_k23.rst
+K25   d81b236  top    global rte   -239.2    -26,944  -88.3  969       --     16,449       top_k23.rst
+K26a  --       top    global rte   -11.9     -18      --     0         --     --           top_k26.rst
+K26b  --       top    global rte   -28.8     -89      --     0         --     --           top_k26.rst
+K26c  --       top    global rte   -102.9    -3,165   --     19        --     --           top_k26.rst
+K26d  --       top    global rte   -267.3    -22,110  --     960       --     --           top_k26.rst
+K26e  --       top    global rte   -201.5    -18,700  --     829       --     --           top_k26.rst
+K26f  --       top    global rte   -213.2    -18,636  --     270       --     --           top_k26.rst
+K26   53788df  top    detail rte   -138.3    -1,312   -13.0  --        2,581  16,732       top_k26.rst
+K27   --       top    global rte   -232.4    -25,092  -76.6  --        --     --           top_k26.rst
+B1    8c1773c  top    testbench    --        --       --     --        --     --           function.rst
+C1    848787f  top    coverage     --        --       --     --        --     --           function.rst
+M1    848787f  top    mutants      --        --       --     --        --     --           function.rst
+M2    8c1773c  top    mutants      --        --       --     --        --     --           function.rst
+M3    9048b40  top    mutants      --        --       --     --        --     --           function.rst
+X1    42d4d19  top    xcheck       --        --       --     --        --     --           function.rst
+M4    7721f4d  top    mutants      --        --       --     --        --     --           function.rst
+X2    7721f4d  top    xcheck       --        --       --     --        --     --           function.rst
+====  =======  =====  ===========  ========  =======  =====  ========  =====  ===========  ==================
 
 P1, P4, L1 and L2 ran on RTL, flow scripts or settings that were not yet
 committed; their records say what changed before the next run. L3 ended in
@@ -139,6 +147,16 @@ stopped in their first global route, and their overflow is that of two
 congestion rounds on their placement, from a separate session. K25's row
 is its first global route of 30 rounds before repair, with 235 congested
 cells and the router's overflow summed over the layers.
+K26a to K26f are single global routes of 30 rounds on K25's databases,
+in separate build folders with the probe scripts of that record, which are
+not committed; K26a to K26c route the placement with ideal clocks and the
+nets of more than 200 pins left out. K26 ran K25's databases through the
+global-route stages in the main build at eight threads; its row is the
+stage's estimate after repair and the full route, whose overflow the
+stage does not print (233 congested cells), and its DRC figure is the
+router's markers when its detailed route was stopped after 14 iterations. K27 repeated K26's global-route
+stages in a separate folder with the upper clock nets on M4 to M7 (48
+congested cells).
 K6a is K6's first global route with an earlier version of its script (see
 its record). K6's timing and area are from the routed estimate after the
 repair rounds, and its DRC figure is the router's markers when it was

@@ -164,3 +164,54 @@ Congested cells                 235          238          233          48
 The wider range left a fifth of the congested cells after the full route,
 but every timing figure was worse after it, so the flow keeps M6 and M7.
 Which nets made K27's hold and slew worse was not looked into.
+
+6 Detailed Route
+================
+
+K26's detailed route started at 15:03 on the stage's guides, with the
+trunk and H-tree guides drawn straight, at eight threads. The router's
+markers after each iteration are given below. Its memory peaked at
+13.3 GB.
+
+=========  ==========  =========  ==========
+Iteration  Markers     Iteration  Markers
+=========  ==========  =========  ==========
+0          75,701      7          6,206
+1          33,555      8          5,437
+2          30,240      9          4,628
+3          13,167      10         3,739
+4          9,565       11         3,089
+5          7,858       12         2,803
+6          6,908       13         2,581
+=========  ==========  =========  ==========
+
+The later iterations took 12 to 23 minutes each and removed a tenth to a
+fifth of the markers, and in iteration 12 the router used about four
+cores on average. At that rate the route would have needed several more
+hours, so it was stopped at 18:12, after 3 hours 9 minutes, when the work
+was landed, and K26 has no routed database. After
+iteration 12, 1,002 of the markers were on M2, 468 on M3, 539 on M4,
+123 on M5 and 514 on M6 (spacing, shorts and end-of-line keep-outs), and
+151 on the cut layers and 6 on M1 and M7. Where they
+stand was not read, since the router writes its marker report only at
+the end. Run K15b's route on the old outline had 3,124 markers after
+iteration 4 and 371 after iteration 9 (against 9,565 and 4,628 here), and
+ended without markers after 33 iterations in 1 hour 42 minutes, with a
+peak of 35.3 GB.
+
+7 Open
+======
+
+The points below were not reached or not checked in K26.
+
+- No detailed route, extraction, threshold swap, sign-off, clock report
+  or flat timing of the outline at the targets.
+- The cause of GRT-0183 under repair was not found. The repair now runs
+  without a route under it, so the nets that it changes have no route of
+  their own until the full route, and repair closed paths on the first
+  route's estimate that the full route then left at up to -138.3 ps.
+- The straight trunk's M6 run shares its row with the band's buses. Its
+  coupling, and whether its markers are among the 514 on M6, were not
+  read.
+- The top's utilization after repair, 53.2%, is 0.2 points over the
+  specification's 52% plus one point.

@@ -29,24 +29,24 @@ L8.
 The **top level is not signed off**. Its flow builds the outline that the
 utilization targets and the die-area limit give, 473.9 x 190.1 um (90,080
 um2, 2.49:1), with rows between the macro pairs, the lanes' grid of M5 and
-M6 straps and repeaters on long nets. Six trials on that outline (K17 to
-K22) did not finish the global route. Three changes since then took the
-band's demand down (runs K23 to K25, runs/top_k23.rst): the lane's
-abstract leaves its M6 to the top between the lane's supply straps, each
-half of the sweep read bus is a chain through its four lanes instead of
-an OR tree at the half's middle (12,114 overflows after two rounds before,
-4,129 after), and the trunk routes at the plain rule, since the global
-route restarted its rounds each time it dropped the wide rule on a trunk
-net. With 10% of each layer in reserve, run K25's global route ends after
-30 rounds with 235 congested cells over the macros of lanes 2 and 3, which
-the flow leaves to the detailed route. Its first repair round on the
-routed estimate did not end within 90 minutes and was stopped, so K25 has
-not been routed in detail, and the latest routed top is still run K15b on the old outline (456.5 x
-204.7 um), whose figures below stand: SIGNOFF FAIL with setup -35.6 ps on
-25 endpoints, hold -9.1 ps on 43, slew on 255 pins and flat timing
--216.3 ps, and its die area of 93,430 um2 misses the limit. The clock
-report counts the trunk's coupling twice, and K15b's latest sink moves to
-686.4 ps with it; with the wide trunk rule withdrawn, that stays open.
+M6 straps and repeaters on long nets. Run K26 (runs/top_k26.rst, commit
+53788df) took that outline through the global route with repair for the
+first time. The global route keeps its first route's segments, repairs on
+them without an incremental route under the repair (which stopped on
+GRT-0183), routes every net again, and draws the trunk and H-tree straight
+along their row, since the congestion rounds had drawn them up to three
+times their pins' spread and put the register file's sinks 184 ps late at
+FF. After repair K26's routed estimate reads setup -138.3 ps on 68
+endpoints, hold -13.0 ps on 12, 156 pins over the slew limit and 233
+congested cells, at 53.2% top utilization. Its detailed route at eight
+threads took the router's markers from 75,701 to 2,581 in 14
+iterations over 3 hours 9 minutes and was stopped when the work was landed, so K26
+has no routed layout, no sign-off and no clock report. The latest routed
+top is still run K15b on the old outline (456.5 x 204.7 um), whose figures
+below stand: SIGNOFF FAIL with setup -35.6 ps on 25 endpoints, hold
+-9.1 ps on 43, slew on 255 pins and flat timing -216.3 ps, and its die
+area of 93,430 um2 misses the limit. The clock report counts the trunk's
+coupling twice, and K15b's latest sink moves to 686.4 ps with it.
 The RTL was frozen at commit 8c1773c and changed since for six reasons
 from the sign-off and the routing trials (section Freeze). All open items stand
 in `signoff/pending` with their figures.
@@ -69,10 +69,10 @@ measured so far. Each figure names its run, and the run table
 | Insertion delay from the corner pin | at most 600 ps | lanes 544.8 to 567.2 ps, macros 539.6 to 579.0 ps, top registers 538.4 to 584.9 ps (extracted); 686.4 ps at the latest with the trunk's coupling counted twice | K15, K15b |
 | Skew across a lane and its macros | at most 100 ps | 12.4 to 25.5 ps (extracted) | K15 |
 | Skew at the output port registers (sign-off) | 44.4 ps | 24.4 ps at SS | K15 |
-| Utilization | lanes 58%, top 52%, each within one point | lane 58.0% (final); top 52.6% after the tree on the new outline, 45.4% on K15b's routed top | L13, K19, K15b |
+| Utilization | lanes 58%, top 52%, each within one point | lane 58.0% (final); top 53.2% after the global route's repair on the new outline, 45.4% on K15b's routed top | L13, K26, K15b |
 | Channels between lanes | at most 12 um | 3.9 um | K17 |
-| Outline | rectangle of about 2.5:1 | floorplan 473.9 x 190.1 um, 2.49:1 (not yet routed); routed top 456.5 x 204.7 um, 2.23:1 | K17, K15b |
-| Die area | at most 90,300 um2 | floorplan 90,080 um2 (not yet routed); routed top 93,430 um2 | K17, K15b |
+| Outline | rectangle of about 2.5:1 | 473.9 x 190.1 um, 2.49:1 (global route, not routed in detail); routed top 456.5 x 204.7 um, 2.23:1 | K26, K15b |
+| Die area | at most 90,300 um2 | 90,080 um2 (global route, not routed in detail); routed top 93,430 um2 | K26, K15b |
 | SLVT share | at most 28% of cells | lane 2.7%, top 1.7% | L13, K15 |
 | Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K15 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.40% VDD, 0.34% VSS; top 0.73% VDD, 0.80% VSS | L13, K15 |
@@ -164,22 +164,38 @@ measured so far. Each figure names its run, and the run table
   from the port-arrival report of their corner (`scripts/liberty_arrival.py`),
   and a report of another corner stops the annotation
   (`make liberty-arrival-fault`).
+- The top's global route on the outline of the targets with repair
+  (run K26): the first route's segments are kept (stage 6_0), repair
+  works on them, every net is routed again, and the trunk and H-tree are
+  drawn straight along their row in the routes and the guides. K25's
+  repair round did not end because the incremental route under it ran
+  without the route's options; with them it stopped on GRT-0183, so the
+  repair now runs with no route under it (284 s).
 
 ### Open
 
 - The top on the outline of the targets has not been routed in detail.
-  Its global route (run K25) ends after 30 rounds with 235 congested
-  cells over the macros of lanes 2 and 3, where M6 is the only horizontal
-  layer and the read data and the read-bus chain leave the macros; the
-  flow leaves them to the detailed route, which has not yet run on it,
-  since the first repair round after the global route (`repair_design`
-  with the 120 um wire limit) did not end within 90 minutes. So
-  its timing, slew, clock report and sign-off are not known, and
-  `make signoff` on the committed flow reaches the top's detailed route
-  without a record of its outcome.
+  K26's detailed route was stopped with 2,581 markers after 14
+  iterations, falling by about a fifth an iteration of 12 minutes, so its
+  timing, slew, clock report and sign-off are not known, and `make
+  signoff` on the committed flow reaches the top's detailed route without
+  a record of its outcome. The global route's last congestion, 233 cells
+  over the macros of lanes 2 and 3, comes with the clock tree: the
+  placement routes without overflow when the nets of more than 200 pins
+  are left out (probe K26a). The upper clock
+  nets on M4 to M7 left 48 congested cells but worse timing (run K27),
+  and moving the read-bus chain into the slab or facing the macros' read
+  data to it did not help at placement (probes K26b and K26c).
+- K26's routed estimate after repair misses setup by 138.3 ps, worst on
+  the read-bus chain's end registers (`u_read_bus.west_q`), where the
+  chain's select fans out across its half and a chain link has 36 fF and
+  460 ps of slew, then on the register file's lane data word and the
+  solver's sums.
 - The trunk and the H-tree route at the plain rule, since the global
   route could not keep the wide, spaced rule over the macros (review R6-1
-  and R7-2, open).
+  and R7-2, open). Now that the flow draws their routes and guides itself,
+  the rule could be given to the detailed route alone; that has not been
+  tried.
 - The top's M6 wires over a lane couple into the lane's own nets, which
   neither the lane's sign-off nor the top's timing by the lane's Liberty
   views sees; the flat timing would need an extraction of the merged
