@@ -165,6 +165,14 @@ The wider range left a fifth of the congested cells after the full route,
 but every timing figure was worse after it, so the flow keeps M6 and M7.
 Which nets made K27's hold and slew worse was not looked into.
 
+The picture shows K26's placement after the global route's repair,
+drawn by scripts/layout_png.py from the stage's database: the lanes along
+the south edge, the slab of top cells above them, and the macro pairs
+along the north edge with top cells between them. The register file is
+orange, the solver green, the read bus purple and other cells brown.
+
+.. image:: pictures/top_k26_route.png
+
 6 Detailed Route
 ================
 
