@@ -223,3 +223,6 @@ The points below were not reached or not checked in K26.
   read.
 - The top's utilization after repair, 53.2%, is 0.2 points over the
   specification's 52% plus one point.
+- The straightening stops when it finds no trunk net in a route or guide
+  file, which was seen on K26's guides with the trunk nets taken out
+  ("no trunk net drawn"), but a file that lacks only some of them passes.
