@@ -354,7 +354,7 @@ $(TOP)/stamps/6_0_global_route: $(TOP)/stamps/5_3_shift_hold FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_first_top.tcl flow/global_route_common.tcl $(TOP_TREE))
 
 $(TOP)/stamps/6_1_global_route: $(TOP)/stamps/6_0_global_route FORCE
-	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_top.tcl flow/global_route_common.tcl flow/trunk_route.tcl $(TOP_TREE))
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_top.tcl flow/global_route_common.tcl flow/trunk_route.tcl flow/top_layer_rc.tcl $(TOP_TREE))
 
 $(TOP)/stamps/6_2_detail_route: $(TOP)/stamps/6_1_global_route FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/detail_route.tcl $(TOP_TREE))
@@ -666,6 +666,36 @@ correlation-fault:
 	@mkdir -p $(CORR_REPORTS)
 	! $(call correlation,$(TOP)/6_1_global_route.odb,$(CORR_REPORTS)/fault)
 	grep 'has no routed signal wires' $(CORR_REPORTS)/fault.log
+
+# Layer values of the top's routed estimate, fitted on every signal net
+# of a routed top to its extraction. The result is committed as
+# flow/top_layer_rc.tcl, so the fit runs only when asked for, on the
+# route named. The fault run gives the global route as the routed
+# database, which has no wires and must fail.
+FIT_GLOBAL_DB ?= $(TOP)/6_1_global_route.odb
+FIT_SEGMENTS  ?= $(TOP)/6_1_global_route.segments
+FIT_ROUTED_DB ?= $(CORR_DB)
+FIT_SPEF      ?= $(CORR_SPEF)
+FIT_SOURCE    ?= the route in $(TOP)
+FIT_OUT       ?= $(TOP)/reports/fit/top_layer_rc.tcl
+
+# $(call layer_rc_fit,ROUTED_DATABASE,OUTPUT)
+define layer_rc_fit
+LEVEL=top FIT_GLOBAL_DB=$(FIT_GLOBAL_DB) FIT_SEGMENTS=$(FIT_SEGMENTS) FIT_ROUTED_DB=$(1) FIT_SPEF=$(FIT_SPEF) \
+  FIT_SOURCE="$(FIT_SOURCE)" FIT_OUT=$(2) $(OPENROAD) -no_init -no_splash -exit scripts/layer_rc_fit.tcl > $(2).log 2>&1
+endef
+
+.PHONY: layer-rc-fit layer-rc-fit-fault
+
+layer-rc-fit:
+	@mkdir -p $(dir $(FIT_OUT))
+	$(call layer_rc_fit,$(FIT_ROUTED_DB),$(FIT_OUT)) || { tail -n 30 $(FIT_OUT).log; exit 1; }
+	grep '^fit:' $(FIT_OUT).log
+
+layer-rc-fit-fault:
+	@mkdir -p $(dir $(FIT_OUT))
+	! $(call layer_rc_fit,$(FIT_GLOBAL_DB),$(dir $(FIT_OUT))fault.tcl)
+	grep 'has no routed signal wires' $(dir $(FIT_OUT))fault.tcl.log
 
 # ==================================================================
 # Floorplan checks and CI

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # global_route_top.tcl
-# Repair of the top on its global route, and the route again
+# Repair of the top on its global route, and its changed nets routed
 # ------------------------------------------------------------------
 
 source flow/common.tcl
@@ -8,6 +8,12 @@ source flow/tree_checkpoint.tcl
 open_tree_checkpoint 6_0_global_route
 source flow/global_route_common.tcl
 source flow/trunk_route.tcl
+
+# The estimate takes the layer values fitted to an extraction of the
+# top. The kit's values read the first route at -239.2 ps and the
+# fitted ones at -353.6 ps (run K33), and repair closes only what its
+# estimate shows.
+source flow/top_layer_rc.tcl
 straighten_trunk_segments $build_dir/6_0_global_route.segments $build_dir/6_1_straight.segments
 read_global_route_segments $build_dir/6_1_straight.segments
 estimate_parasitics -global_routing
@@ -33,27 +39,62 @@ set slew_margin  25
 set cap_margin   10
 
 # Repair works on the first route's estimate and routes nothing in
-# between. With the incremental global route running under it, every
-# repaired net was routed again at once, and the maze route of a buffered
-# lane_xi net over a lane stopped on GRT-0183 (heap underflow) before any
-# buffer had been legalised (run K26). Without it, repair_design took
-# 5 minutes on the same estimate. The nets that repair changes have no
-# route of their own until the full route below.
+# between. With the incremental global route running under it, the maze
+# route of a buffered lane_xi net over a lane stopped on GRT-0183 (heap
+# underflow) before any buffer had been legalised (run K26).
+proc connections {} {
+  set result [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins [list [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set result [$inst getName] $pins
+  }
+  return $result
+}
+
+set before [connections]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+
+# ==================================================================
+# Route of the changed nets
+# ==================================================================
+
+# Only the nets that repair and legalisation changed are routed again,
+# on the legal placement, and every other net keeps the first route.
+# A full route from scratch after repair drew other nets long instead:
+# -138.3 ps after the first repair round (run K26) and -270.3 ps after a
+# second (run K28), against +2.1 ps with this route (run K30). The
+# router learns of a change through its callbacks, so every cell whose
+# master or connections repair changed is moved once and put back.
+# The router's grid holds only the rerouted nets here, since the first
+# route was read from its segments, so these nets do not see the first
+# route's congestion, and the congestion check stays with the first
+# route (stage 6_0).
+global_route -start_incremental {*}[route_options 30 $report_dir/6_1_congestion.rpt]
 detailed_placement
 check_placement -verbose
-global_connect
 
-# Every net is then routed again from scratch, with the worst tenth by
-# the new slack first. An incremental route of the changed nets left
-# nets that repair never touched on M2 and M3 in run K13, and a full
-# route again gave -45.1 ps against -115.0 ps on the same placement
-# (run K16).
-file delete $report_dir/6_1_congestion.rpt
-global_route {*}[route_options 30 $report_dir/6_1_congestion.rpt]
-check_congestion $report_dir/6_1_congestion.rpt $congested_limit
+set touched 0
+dict for {name pins} [connections] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set inst [[ord::get_db_block] findInst $name]
+  if {[$inst isFixed]} continue
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr {$x + 54}] $y
+  $inst setLocation $x $y
+  incr touched
+}
+puts "changed nets: $touched cells with a new master or new connections"
+
+global_route -end_incremental -verbose {*}[route_options 30 $report_dir/6_1_congestion.rpt]
+global_connect
 write_global_route_segments $build_dir/6_1_routed.segments
 straighten_trunk_segments $build_dir/6_1_routed.segments $build_dir/6_1_global_route.segments
 read_global_route_segments $build_dir/6_1_global_route.segments
