@@ -654,6 +654,14 @@ of slew. A register that drives several lanes across the band has one copy
 per lane, placed at that lane (the sweep word address ``hist_addr``, the
 lane resets and the capture banks).
 
+Repair after the first global route works on an estimate whose layer
+values are fitted to an extraction of a routed top: each layer's
+capacitance is 0.90 to 1.38 times the kit's value and the via resistance
+1.19 times, which reads the first route 114 ps slower than the kit's
+values do. Only the nets that repair and legalisation change are then
+routed again, and every other net keeps its first route, since a full
+route after repair drew untouched nets along new and longer paths.
+
 8.3 Lane pin plan
 -----------------
 

@@ -72,6 +72,14 @@ K26e  --       top    global rte   -201.5    -18,700  --     829       --     --
 K26f  --       top    global rte   -213.2    -18,636  --     270       --     --           top_k26.rst
 K26   53788df  top    detail rte   -138.3    -1,312   -13.0  --        2,581  16,732       top_k26.rst
 K27   --       top    global rte   -232.4    -25,092  -76.6  --        --     --           top_k26.rst
+K28   --       top    global rte   -270.3    -19,515  -19.7  --        --     16,866       top_k28.rst
+K29   --       top    global rte   -393.9    -42,405  -51.0  --        --     16,960       top_k28.rst
+K30   --       top    global rte   +2.1      0        +5.1   --        --     16,732       top_k28.rst
+K31   --       top    global rte   -11.6     -21      +5.3   --        --     16,802       top_k28.rst
+K32   --       top    global rte   -21.7     -489     +4.6   --        --     16,673       top_k28.rst
+K33   --       top    global rte   -4.5      -5       +5.8   --        --     16,810       top_k28.rst
+K34   --       top    global rte   --        --       --     --        --     --           top_k28.rst
+K35   f44832f  top    global rte   -4.5      -5       +5.8   --        --     16,810       top_k28.rst
 B1    8c1773c  top    testbench    --        --       --     --        --     --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --     --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --     --           function.rst
@@ -157,6 +165,14 @@ stage does not print (233 congested cells), and its DRC figure is the
 router's markers when its detailed route was stopped after 14 iterations. K27 repeated K26's global-route
 stages in a separate folder with the upper clock nets on M4 to M7 (48
 congested cells).
+K28 to K34 repeated K26's repair stage from its first route in separate
+build folders at four threads, with the flow copies of that record, which
+are not committed; K29 and K31 read their timing with fitted layer values
+of an uncommitted script, and K34 stopped on GRT-0183. K35 is the committed
+stage of K33 in the main build at eight threads. K28 and K29 ended their
+second full route with 45 and 49 congested cells; K30 to K35 route only
+the changed nets, and the router's report then holds only those nets, so
+they have no overflow figure.
 K6a is K6's first global route with an earlier version of its script (see
 its record). K6's timing and area are from the routed estimate after the
 repair rounds, and its DRC figure is the router's markers when it was

@@ -31,17 +31,15 @@ utilization targets and the die-area limit give, 473.9 x 190.1 um (90,080
 um2, 2.49:1), with rows between the macro pairs, the lanes' grid of M5 and
 M6 straps and repeaters on long nets. Run K26 (runs/top_k26.rst, commit
 53788df) took that outline through the global route with repair for the
-first time. The global route keeps its first route's segments, repairs on
-them without an incremental route under the repair (which stopped on
-GRT-0183), routes every net again, and draws the trunk and H-tree straight
-along their row, since the congestion rounds had drawn them up to three
-times their pins' spread and put the register file's sinks 184 ps late at
-FF. After repair K26's routed estimate reads setup -138.3 ps on 68
-endpoints, hold -13.0 ps on 12, 156 pins over the slew limit and 233
-congested cells, at 53.2% top utilization. Its detailed route at eight
-threads took the router's markers from 75,701 to 2,581 in 14
-iterations over 3 hours 9 minutes and was stopped when the work was landed, so K26
-has no routed layout, no sign-off and no clock report. The latest routed
+first time, but its full route after repair left setup at -138.3 ps, and
+its detailed route was stopped at 2,581 markers after 14 iterations. The
+repair stage now routes only the nets that repair changed and works on
+layer values fitted to an extraction (runs K28 to K35,
+runs/top_k28.rst, commit f44832f): on K26's first route it ends at setup
+-4.5 ps on 2 endpoints, hold +5.8 ps and 4 slew misses, at 53.4% top
+utilization. Its detailed route (run K35) was started in this
+work and has no result yet, so the outline at the targets still has no
+routed layout, no sign-off and no clock report. The latest routed
 top is still run K15b on the old outline (456.5 x 204.7 um), whose figures
 below stand: SIGNOFF FAIL with setup -35.6 ps on 25 endpoints, hold
 -9.1 ps on 43, slew on 255 pins and flat timing -216.3 ps, and its die
@@ -69,10 +67,10 @@ measured so far. Each figure names its run, and the run table
 | Insertion delay from the corner pin | at most 600 ps | lanes 544.8 to 567.2 ps, macros 539.6 to 579.0 ps, top registers 538.4 to 584.9 ps (extracted); 686.4 ps at the latest with the trunk's coupling counted twice | K15, K15b |
 | Skew across a lane and its macros | at most 100 ps | 12.4 to 25.5 ps (extracted) | K15 |
 | Skew at the output port registers (sign-off) | 44.4 ps | 24.4 ps at SS | K15 |
-| Utilization | lanes 58%, top 52%, each within one point | lane 58.0% (final); top 53.2% after the global route's repair on the new outline, 45.4% on K15b's routed top | L13, K26, K15b |
+| Utilization | lanes 58%, top 52%, each within one point | lane 58.0% (final); top 53.4% after the global route's repair on the new outline, 45.4% on K15b's routed top | L13, K35, K15b |
 | Channels between lanes | at most 12 um | 3.9 um | K17 |
-| Outline | rectangle of about 2.5:1 | 473.9 x 190.1 um, 2.49:1 (global route, not routed in detail); routed top 456.5 x 204.7 um, 2.23:1 | K26, K15b |
-| Die area | at most 90,300 um2 | 90,080 um2 (global route, not routed in detail); routed top 93,430 um2 | K26, K15b |
+| Outline | rectangle of about 2.5:1 | 473.9 x 190.1 um, 2.49:1 (global route, not routed in detail); routed top 456.5 x 204.7 um, 2.23:1 | K35, K15b |
+| Die area | at most 90,300 um2 | 90,080 um2 (global route, not routed in detail); routed top 93,430 um2 | K35, K15b |
 | SLVT share | at most 28% of cells | lane 2.7%, top 1.7% | L13, K15 |
 | Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K15 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.40% VDD, 0.34% VSS; top 0.73% VDD, 0.80% VSS | L13, K15 |
@@ -171,26 +169,38 @@ measured so far. Each figure names its run, and the run table
   repair round did not end because the incremental route under it ran
   without the route's options; with them it stopped on GRT-0183, so the
   repair now runs with no route under it (284 s).
+- Repair on the global route kept by the route (runs K28 to K35): only the
+  nets that repair and legalisation changed are routed again, and the
+  estimate takes layer values fitted to an extraction of the top
+  (`make layer-rc-fit`, shown failing on a database without wires). On
+  K26's first route the stage ends at setup -4.5 ps, hold +5.8 ps and 4
+  slew misses, against -138.3 ps, -13.0 ps and 156 with the full route.
 
 ### Open
 
 - The top on the outline of the targets has not been routed in detail.
   K26's detailed route was stopped with 2,581 markers after 14
-  iterations, falling by about a fifth an iteration of 12 minutes, so its
-  timing, slew, clock report and sign-off are not known, and `make
-  signoff` on the committed flow reaches the top's detailed route without
-  a record of its outcome. The global route's last congestion, 233 cells
-  over the macros of lanes 2 and 3, comes with the clock tree: the
-  placement routes without overflow when the nets of more than 200 pins
-  are left out (probe K26a). The upper clock
-  nets on M4 to M7 left 48 congested cells but worse timing (run K27),
-  and moving the read-bus chain into the slab or facing the macros' read
-  data to it did not help at placement (probes K26b and K26c).
-- K26's routed estimate after repair misses setup by 138.3 ps, worst on
-  the read-bus chain's end registers (`u_read_bus.west_q`), where the
-  chain's select fans out across its half and a chain link has 36 fF and
-  460 ps of slew, then on the register file's lane data word and the
-  solver's sums.
+  iterations, and the detailed route of the committed stage (run K35)
+  has no result yet, so the timing, slew, clock report and sign-off of
+  that outline are not known, and `make signoff` on the committed flow
+  reaches the top's detailed route without a record of its outcome. The
+  first route's congestion, 235 cells over the macros of lanes 2 and 3,
+  comes with the clock tree: the placement routes without overflow when
+  the nets of more than 200 pins are left out (probe K26a). The upper
+  clock nets on M4 to M7 left 48 congested cells but worse timing (run
+  K27).
+- The repair stage's route of the changed nets does not see the first
+  route's congestion, because the router's grid holds only the rerouted
+  nets when the first route is read from its segments. Making the first
+  route in the same session (run K34) stops repair on GRT-0183, whose
+  cause was not found.
+- The layer values come from run K15b's route on the old outline and have
+  not been fitted on the outline at the targets. The top's utilization
+  after repair, 53.4%, is 0.4 points over the specification's 52% plus
+  one point.
+- The read-bus chain's select register fans out across its half of the
+  band (`u_read_bus.west_q`, worst in K26 at -138.3 ps); a copy per lane
+  has not been tried.
 - The trunk and the H-tree route at the plain rule, since the global
   route could not keep the wide, spaced rule over the macros (review R6-1
   and R7-2, open). Now that the flow draws their routes and guides itself,
