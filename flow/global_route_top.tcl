@@ -27,15 +27,17 @@ report_stage 6_1_global_route_before_repair
 # routed: in run K4 one buffer drove hist_addr to five lanes through
 # 118 fF and 0.8 ns of wire. Slew, capacitance and setup are repaired
 # on the routed wires, and hold with the flow's margin. The extracted
-# slews of run K7 stood up to a third above this estimate on 412 pins
-# where the estimate had 14 over, so slew and capacitance keep a margin.
+# slews of run K7 stood up to a third above the kit's estimate on 412
+# pins where it had 14 over. The fitted layer values take most of that
+# gap away, and a slew margin of 25% then added 475 buffers for no gain
+# against 10% (runs K33 and K36), so slew and capacitance keep 10%.
 # Hold keeps 10 ps: with 25 ps, 9,204 endpoints read a miss, nearly
 # every register (run K13's placement).
 use_flavours {L SL}
 
 set setup_margin 5
 set hold_margin  10
-set slew_margin  25
+set slew_margin  10
 set cap_margin   10
 
 # Repair works on the first route's estimate and routes nothing in

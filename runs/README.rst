@@ -80,6 +80,7 @@ K32   --       top    global rte   -21.7     -489     +4.6   --        --     16
 K33   --       top    global rte   -4.5      -5       +5.8   --        --     16,810       top_k28.rst
 K34   --       top    global rte   --        --       --     --        --     --           top_k28.rst
 K35   f44832f  top    global rte   -4.5      -5       +5.8   --        --     16,810       top_k28.rst
+K36   --       top    global rte   +0.1      0        +7.0   --        --     16,755       top_k28.rst
 B1    8c1773c  top    testbench    --        --       --     --        --     --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --     --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --     --           function.rst
@@ -165,7 +166,7 @@ stage does not print (233 congested cells), and its DRC figure is the
 router's markers when its detailed route was stopped after 14 iterations. K27 repeated K26's global-route
 stages in a separate folder with the upper clock nets on M4 to M7 (48
 congested cells).
-K28 to K34 repeated K26's repair stage from its first route in separate
+K28 to K34 and K36 repeated K26's repair stage from its first route in separate
 build folders at four threads, with the flow copies of that record, which
 are not committed; K29 and K31 read their timing with fitted layer values
 of an uncommitted script, and K34 stopped on GRT-0183. K35 is the committed

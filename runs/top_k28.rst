@@ -95,6 +95,7 @@ K31    K30 with fitted values                        -11.6 (5)        +5.3      
 K32    K31 with power recovery after setup repair    -21.7 (58)       +4.6      1,990  53.0%
 K33    K30 with the committed fit                    -4.5 (2)         +5.8      4      53.4%
 K34    K33 with the first route made in the session  GRT-0183         --        --     --
+K36    K33 with a slew margin of 10% for 25%         +0.1 (0)         +7.0      4      53.2%
 =====  ============================================  ===============  ========  =====  ===========
 
 Read with the fitted values, K26's result stands at -292.4 ps on 354
@@ -119,6 +120,12 @@ repair changes at once, and repair_design stopped as in K26:
 
     [ERROR GRT-0183] Net lane_xi\[349\]: heap underflow during 3D maze routing.
 
+The slew margin of 25% had been set for the kit's values, whose slews the
+extraction read up to a third higher (run K7). With the fitted values
+repair_design added 1,607 buffers at that margin and 1,132 at 10% (K36),
+which closed setup and hold and took the utilization from 53.4% to 53.2%,
+so the stage now keeps 10%.
+
 K32's power recovery took the utilization from 53.3% to 52.9% after setup
 repair but downsized cells past the slew limit (2,082 pins over it), so it
 is not used.
@@ -140,8 +147,8 @@ and its detailed route started at 21:22.
   route.
 - The cause of GRT-0183 was not found. It stops any route of the changed
   nets while repair runs, whether started by the stage or by the estimate.
-- The top's utilization after repair, 53.4%, is 0.4 points over the
-  specification's 52% plus one point.
+- The top's utilization after repair, 53.2% with the 10% slew margin, is
+  0.2 points over the specification's 52% plus one point.
 - The fit comes from run K15b's route on the old outline. The route on the
   outline at the targets has not yet been extracted, so the fit has not
   been repeated there, and the fitted values' own error there is unknown.
