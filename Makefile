@@ -293,7 +293,7 @@ TOP_TREE     := $(TOP_PR) flow/tree_checkpoint.tcl
 TOP_FINISH_FROM ?= 6_3_eco
 LANE_LATENCY := $(TOP)/reports/lane_latency.txt
 
-.PHONY: scan-top cts-top repair-top shift-hold-top first-route-top global-route-top detail-route-top eco-top finish-top gds-top route-top \
+.PHONY: scan-top cts-top repair-top shift-hold-top first-route-top global-route-top detail-route-top eco-top eco-sizing-top finish-top gds-top route-top \
         clock-report clock-report-fault
 
 scan-top:         $(TOP)/4_2_scan.odb
@@ -304,6 +304,7 @@ first-route-top:  $(TOP)/6_0_global_route.odb
 global-route-top: $(TOP)/6_1_global_route.odb
 detail-route-top: $(TOP)/6_2_detail_route.odb
 eco-top:          $(TOP)/6_3_eco.odb
+eco-sizing-top:   $(TOP)/6_4_eco.odb
 finish-top:       $(TOP)/6_final.odb
 gds-top:          $(TOP)/6_final.gds
 route-top:        gds-top
@@ -361,6 +362,17 @@ $(TOP)/stamps/6_2_detail_route: $(TOP)/stamps/6_1_global_route FORCE
 
 $(TOP)/stamps/6_3_eco: $(TOP)/stamps/6_2_detail_route FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/eco_top.tcl $(TOP_TREE))
+
+# Repair after routing that sizes cells and adds buffers, and routes
+# the changed nets only. It is not yet part of the chain, because its
+# route has not yet ended without markers and open pins (runs K15c to
+# K15e); TOP_FINISH_FROM=6_4_eco finishes from it.
+$(TOP)/stamps/6_4_eco: $(TOP)/stamps/6_2_detail_route FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/eco_sizing_top.tcl flow/extract_top.tcl flow/eco_repair_top.tcl \
+	  flow/eco_route_top.tcl flow/eco_check_top.tcl flow/wire_geometry.tcl $(TOP_TREE))
+
+$(TOP)/6_4_eco.odb: $(TOP)/stamps/6_4_eco $(TOP)/6_2_detail_route.odb
+	$(call openroad_stage,top,flow/eco_sizing_top.tcl,$(TOP)/logs/6_4_eco.log)
 
 $(TOP)/stamps/6_final: $(TOP)/stamps/$(TOP_FINISH_FROM) FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE) FINISH_FROM=$(TOP_FINISH_FROM),$< flow/finish.tcl $(TOP_TREE))
@@ -590,7 +602,7 @@ STA          ?= sta
 FLAT_REPORTS := $(TOP)/reports/flat_timing
 
 .PHONY: flat-timing flat-timing-fault check-routed-lane check-routed-top \
-        check-routed-lane-fault check-routed-top-fault
+        check-routed-lane-fault check-routed-top-fault check-eco-open-top-fault
 
 flat-timing: $(TOP)/6_final.odb $(LANE)/6_final.odb
 	FLAT_REPORT_DIR=$(FLAT_REPORTS) STA=$(STA) bash scripts/flat_timing.sh
@@ -636,6 +648,13 @@ check-routed-lane-fault: $(LANE)/6_final.odb
 check-routed-top-fault: $(TOP)/6_final.odb
 	$(call check_routed_fault,top,$<,slvt,slvt share,$(TOP)/reports/check_routed_slvt.txt)
 	$(call check_routed_fault,top,$<,layer,signal layers,$(TOP)/reports/check_routed_layer.txt)
+
+# The sizing stage's open-pin check with one net's wire removed, which
+# must fail on that net's pins
+check-eco-open-top-fault: $(TOP)/6_4_eco.odb
+	! LEVEL=top ECO_CHECK_DB=$< ECO_CHECK_FAULT=open ECO_CHECK_REPORT=$(TOP)/reports/check_eco_open_fault \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_check_top.tcl > $(TOP)/reports/check_eco_open_fault.log 2>&1
+	grep '^open_pins  *[1-9]' $(TOP)/reports/check_eco_open_fault.summary
 
 # Global-route estimate against the extraction of the routed top on
 # the worst setup paths at SS, net by net. The route before the

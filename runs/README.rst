@@ -52,6 +52,9 @@ K12e  --       top    swap repair  -46.8     -1,890   -7.0   0         --     --
 L8    be86e3c  lane   sign-off     +22.1     0        +2.0   0         0      3,689        top_k15.rst
 K15   22004cc  top    sign-off     -35.9     -344     -9.1   0         0      16,237       top_k15.rst
 K15b  eef11ae  top    sign-off     -35.6     -376     -9.1   0         0      16,237       top_k15.rst
+K15c  --       top    eco route    --        --       --     --        7      --           top_eco.rst
+K15d  --       top    eco route    --        --       --     --        121    --           top_eco.rst
+K15e  --       top    eco route    -70.2     -422     -4.4   --        4      --           top_eco.rst
 K16   --       top    global rte   -45.1     -147     +7.9   0         --     16,239       top_k15.rst
 L9    170a977  lane   sign-off     +13.5     0        -0.9   0         0      3,680        top_k17.rst
 L13   170a977  lane   sign-off     +27.8     0        +3.3   0         0      3,690        top_k17.rst
@@ -81,6 +84,7 @@ K33   --       top    global rte   -4.5      -5       +5.8   --        --     16
 K34   --       top    global rte   --        --       --     --        --     --           top_k28.rst
 K35   f44832f  top    global rte   -4.5      -5       +5.8   --        --     16,810       top_k28.rst
 K36   --       top    global rte   +0.1      0        +7.0   --        --     16,755       top_k28.rst
+K37   --       top    global rte   -3.3      -4       +4.4   --        --     16,818       top_k28.rst
 B1    8c1773c  top    testbench    --        --       --     --        --     --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --     --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --     --           function.rst
@@ -166,7 +170,7 @@ stage does not print (233 congested cells), and its DRC figure is the
 router's markers when its detailed route was stopped after 14 iterations. K27 repeated K26's global-route
 stages in a separate folder with the upper clock nets on M4 to M7 (48
 congested cells).
-K28 to K34 and K36 repeated K26's repair stage from its first route in separate
+K28 to K34, K36 and K37 repeated K26's repair stage from its first route in separate
 build folders at four threads, with the flow copies of that record, which
 are not committed; K29 and K31 read their timing with fitted layer values
 of an uncommitted script, and K34 stopped on GRT-0183. K35 is the committed
@@ -174,6 +178,10 @@ stage of K33 in the main build at eight threads. K28 and K29 ended their
 second full route with 45 and 49 congested cells; K30 to K35 route only
 the changed nets, and the router's report then holds only those nets, so
 they have no overflow figure.
+K15c to K15e ran the sizing repair stage (6_4) on K15b's routed database
+in a separate folder at four threads; their DRC figure is the router's
+markers when the route ended or was stopped, and K15e's timing is not
+valid, since 215 nets of its result had no wire.
 K6a is K6's first global route with an earlier version of its script (see
 its record). K6's timing and area are from the routed estimate after the
 repair rounds, and its DRC figure is the router's markers when it was

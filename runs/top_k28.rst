@@ -96,6 +96,8 @@ K32    K31 with power recovery after setup repair    -21.7 (58)       +4.6      
 K33    K30 with the committed fit                    -4.5 (2)         +5.8      4      53.4%
 K34    K33 with the first route made in the session  GRT-0183         --        --     --
 K36    K33 with a slew margin of 10% for 25%         +0.1 (0)         +7.0      4      53.2%
+K37    K36 with power recovery and repair_design     -3.3 (2)         +4.4      1      53.4%
+       again after setup repair, before hold
 =====  ============================================  ===============  ========  =====  ===========
 
 Read with the fitted values, K26's result stands at -292.4 ps on 354
@@ -128,7 +130,9 @@ so the stage now keeps 10%.
 
 K32's power recovery took the utilization from 53.3% to 52.9% after setup
 repair but downsized cells past the slew limit (2,082 pins over it), so it
-is not used.
+is not used. In K37 repair_design after the recovery took the 2,396 slew
+misses back to one and the utilization from 52.7% back to 53.3% before
+hold repair, and the stage ended at 53.4%, above K36's 53.2%.
 
 4 Run K35
 =========

@@ -219,17 +219,21 @@ measured so far. Each figure names its run, and the run table
 - The routed estimate reads about 115 ps too much slack (K15: -10.6 ps
   estimated, -125.4 ps extracted). `make correlation` traces it to 2.3
   times the planned vias (4.2 times on V5) and 27% more capacitance on the
-  long nets, 65% of it coupling; no single set of layer values calibrates
-  the estimate. The grid's M6 pads, which the global router counts as free
+  long nets, 65% of it coupling. Layer values fitted on every net of that
+  route (`make layer-rc-fit`) read it at -141.5 ps, and the top's repair
+  stage now uses them, but they have not been fitted on a route of the
+  outline at the targets. The grid's M6 pads, which the global router counts as free
   track, are one cause and are gone from the flow; a top routed without
   them has not been measured yet.
-- Repair after routing that sizes cells and adds buffers: the cause of the
-  broken untouched nets of run K7's trial is found (runs/top_k17.rst,
-  section 6). Trials on K15b's route brought the incremental route down
-  to 264 markers before a pin across a worker edge stopped it, and, with
-  the workers' edges on site lines, through three passes without a broken
-  net to 2,671 markers when it was stopped. The flow's repair stage still
-  only swaps thresholds.
+- Repair after routing that sizes cells and adds buffers is stage 6_4
+  (`make eco-sizing-top`, runs K15c to K15e, runs/top_eco.rst), outside
+  the chain. On K15b's route it reached 4 router markers on 356 routed
+  nets, but 215 unchanged nets lost their wires to a swap made after the
+  incremental route had started, which its open-pin check found. The
+  committed stage fixes that order; its route was not run again. Sizing
+  with the long nets held did not improve setup on the threshold swap's
+  -35.6 ps, and the flow's repair stage (6_3) still only swaps
+  thresholds.
 - The top's leaf groups are balanced by their means on placement
   parasitics and stand 32 ps apart by mean once extracted (run K10).
   Balancing on routed delays is open.
