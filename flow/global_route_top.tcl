@@ -75,10 +75,8 @@ repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 # second (run K28), against +2.1 ps with this route (run K30). The
 # router learns of a change through its callbacks, so every cell whose
 # master or connections repair changed is moved once and put back.
-# The router's grid holds only the rerouted nets here, since the first
-# route was read from its segments, so these nets do not see the first
-# route's congestion, and the congestion check stays with the first
-# route (stage 6_0).
+# The router's report of this route covers only the rerouted nets, so
+# the congestion check stays with the first route (stage 6_0).
 global_route -start_incremental {*}[route_options 30 $report_dir/6_1_congestion.rpt]
 detailed_placement
 check_placement -verbose

@@ -85,6 +85,8 @@ K34   --       top    global rte   --        --       --     --        --     --
 K35   f44832f  top    global rte   -4.5      -5       +5.8   --        --     16,810       top_k28.rst
 K36   --       top    global rte   +0.1      0        +7.0   --        --     16,755       top_k28.rst
 K37   --       top    global rte   -3.3      -4       +4.4   --        --     16,818       top_k28.rst
+K38   --       top    global rte   --        --       --     --        --     --           top_k28.rst
+K38b  --       top    global rte   -21.2     -526     -3.7   --        --     16,712       top_k28.rst
 B1    8c1773c  top    testbench    --        --       --     --        --     --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --     --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --     --           function.rst
@@ -170,10 +172,10 @@ stage does not print (233 congested cells), and its DRC figure is the
 router's markers when its detailed route was stopped after 14 iterations. K27 repeated K26's global-route
 stages in a separate folder with the upper clock nets on M4 to M7 (48
 congested cells).
-K28 to K34, K36 and K37 repeated K26's repair stage from its first route in separate
+K28 to K34 and K36 to K38b repeated K26's repair stage from its first route in separate
 build folders at four threads, with the flow copies of that record, which
 are not committed; K29 and K31 read their timing with fitted layer values
-of an uncommitted script, and K34 stopped on GRT-0183. K35 is the committed
+of an uncommitted script, and K34 and K38 stopped on GRT-0183. K35 is the committed
 stage of K33 in the main build at eight threads. K28 and K29 ended their
 second full route with 45 and 49 congested cells; K30 to K35 route only
 the changed nets, and the router's report then holds only those nets, so

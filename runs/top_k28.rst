@@ -47,10 +47,8 @@ stage records every cell's master and connections before repair, starts
 the router's incremental mode before the legalisation, moves each cell
 whose master or connections changed once and back so that the router
 marks its nets, and ends the incremental route. Every other net keeps its
-first route. Because the first route is read from its segments, the
-router's grid holds only the rerouted nets, so these nets are routed
-without seeing the first route's congestion. The congestion check
-therefore stays with the first route (stage 6_0).
+first route. The router's report of that route covers only the rerouted
+nets, so the congestion check stays with the first route (stage 6_0).
 
 The estimate takes layer values fitted to an extraction.
 ``scripts/layer_rc_fit.tcl`` (``make layer-rc-fit``) reads a global route, a
@@ -98,6 +96,9 @@ K34    K33 with the first route made in the session  GRT-0183         --        
 K36    K33 with a slew margin of 10% for 25%         +0.1 (0)         +7.0      4      53.2%
 K37    K36 with power recovery and repair_design     -3.3 (2)         +4.4      1      53.4%
        again after setup repair, before hold
+K38    K34 with the lanes' and macros' nets held     GRT-0183         --        --     --
+       from repair by name
+K38b   the same, held on the nets themselves         -21.2 (80)       -3.7      21     53.1%
 =====  ============================================  ===============  ========  =====  ===========
 
 Read with the fitted values, K26's result stands at -292.4 ps on 354
@@ -111,16 +112,30 @@ the committed fit (K33, 800 endpoints before repair). Repair then added
 
 The incremental route of K33 rerouted 7,527 nets after 6,386 cells had
 changed. Its report holds only those nets (455,875 of 6,304,639 units of
-demand, no overflow among them), which is how it shows that the router's
-grid did not hold the first route.
+demand, no overflow among them). Whether the router, with the first
+route read from its segments, routed them against the first route's
+usage or against an empty grid is not shown by the report.
 
 K34 made the first route in the same session, so that the incremental
-route would see its congestion. The estimate then routes every net that
+route would certainly see its congestion. The estimate then routes every net that
 repair changes at once, and repair_design stopped as in K26:
 
 ::
 
     [ERROR GRT-0183] Net lane_xi\[349\]: heap underflow during 3D maze routing.
+
+K38 and K38b also made the first route in the session, with the 10%
+slew margin, and held every net with a pin on a lane or a macro (6,992
+nets) out of repair, so that no repair buffer would stand over a block
+while the estimate routes its net. In K38 the nets were named to the
+timing engine, which found none of those with escaped brackets, and
+repair stopped on GRT-0183 again. In K38b they were held in the database,
+and repair ran through and ended at setup -21.2 ps on 80 endpoints, hold
+-3.7 ps and 21 slew misses. Its first route, made with the fitted values,
+left 247 congested cells and read -286.4 ps before repair. Its
+incremental route rerouted 5,305 nets and its report again held only
+those nets (341,690 units of demand), so that report does not tell
+whether the router saw the first route's congestion in either case.
 
 The slew margin of 25% had been set for the kit's values, whose slews the
 extraction read up to a third higher (run K7). With the fitted values
@@ -145,10 +160,10 @@ and its detailed route started at 21:22.
 5 Open
 ======
 
-- The rerouted nets do not see the first route's congestion, so the
-  detailed route must find room for them, and their estimate is short by
-  whatever detours that costs. Neither was measured before the detailed
-  route.
+- Whether the rerouted nets see the first route's congestion when it is
+  read from its segments is not known. If they do not, the detailed route
+  must find room for them and their estimate is short by whatever detours
+  that costs.
 - The cause of GRT-0183 was not found. It stops any route of the changed
   nets while repair runs, whether started by the stage or by the estimate.
 - The top's utilization after repair, 53.2% with the 10% slew margin, is

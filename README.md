@@ -189,11 +189,12 @@ measured so far. Each figure names its run, and the run table
   the nets of more than 200 pins are left out (probe K26a). The upper
   clock nets on M4 to M7 left 48 congested cells but worse timing (run
   K27).
-- The repair stage's route of the changed nets does not see the first
-  route's congestion, because the router's grid holds only the rerouted
-  nets when the first route is read from its segments. Making the first
-  route in the same session (run K34) stops repair on GRT-0183, whose
-  cause was not found.
+- Whether the repair stage's route of the changed nets sees the first
+  route's congestion, which it reads from the segments, is not known,
+  since the router's report covers only the rerouted nets. Making the
+  first route in the same session stops repair on GRT-0183 (run K34),
+  whose cause was not found, unless the nets of the lanes and macros are
+  held out of repair (run K38b, setup -21.2 ps on the estimate).
 - The layer values come from run K15b's route on the old outline and have
   not been fitted on the outline at the targets. The top's utilization
   after repair, 53.4%, is 0.4 points over the specification's 52% plus
