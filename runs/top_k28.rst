@@ -152,10 +152,38 @@ hold repair, and the stage ended at 53.4%, above K36's 53.2%.
 4 Run K35
 =========
 
-K35 runs the committed flow from K26's first route in the main build at
-eight threads. Its stage 6_1 gave K33's figures exactly (setup -4.5 ps on
-2 endpoints, hold +5.8 ps, 4 slew misses, 7,527 nets rerouted, 53.4%),
-and its detailed route started at 21:22.
+K35 runs the committed flow of commit f44832f from K26's first route in
+the main build at eight threads. Its stage 6_1 gave K33's figures exactly
+(setup -4.5 ps on 2 endpoints, hold +5.8 ps, 4 slew misses, 7,527 nets
+rerouted, 53.4%). Its detailed route started at 21:22 and converged far
+more slowly than K26's, as the router's markers after each iteration show
+below, beside K26's (same stage inputs up to the repair) and K38b's (four
+threads for the stage, eight for the route, beside K35).
+
+=========  ========  ========  ========
+Iteration  K26       K35       K38b
+=========  ========  ========  ========
+0          75,701    95,180    91,627
+1          33,555    47,469    --
+2          30,240    43,268    --
+3          13,167    26,856    --
+4          9,565     22,894    --
+5          7,858     19,980    --
+6          6,908     18,262    --
+7          6,206     17,119    --
+=========  ========  ========  ========
+
+After iteration 7 K35 held 2,768 shorts and 2,178 end-of-line keep-out
+markers on M2 and 1,337 shorts on M6, against 793, 774 and 285 in K26 at
+iteration 8, and 97,879 um of M7 wire against 59,880 um. K35 was stopped
+at 23:29 after eight iterations, and K26's rerun of the same stage at
+21:10 after thirteen, which repeated the earlier K26 route's markers
+exactly. K38b, whose first route was made in the session, started from
+nearly as many markers as K35, so the first route's congestion seen or
+not by the rerouted nets does not explain the difference alone. The
+rerouted nets are the long, repaired ones, routed in one incremental
+pass after the first route's 30 congestion rounds had ended, which is the
+likelier cause, but it was not measured.
 
 5 Open
 ======

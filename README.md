@@ -37,9 +37,11 @@ repair stage now routes only the nets that repair changed and works on
 layer values fitted to an extraction (runs K28 to K35,
 runs/top_k28.rst, commit f44832f): on K26's first route it ends at setup
 -4.5 ps on 2 endpoints, hold +5.8 ps and 4 slew misses, at 53.4% top
-utilization. Its detailed route (run K35) was started in this
-work and has no result yet, so the outline at the targets still has no
-routed layout, no sign-off and no clock report. The latest routed
+utilization (53.2% with the 10% slew margin of run K36). Its detailed
+route (run K35) converged far more slowly than K26's, with 17,119 markers
+after eight iterations against K26's 6,206, and was stopped, so the
+outline at the targets still has no routed layout, no sign-off and no
+clock report. The latest routed
 top is still run K15b on the old outline (456.5 x 204.7 um), whose figures
 below stand: SIGNOFF FAIL with setup -35.6 ps on 25 endpoints, hold
 -9.1 ps on 43, slew on 255 pins and flat timing -216.3 ps, and its die
@@ -67,7 +69,7 @@ measured so far. Each figure names its run, and the run table
 | Insertion delay from the corner pin | at most 600 ps | lanes 544.8 to 567.2 ps, macros 539.6 to 579.0 ps, top registers 538.4 to 584.9 ps (extracted); 686.4 ps at the latest with the trunk's coupling counted twice | K15, K15b |
 | Skew across a lane and its macros | at most 100 ps | 12.4 to 25.5 ps (extracted) | K15 |
 | Skew at the output port registers (sign-off) | 44.4 ps | 24.4 ps at SS | K15 |
-| Utilization | lanes 58%, top 52%, each within one point | lane 58.0% (final); top 53.4% after the global route's repair on the new outline, 45.4% on K15b's routed top | L13, K35, K15b |
+| Utilization | lanes 58%, top 52%, each within one point | lane 58.0% (final); top 53.2% after the global route's repair on the new outline, 45.4% on K15b's routed top | L13, K36, K15b |
 | Channels between lanes | at most 12 um | 3.9 um | K17 |
 | Outline | rectangle of about 2.5:1 | 473.9 x 190.1 um, 2.49:1 (global route, not routed in detail); routed top 456.5 x 204.7 um, 2.23:1 | K35, K15b |
 | Die area | at most 90,300 um2 | 90,080 um2 (global route, not routed in detail); routed top 93,430 um2 | K35, K15b |
@@ -180,8 +182,9 @@ measured so far. Each figure names its run, and the run table
 
 - The top on the outline of the targets has not been routed in detail.
   K26's detailed route was stopped with 2,581 markers after 14
-  iterations, and the detailed route of the committed stage (run K35)
-  has no result yet, so the timing, slew, clock report and sign-off of
+  iterations, and that of the committed repair stage (run K35) with
+  17,119 after eight, nearly three times K26's at the same iteration, so
+  the timing, slew, clock report and sign-off of
   that outline are not known, and `make signoff` on the committed flow
   reaches the top's detailed route without a record of its outcome. The
   first route's congestion, 235 cells over the macros of lanes 2 and 3,
