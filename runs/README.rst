@@ -82,11 +82,11 @@ K31   --       top    global rte   -11.6     -21      +5.3   --        --     16
 K32   --       top    global rte   -21.7     -489     +4.6   --        --     16,673       top_k28.rst
 K33   --       top    global rte   -4.5      -5       +5.8   --        --     16,810       top_k28.rst
 K34   --       top    global rte   --        --       --     --        --     --           top_k28.rst
-K35   f44832f  top    global rte   -4.5      -5       +5.8   --        --     16,810       top_k28.rst
+K35   f44832f  top    detail rte   -4.5      -5       +5.8   --        17,119 16,810       top_k28.rst
 K36   --       top    global rte   +0.1      0        +7.0   --        --     16,755       top_k28.rst
 K37   --       top    global rte   -3.3      -4       +4.4   --        --     16,818       top_k28.rst
 K38   --       top    global rte   --        --       --     --        --     --           top_k28.rst
-K38b  --       top    global rte   -21.2     -526     -3.7   --        --     16,712       top_k28.rst
+K38b  --       top    detail rte   -21.2     -526     -3.7   --        42,088 16,712       top_k28.rst
 B1    8c1773c  top    testbench    --        --       --     --        --     --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --     --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --     --           function.rst
@@ -179,7 +179,9 @@ of an uncommitted script, and K34 and K38 stopped on GRT-0183. K35 is the commit
 stage of K33 in the main build at eight threads. K28 and K29 ended their
 second full route with 45 and 49 congested cells; K30 to K35 route only
 the changed nets, and the router's report then holds only those nets, so
-they have no overflow figure.
+they have no overflow figure. The DRC figures of K35 and K38b are the
+router's markers when their detailed routes were stopped, after eight and
+three iterations.
 K15c to K15e ran the sizing repair stage (6_4) on K15b's routed database
 in a separate folder at four threads; their DRC figure is the router's
 markers when the route ended or was stopped, and K15e's timing is not

@@ -164,8 +164,8 @@ threads for the stage, eight for the route, beside K35).
 Iteration  K26       K35       K38b
 =========  ========  ========  ========
 0          75,701    95,180    91,627
-1          33,555    47,469    --
-2          30,240    43,268    --
+1          33,555    47,469    44,642
+2          30,240    43,268    42,088
 3          13,167    26,856    --
 4          9,565     22,894    --
 5          7,858     19,980    --
@@ -178,8 +178,8 @@ markers on M2 and 1,337 shorts on M6, against 793, 774 and 285 in K26 at
 iteration 8, and 97,879 um of M7 wire against 59,880 um. K35 was stopped
 at 23:29 after eight iterations, and K26's rerun of the same stage at
 21:10 after thirteen, which repeated the earlier K26 route's markers
-exactly. K38b, whose first route was made in the session, started from
-nearly as many markers as K35, so the first route's congestion seen or
+exactly. K38b, whose first route was made in the session, kept close to
+K35 in its first three iterations, when it was stopped, so the first route's congestion seen or
 not by the rerouted nets does not explain the difference alone. The
 rerouted nets are the long, repaired ones, routed in one incremental
 pass after the first route's 30 congestion rounds had ended, which is the

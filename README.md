@@ -197,7 +197,8 @@ measured so far. Each figure names its run, and the run table
   since the router's report covers only the rerouted nets. Making the
   first route in the same session stops repair on GRT-0183 (run K34),
   whose cause was not found, unless the nets of the lanes and macros are
-  held out of repair (run K38b, setup -21.2 ps on the estimate).
+  held out of repair (run K38b, setup -21.2 ps on the estimate), and the
+  detailed route of that result started as slowly as K35's.
 - The layer values come from run K15b's route on the old outline and have
   not been fitted on the outline at the targets. The top's utilization
   after repair, 53.4%, is 0.4 points over the specification's 52% plus
