@@ -87,6 +87,7 @@ K36   --       top    global rte   +0.1      0        +7.0   --        --     16
 K37   --       top    global rte   -3.3      -4       +4.4   --        --     16,818       top_k28.rst
 K38   --       top    global rte   --        --       --     --        --     --           top_k28.rst
 K38b  --       top    detail rte   -21.2     -526     -3.7   --        42,088 16,712       top_k28.rst
+K39   --       top    global rte   -281.4    -48,343  -126.2 --        --     16,755       top_k28.rst
 B1    8c1773c  top    testbench    --        --       --     --        --     --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --     --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --     --           function.rst
@@ -172,10 +173,10 @@ stage does not print (233 congested cells), and its DRC figure is the
 router's markers when its detailed route was stopped after 14 iterations. K27 repeated K26's global-route
 stages in a separate folder with the upper clock nets on M4 to M7 (48
 congested cells).
-K28 to K34 and K36 to K38b repeated K26's repair stage from its first route in separate
+K28 to K34 and K36 to K39 repeated K26's repair stage from its first route in separate
 build folders at four threads, with the flow copies of that record, which
 are not committed; K29 and K31 read their timing with fitted layer values
-of an uncommitted script, and K34 and K38 stopped on GRT-0183. K35 is the committed
+of an uncommitted script, and K34, K38 and K39 stopped on GRT-0183 (K39 in its second round, whose figures are those after its full route). K35 is the committed
 stage of K33 in the main build at eight threads. K28 and K29 ended their
 second full route with 45 and 49 congested cells; K30 to K35 route only
 the changed nets, and the router's report then holds only those nets, so

@@ -99,6 +99,9 @@ K37    K36 with power recovery and repair_design     -3.3 (2)         +4.4      
 K38    K34 with the lanes' and macros' nets held     GRT-0183         --        --     --
        from repair by name
 K38b   the same, held on the nets themselves         -21.2 (80)       -3.7      21     53.1%
+K39    K36 with a full route after its repair, then  -281.4 (775)     -126.2    476    53.2%
+       a second repair round (figures after the
+       full route; the second round hit GRT-0183)
 =====  ============================================  ===============  ========  =====  ===========
 
 Read with the fitted values, K26's result stands at -292.4 ps on 354
@@ -136,6 +139,13 @@ left 247 congested cells and read -286.4 ps before repair. Its
 incremental route rerouted 5,305 nets and its report again held only
 those nets (341,690 units of demand), so that report does not tell
 whether the router saw the first route's congestion in either case.
+
+K39 tried to keep the full route's lower congestion and repair its
+result once more, routing only what the second round changed. Its full
+route after K36's repair left 53 congested cells, against 233 in K26, but
+read -281.4 ps on 775 endpoints, hold -126.2 ps and 476 slew misses with
+the fitted values, and the second repair round, with the router now
+running under it, stopped on GRT-0183 (net23375).
 
 The slew margin of 25% had been set for the kit's values, whose slews the
 extraction read up to a third higher (run K7). With the fitted values

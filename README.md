@@ -198,7 +198,9 @@ measured so far. Each figure names its run, and the run table
   first route in the same session stops repair on GRT-0183 (run K34),
   whose cause was not found, unless the nets of the lanes and macros are
   held out of repair (run K38b, setup -21.2 ps on the estimate), and the
-  detailed route of that result started as slowly as K35's.
+  detailed route of that result started as slowly as K35's. A full route
+  after repair leaves few congested cells (53 in run K39) but draws the
+  untouched nets long again (-281.4 ps on the fitted estimate).
 - The layer values come from run K15b's route on the old outline and have
   not been fitted on the outline at the targets. The top's utilization
   after repair, 53.4%, is 0.4 points over the specification's 52% plus
