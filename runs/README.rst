@@ -88,6 +88,13 @@ K37   --       top    global rte   -3.3      -4       +4.4   --        --     16
 K38   --       top    global rte   --        --       --     --        --     --           top_k28.rst
 K38b  --       top    detail rte   -21.2     -526     -3.7   --        42,088 16,712       top_k28.rst
 K39   --       top    global rte   -281.4    -48,343  -126.2 --        --     16,755       top_k28.rst
+K40   --       top    detail rte   -293.5    -57,042  -125.6 --        8,392  16,755       top_k40.rst
+K41   --       top    global rte   --        --       --     --        --     --           top_k40.rst
+K41b  --       top    global rte   -190.0    -14,843  -11.5  --        --     17,102       top_k40.rst
+K42   --       top    global rte   -245.6    -59,080  -39.7  270       13,816 16,743       top_k40.rst
+K43   --       top    global rte   -11.2     -11      -5.0   270       22,973 16,743       top_k40.rst
+K44   --       top    placement    --        --       --     --        --     --           top_k40.rst
+K45   --       top    global rte   --        --       --     5,440     --     --           top_k40.rst
 B1    8c1773c  top    testbench    --        --       --     --        --     --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --     --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --     --           function.rst
@@ -183,6 +190,17 @@ the changed nets, and the router's report then holds only those nets, so
 they have no overflow figure. The DRC figures of K35 and K38b are the
 router's markers when their detailed routes were stopped, after eight and
 three iterations.
+K40 is K26's repair stage with a full route after repair, from a working
+copy of the stage in the main build at eight threads; its row is the
+extraction of its detailed route, stopped after nine iterations with the
+router's markers shown. K41 to K45 ran in separate folders at four to
+eight threads with flow copies that are not committed. K41 stopped on
+GRT-0183; K41b is its second repair round in a session of its own. K42
+and K43 have the upper clock nets on M4 to M7, with the overflow of their
+first route; their DRC figure is the router's markers after the fifth
+iteration of a detailed route stopped there. K44 was stopped in its
+clock tree stage once its routability-driven placement had come out as
+before, and K45's first route stopped on the congestion limit.
 K15c to K15e ran the sizing repair stage (6_4) on K15b's routed database
 in a separate folder at four threads; their DRC figure is the router's
 markers when the route ended or was stopped, and K15e's timing is not

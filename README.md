@@ -40,8 +40,15 @@ runs/top_k28.rst, commit f44832f): on K26's first route it ends at setup
 utilization (53.2% with the 10% slew margin of run K36). Its detailed
 route (run K35) converged far more slowly than K26's, with 17,119 markers
 after eight iterations against K26's 6,206, and was stopped, so the
-outline at the targets still has no routed layout, no sign-off and no
-clock report. The latest routed
+outline at the targets still has no clean routed layout, no sign-off and
+no clock report. A full route after repair (run K40, runs/top_k40.rst,
+not committed) was routed in detail for nine iterations, left with 8,392
+markers and extracted: setup -293.5 ps against -281.4 ps on the fitted
+estimate, which confirms the fitted layer values on this outline, with
+its misses caused by 261 ps of spread in the solver's clock tree. Its
+markers lie where the band's horizontal wiring crosses the macros of
+lanes 2 to 4, as do the global route's congested cells.
+The latest routed
 top is still run K15b on the old outline (456.5 x 204.7 um), whose figures
 below stand: SIGNOFF FAIL with setup -35.6 ps on 25 endpoints, hold
 -9.1 ps on 43, slew on 255 pins and flat timing -216.3 ps, and its die
@@ -182,29 +189,43 @@ measured so far. Each figure names its run, and the run table
 
 - The top on the outline of the targets has not been routed in detail.
   K26's detailed route was stopped with 2,581 markers after 14
-  iterations, and that of the committed repair stage (run K35) with
-  17,119 after eight, nearly three times K26's at the same iteration, so
-  the timing, slew, clock report and sign-off of
-  that outline are not known, and `make signoff` on the committed flow
-  reaches the top's detailed route without a record of its outcome. The
-  first route's congestion, 235 cells over the macros of lanes 2 and 3,
-  comes with the clock tree: the placement routes without overflow when
-  the nets of more than 200 pins are left out (probe K26a). The upper
-  clock nets on M4 to M7 left 48 congested cells but worse timing (run
-  K27).
-- Whether the repair stage's route of the changed nets sees the first
-  route's congestion, which it reads from the segments, is not known,
-  since the router's report covers only the rerouted nets. Making the
-  first route in the same session stops repair on GRT-0183 (run K34),
-  whose cause was not found, unless the nets of the lanes and macros are
-  held out of repair (run K38b, setup -21.2 ps on the estimate), and the
-  detailed route of that result started as slowly as K35's. A full route
-  after repair leaves few congested cells (53 in run K39) but draws the
-  untouched nets long again (-281.4 ps on the fitted estimate).
-- The layer values come from run K15b's route on the old outline and have
-  not been fitted on the outline at the targets. The top's utilization
-  after repair, 53.4%, is 0.4 points over the specification's 52% plus
-  one point.
+  iterations, that of the committed repair stage (run K35) with 17,119
+  after eight, and K40's full route after repair with 8,392 after nine,
+  so the timing, slew, clock report and sign-off of that outline are not
+  known, and `make signoff` on the committed flow reaches the top's
+  detailed route without a record of its outcome. K40's markers (7,317 of
+  8,392) lie in the slab between x = 150 and 230 um, under the amplitude
+  macros of lanes 2 to 4 and their channels, where the global route's
+  congested cells also are. The macros block M1 to M4, so over them M6 is
+  the only horizontal layer (about 470 tracks over a macro's 33.6 um with
+  the reserve), and the band's horizontal buses, about 450 wires with the
+  sweep read bus's 256 a half, share it with the slab's 27 um. The slab's cell density at those spots is the
+  same as where no marker lies (63 to 75%), and routability-driven
+  placement inflated no cell (run K44). A narrower sweep read bus, which
+  the solve time allows, is the change that the evidence points to; since
+  each lane's sweep reads and clears its word in one cycle, it has not
+  been designed yet (runs/top_k40.rst, section 8).
+- The solver's gated clock `clk_sol` (4,234 registers) spreads from 556.6
+  to 817.3 ps on the routed estimate after a full route, because its upper
+  nets, kept to M6 and M7, were drawn in steps round the congested cells
+  (`clknet_1_0_0_clk_sol` 328.3 um long over a 169.3 um span), and repair
+  does not move a clock. With the upper clock nets on M4 to M7 the spread
+  halves (run K42); with the committed route of the changed nets it is
+  560.0 to 660.5 ps (run K43). The tree is balanced only on the placement
+  estimate.
+- Repair on the route of the changed nets keeps the timing, but whether
+  that route sees the first route's congestion, which it reads from the
+  segments, is not known, since the router's report covers only the
+  rerouted nets. Making the first route in the same session stops repair
+  on GRT-0183 (runs K34 and K41), whose cause was not found, unless the
+  nets of the lanes and macros are held out of repair (run K38b), and the
+  detailed route of that result started as slowly as K35's.
+- The layer values were fitted on run K15b's route on the old outline.
+  On K40's route on the outline at the targets the estimate reads the
+  worst path 12.2 ps short of the extraction, and a refit gives factors
+  within a few percent (runs/top_k40.rst, section 4), so they stand; that
+  route still had markers. The top's utilization after repair, 53.2%, is
+  0.2 points over the specification's 52% plus one point.
 - The read-bus chain's select register fans out across its half of the
   band (`u_read_bus.west_q`, worst in K26 at -138.3 ps); a copy per lane
   has not been tried.
@@ -223,15 +244,15 @@ measured so far. Each figure names its run, and the run table
   on 25 endpoints and hold -9.1 ps on 43 after the swap stage, slew on 255
   pins, flat timing -216.3 ps, die area 93,430 um2 against 90,300 um2,
   and the trunk allowance at 686.4 ps against 600 ps.
-- The routed estimate reads about 115 ps too much slack (K15: -10.6 ps
-  estimated, -125.4 ps extracted). `make correlation` traces it to 2.3
-  times the planned vias (4.2 times on V5) and 27% more capacitance on the
-  long nets, 65% of it coupling. Layer values fitted on every net of that
-  route (`make layer-rc-fit`) read it at -141.5 ps, and the top's repair
-  stage now uses them, but they have not been fitted on a route of the
-  outline at the targets. The grid's M6 pads, which the global router counts as free
-  track, are one cause and are gone from the flow; a top routed without
-  them has not been measured yet.
+- With the kit's layer values the routed estimate reads about 115 ps too
+  much slack (K15: -10.6 ps estimated, -125.4 ps extracted). `make
+  correlation` traces it to 2.3 times the planned vias (4.2 times on V5)
+  and 27% more capacitance on the long nets, 65% of it coupling. Layer
+  values fitted on every net of that route (`make layer-rc-fit`) read it
+  at -141.5 ps, and the top's repair stage uses them; on K40's route of
+  the outline at the targets they read -281.4 ps against -293.5 ps
+  extracted (run K40). The correlation of a route without markers is
+  still to be recorded.
 - Repair after routing that sizes cells and adds buffers is stage 6_4
   (`make eco-sizing-top`, runs K15c to K15e, runs/top_eco.rst), outside
   the chain. On K15b's route it reached 4 router markers on 356 routed
