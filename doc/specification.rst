@@ -307,8 +307,9 @@ clear       0      every ``clk_acc``,             128                   every wo
 idle        1      none                           until ``CTRL.EN``
 accumulate  2      every ``clk_acc``              2^K                   every sample and crossing counted
 drain       3      every ``clk_acc``              8                     last counts written
-sweep       4      ``clk_acc`` of the lane        8 x 128 and the bus   lanes in turn, four memories at one
-                   being read, ``clk_sol``        latency               word per cycle, each word cleared
+sweep       4      ``clk_acc`` of the lane        8 x 256 and the bus   lanes in turn, four memories at one
+                   being read, ``clk_sol``        latency               word every second cycle, each word
+                                                                        cleared
 solve       5      ``clk_sol``                    at most 1,500         sums, means, ensemble and steps
 apply       6      ``clk_sol``                    1, then 32 to settle  coefficients and results loaded
 ==========  =====  =============================  ====================  ====================================
@@ -319,11 +320,18 @@ window never mixes two sets of coefficients.
 
 In the sweep the read data travels to the solver on a pipelined bus of fixed
 latency along the band (``crt_read_bus``), with the lane and word of each
-cycle tagged by the sequencer. Each half of the bus is a chain that starts at
-the die's edge and passes its four lanes towards the middle. Each lane ORs its
-gated 256-bit word into the chain above its own macros, and a register at the
-end of each half feeds the solver's OR of the two. The chain's links are kept
-through synthesis, so the bus is 256 wires wide at every point of the band.
+word tagged by the sequencer. The sequencer issues a sweep word to the swept
+lane every second cycle and idle in between. The macros hold their read data
+while no read is issued, so each word stays at the macro outputs for two
+cycles, and the bus carries it in two beats of 128 bits: the two amplitude
+words in the first and the two crossing words in the second. Each half of
+the bus is a chain that starts at the die's edge and passes its four lanes
+towards the middle. Each lane ORs its gated beat into the chain above its
+own macros, and a register at the end of each half feeds the solver's OR of
+the two. The solver's registers take the amplitude beat and then the
+crossing beat, and present the whole word in the cycle after the second.
+The chain's links are kept through synthesis, so the bus is 128 wires wide
+at every point of the band, half of the 256 that a word per cycle needs.
 
 5.2 Solve time
 --------------
@@ -335,15 +343,17 @@ apply. The budget is given in the following table.
 Part    Cycles                  Basis
 ======  ======================  ===========================================
 drain   a few                   engine pipeline behind the last count
-sweep   1,024 and bus latency   8 lanes of 128 words
+sweep   2,048 and bus latency   8 lanes of 128 words, two cycles each
 solve   at most 1,500           the solver's own limit from ``solve_start``
 apply   1
-Total   about 2,550 at most     against 4,096
+Total   about 3,570 at most     against 4,096
 ======  ======================  ===========================================
 
-The solver is planned to finish well inside its own limit, which brings sweep
-and solve together to about 1,400 cycles. ``SOLVE_CYCLES`` shows the figure of
-every window.
+The sweep at one word every second cycle costs 1,024 cycles more than one
+word per cycle would, and the total stays inside the limit. The solver is
+planned to finish well inside its own limit, which brings sweep and solve
+together to about 2,300 cycles. ``SOLVE_CYCLES`` shows the figure of every
+window.
 
 5.3 Solver
 ----------
@@ -624,7 +634,7 @@ output and ``prv`` banks, tap and regional gate sit in the slab above the
 lane. The sequencer and the solver spread over lanes 2 to 5, the AHB slave
 sits at the east end and the clock and scan muxes at the west end.
 
-About 800 bits run along the band at its middle: the exchange, the 256-bit
+About 670 bits run along the band at its middle: the exchange, the 128-bit
 sweep read bus, the previous-lane wraps and the coefficients. The slab
 carries about 500 horizontal tracks on M4 and, with the grid's M6 straps,
 about 320 on M6 in its 24 um, with M2 mostly taken by the cells. M6 over

@@ -34,7 +34,10 @@ module crt_sequencer (
   localparam int LANE_RESET_CYCLES = 8;
   localparam int CLEAR_WORDS       = 128;
   localparam int DRAIN_CYCLES      = 8;
-  localparam int SWEEP_WORDS       = 8 * 128;
+
+  // The sweep issues a word every second cycle, because the read bus
+  // carries each word in two beats of 128 bits.
+  localparam int SWEEP_CYCLES      = 8 * 128 * 2;
 
   // New coefficients need about 20 cycles to reach the binning stage
   // through the lanes and their neighbours' windows, so the next window
@@ -53,7 +56,7 @@ module crt_sequencer (
   localparam logic [30:0] LANE_RESET_LAST = 31'(LANE_RESET_CYCLES - 1);
   localparam logic [30:0] CLEAR_LAST      = 31'(CLEAR_WORDS + FLUSH_CYCLES - 1);
   localparam logic [30:0] DRAIN_LAST      = 31'(DRAIN_CYCLES - 1);
-  localparam logic [30:0] SWEEP_LAST      = 31'(SWEEP_WORDS + FLUSH_CYCLES - 1);
+  localparam logic [30:0] SWEEP_LAST      = 31'(SWEEP_CYCLES + FLUSH_CYCLES - 1);
   localparam logic [30:0] SETTLE_LAST     = 31'(SETTLE_CYCLES - 1);
 
   // ------------------------------------------------------------------
@@ -146,6 +149,7 @@ module crt_sequencer (
   logic           clear_issue;
   logic           sweep_issue;
   logic [3:0]     sweep_index;
+  logic [7:0]     lane_cycle;
   logic [6:0]     word_next;
   logic [8*2-1:0] hist_mode_next;
   logic [7:0]     acc_gate_next;
@@ -154,10 +158,11 @@ module crt_sequencer (
   logic           run_next;
 
   // sweep_index is the swept lane, and 8 during the final flush
-  assign word_next   = count_next[6:0];
-  assign sweep_index = count_next[10:7];
+  assign sweep_index = count_next[11:8];
+  assign lane_cycle  = count_next[7:0];
+  assign word_next   = (state_next == SWEEP) ? count_next[7:1] : count_next[6:0];
   assign clear_issue = (state_next == CLEAR) && (count_next < 31'(CLEAR_WORDS));
-  assign sweep_issue = (state_next == SWEEP) && (count_next < 31'(SWEEP_WORDS));
+  assign sweep_issue = (state_next == SWEEP) && (count_next < 31'(SWEEP_CYCLES)) && !count_next[0];
 
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
@@ -178,8 +183,8 @@ module crt_sequencer (
           acc_gate_next[lane] = 1'b0;
         SWEEP:
           acc_gate_next[lane] = (sweep_index == 4'(lane))
-                             || ((sweep_index == 4'(lane + 1)) && (word_next < 7'(FLUSH_CYCLES)))
-                             || ((sweep_index + 4'd1 == 4'(lane)) && (word_next >= 7'(128 - LEAD_CYCLES)));
+                             || ((sweep_index == 4'(lane + 1)) && (lane_cycle < 8'(FLUSH_CYCLES)))
+                             || ((sweep_index + 4'd1 == 4'(lane)) && (lane_cycle >= 8'(256 - LEAD_CYCLES)));
         default:
           acc_gate_next[lane] = 1'b1;
       endcase

@@ -54,7 +54,7 @@ below stand: SIGNOFF FAIL with setup -35.6 ps on 25 endpoints, hold
 -9.1 ps on 43, slew on 255 pins and flat timing -216.3 ps, and its die
 area of 93,430 um2 misses the limit. The clock report counts the trunk's
 coupling twice, and K15b's latest sink moves to 686.4 ps with it.
-The RTL was frozen at commit 8c1773c and changed since for six reasons
+The RTL was frozen at commit 8c1773c and changed since for seven reasons
 from the sign-off and the routing trials (section Freeze). All open items stand
 in `signoff/pending` with their figures.
 
@@ -66,7 +66,7 @@ measured so far. Each figure names its run, and the run table
 |---|---|---|---|
 | Corrected samples per cycle | 16 | 16 | B1, L3 |
 | Latency, converter to down-converter | at most 20 cycles, equal on all lanes | 17 cycles, spread 0 | B1, L3 |
-| Solve time, end of accumulation to apply | at most 4,096 cycles | 1,278 cycles | B1, L3 |
+| Solve time, end of accumulation to apply | at most 4,096 cycles | 2,302 cycles | B2 |
 | Uncounted samples and crossings | 0 | 0 | B1, L3 |
 | Lane size (Farrow window T = 6) | about 24,000 cells | 23,880 cells synthesized | T1 |
 | Top size | at most 93,200 cells planned | 45,257 logic cells (size check passes on K15b's netlist) | K15b |
@@ -290,6 +290,7 @@ changes since the freeze are listed below.
 | `rst_top_n` has two copies on the same stage, `rst_regs_n` for `crt_calib_regs` and `rst_solver_n` for the solver and its read bus, and each lane's registers in `crt_calib_regs` have their own copy of the registered lane match and field index | setup of run K10: 858 endpoints missed, about 350 of them behind the single reset register and about 290 behind the one address register whose decode spans the band (-198.5 ps) |
 | the sequencer drives each lane's `hist_addr` from a register copy of its own (eight copies of the sweep word address), kept apart in synthesis | flat timing of run K15: one register drove `hist_addr` to all eight lanes, and the routed net of bit 6, 290 um from one buffer to six lane pins, reached lane 0 at 1.7 ns of slew (-216.6 ps) |
 | each half of the sweep read bus is a chain through its four lanes, from the die's edge towards the solver, with the links kept through synthesis | global route of run K23 on the outline at the targets: the OR tree of each half stood at the half's middle and drew the 256 read-data bits of every lane to it (12,114 overflows after two rounds, 4,129 with the chain) |
+| the sweep issues a word every second cycle, and the read bus carries it in two beats of 128 bits (amplitude words, then crossing words), so each half of the bus is 128 wires wide; the solve time grows from 1,278 to 2,302 cycles of the 4,096 allowed | detailed route of run K40 on the outline at the targets: 7,317 of its 8,392 markers lay where the band's horizontal buses, about 450 wires with the read bus's 256 a half, cross the macros of lanes 2 to 4 on the about 470 M6 tracks above them |
 
 `scripts/equiv_change.sh FILE COMMIT` proves one module equivalent to its
 version at a commit with Yosys (`equiv_make`, `equiv_simple` and
@@ -300,10 +301,13 @@ points), and leaves 35 points unproven with the planted fault
 were not proved this way, since the script takes one module without its
 submodules; the testbench covers them.
 
-The read-bus chain is proved equivalent to the tree of commit 00b9135
-(1,372 of 1,372 points), and the planted fault
-`tests/faults/read_chain_lane.patch`, which joins lane 5's word in lane
-4's link, leaves 256 points unproven.
+The 256-bit read-bus chain of commit 70bdf9b was proved equivalent to the
+tree of commit 00b9135 (1,372 of 1,372 points). The two-beat bus that
+replaced it changes the bus's timing, so it has no such proof; the
+testbench's window sums cover it, and with the planted fault
+`tests/faults/read_chain_lane.patch`, which joins lane 5's beat in lane
+4's link, the registers run fails (`window 1 lane 4: ACOUNT 0, expected
+128`).
 
 The packed arrays were proved equivalent to the frozen modules with Yosys
 (`equiv_make`, `equiv_simple`, `equiv_induct`) in a scratch run for review
