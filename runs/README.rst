@@ -103,6 +103,9 @@ M3    9048b40  top    mutants      --        --       --     --        --     --
 X1    42d4d19  top    xcheck       --        --       --     --        --     --           function.rst
 M4    7721f4d  top    mutants      --        --       --     --        --     --           function.rst
 X2    7721f4d  top    xcheck       --        --       --     --        --     --           function.rst
+B2    54082e4  top    testbench    --        --       --     --        --     --           function.rst
+C2    54082e4  top    coverage     --        --       --     --        --     --           function.rst
+M5    54082e4  top    mutants      --        --       --     --        --     --           function.rst
 ====  =======  =====  ===========  ========  =======  =====  ========  =====  ===========  ==================
 
 P1, P4, L1 and L2 ran on RTL, flow scripts or settings that were not yet

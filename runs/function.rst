@@ -27,6 +27,11 @@ uncounted_events          0      0
 The lane's configuration runs the same bench through ``u_lane_0`` to
 ``u_lane_7`` and passes too.
 
+Run B2 repeats the bench on commit 54082e4, which sweeps a word every
+second cycle over the two-beat read bus. Every run passes (17 of 17 items,
+32 s), and ``solve_cycles`` rises to 2,302. The other figures are those of
+the table.
+
 1.1 Runs
 --------
 
@@ -339,6 +344,23 @@ Item   Survivor                                          Finding
                                                          now writes each lane register's aliases and
                                                          every global register with a value that no
                                                          lane holds, and passes on the mutated RTL
+=====  ================================================  ============================================
+
+After the two-beat read bus (commit 54082e4) the draw changed again. Run M5
+(``signoff run signoff/craterellus.toml --only
+lock,design,bench,coverage,mutants -j 8``, 240 s for the mutants) caught 27
+of 30 and 18 of 20, with 98.4% of lines and 97.5% of branches (run C2).
+Survivors 7, 27, 95 and 99 are items 7, 28, 97 and 102 above. One is new:
+
+=====  ================================================  ============================================
+Item   Survivor                                          Finding
+=====  ================================================  ============================================
+18     lane 3's amplitude select stuck at 0 in bit 94    bit 30 of the low bin of ``am1``'s word is
+       of the west chain                                 set only by 2^30 hits on one bin, which
+                                                         takes a window of K = 30 or more (about
+                                                         10^9 cycles); the bench's runs take 40 s in
+                                                         all and may not reach inside the design, so
+                                                         no test reaches it, and it stays a survivor
 =====  ================================================  ============================================
 
 4 Four-state reset check
