@@ -613,3 +613,67 @@ table.
      - --
      - --
      - --
+
+Review of the two-beat read bus
+===============================
+
+The sweep read bus was narrowed from 256 to 128 bits a half, with a sweep
+word every second cycle carried in two beats (sections 5.1 and 5.2 of the
+design specification). The change was reviewed against the requirements
+and the documents alone, and the findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 10 36 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R9-1
+     - Crossing word 5 is read at the edge that ends cycle c, its sweep
+       clear writes 0 to it at the edge that ends c + 1, and the crossing
+       beat is taken in c + 2 from an output that no read refreshed. No
+       document stated that the macro's read data holds while ``ren`` is
+       low or across a write, and the rule that ``rdata`` is used only in
+       the cycle after a read forbade it. If the output followed the
+       array, every crossing beat would read 0 and no lane would qualify.
+     - serious
+     - Section 4.1 states the hold of the project's model and that the
+       kit's Liberty has no arc from ``wclk`` to ``rdata``, section 4.4
+       allows the two cycles after a read, and the integration notes list
+       the hold as an assumption about the macro, since the kit's own
+       model, with other ports, sets the output to X at an edge without a
+       read.
+     - bench run B2 (crossing sums of every window, each crossing word
+       cleared between its beats); planted fault
+       ``sweep_back_to_back``, which issues a word in every cycle, fails
+       the registers run
+   * - R9-2
+     - The documents gave the sweep as "8 x 256 and the bus latency"
+       without the 16-cycle flush, the bus latency in cycles or the gate
+       window, which opens lane l + 1's gate 4 cycles before its slot and
+       closes lane l's 16 cycles after its own, so two ``clk_acc``
+       branches are on for 20 cycles at each change of lane.
+     - minor
+     - Section 5.1 gives each lane's slot, its gate window from
+       S(l) - 4 to S(l) + 271, the cycles from issue to the solver, the
+       flush and the 2,064 cycles of the sweep phase, and section 5.2 the
+       budget with the flush.
+     - bench run B2 (STATUS.PHASE, SOLVE_CYCLES 2,302)
+   * - R9-3
+     - No fault found in the word's path from the sequencer to the macro
+       and the two beats, reads against the clears of neighbouring words,
+       the crossing memories' words 64 to 127, the lane boundaries, the
+       drain, the flush, the solve-time budget (at most 3,573 of 4,096
+       cycles) or the band's wire count (about 322 against 470 M6 tracks
+       over the macros of lanes 2 to 4). The macro's real behaviour on a
+       held read, the chain's timing with a select in each link and the
+       routed result could not be judged from the documents. Sweeping
+       words 64 to 127 at one per cycle, which need no crossing beat,
+       would save 512 cycles; it was not taken, since the budget holds.
+     - --
+     - --
+     - --

@@ -202,6 +202,15 @@ the specification's, because the power and drop runs read a copy of the macro
 Liberty without its power tables and add those figures per instance. The kit
 has one set of extraction rules, so every corner reads the same SPEF.
 
+The sweep takes each histogram word from the macro outputs in the two
+cycles after its read, while no read of that memory is issued and the
+word itself is cleared. This relies on the macro's read data holding while
+``ren`` is low and across a write, which the project's model does and the
+kit's Liberty allows (no arc from ``wclk`` to ``rdata``). The kit's own
+Verilog model has other ports and sets the output to X at a clock edge
+without a read, so the hold must be confirmed for the macro that the chip
+uses.
+
 8 Deliverables
 ==============
 

@@ -207,7 +207,14 @@ is high, and taps the read data for the solver.
 
 The kit's behavioural model of these macros has the wrong port names, so the
 project uses its own model with the pin names of the LEF. That model starts as
-X and returns X when one address is read and written at the same edge.
+X and returns X when one address is read and written at the same edge. Its
+``rdata`` changes only at an ``rclk`` edge with ``ren`` high, and a write,
+to the held word or any other, leaves it unchanged, as is usual for a
+two-port register file. The kit's Liberty has no arc from ``wclk`` to
+``rdata``. The sweep relies on this hold (section 5.1). The kit's own model,
+with its single clock, sets the output to X at an edge without a read, so
+the hold is the project's assumption about the macro, and the integration
+notes list it.
 
 4.2 Read-modify-write engine
 ----------------------------
@@ -275,6 +282,8 @@ same edge returns X. The following rules keep X and stale counts out of every
 window.
 
 * The engine never uses ``rdata`` from a cycle that did not follow a read.
+  The sweep's read bus takes a word in the two cycles after its read, with
+  no read of that memory in between.
 * No read relies on the macro at the distance where it meets a write, since
   forwarding covers distance 3.
 * A clear pass runs after every release of ``rst_n``, before the first window.
@@ -307,8 +316,8 @@ clear       0      every ``clk_acc``,             128                   every wo
 idle        1      none                           until ``CTRL.EN``
 accumulate  2      every ``clk_acc``              2^K                   every sample and crossing counted
 drain       3      every ``clk_acc``              8                     last counts written
-sweep       4      ``clk_acc`` of the lane        8 x 256 and the bus   lanes in turn, four memories at one
-                   being read, ``clk_sol``        latency               word every second cycle, each word
+sweep       4      ``clk_acc`` of the lane        8 x 256 and a flush   lanes in turn, four memories at one
+                   being read, ``clk_sol``        of 16                 word every second cycle, each word
                                                                         cleared
 solve       5      ``clk_sol``                    at most 1,500         sums, means, ensemble and steps
 apply       6      ``clk_sol``                    1, then 32 to settle  coefficients and results loaded
@@ -333,6 +342,18 @@ crossing beat, and present the whole word in the cycle after the second.
 The chain's links are kept through synthesis, so the bus is 128 wires wide
 at every point of the band, half of the 256 that a word per cycle needs.
 
+Lane l's slot in the sweep is the 256 cycles from S(l) = 256 l, counted
+from the first sweep cycle, and its words are issued in the even cycles of
+the slot. Its regional gate is enabled from S(l) - 4 to S(l) + 271, so two
+``clk_acc`` branches are on for 20 cycles around each change of lane. The
+last clear of the slot has landed and the engine is idle well before the
+gate closes. A word issued in cycle s reaches the macro outputs in cycle
+s + 3, its beats are registered at the ends of the two halves in s + 4
+and s + 5, and the solver's registers present it with its valid in s + 6.
+The 16 cycles of flush after the last slot let the last word reach the
+solver's sums before ``solve_start``, and STATUS.PHASE shows the sweep for
+2,064 cycles.
+
 5.2 Solve time
 --------------
 
@@ -343,7 +364,8 @@ apply. The budget is given in the following table.
 Part    Cycles                  Basis
 ======  ======================  ===========================================
 drain   a few                   engine pipeline behind the last count
-sweep   2,048 and bus latency   8 lanes of 128 words, two cycles each
+sweep   2,064                   8 lanes of 128 words, two cycles each,
+                                and 16 of flush
 solve   at most 1,500           the solver's own limit from ``solve_start``
 apply   1
 Total   about 3,570 at most     against 4,096
