@@ -32,6 +32,17 @@ second cycle over the two-beat read bus. Every run passes (17 of 17 items,
 32 s), and ``solve_cycles`` rises to 2,302. The other figures are those of
 the table.
 
+The bench was run on two copies of that RTL with a planted fault from
+``tests/faults/``. Both fail the registers run, which is the first to read
+window sums::
+
+    read_chain_lane      BENCH FAIL: window 1 lane 4: ACOUNT 0, expected 128
+    sweep_back_to_back   BENCH FAIL: window 1 lane 0: ACOUNT 3982734322, expected 128
+
+``read_chain_lane`` leaves lane 4's beat off the bus, and
+``sweep_back_to_back`` issues a sweep word in every cycle, so that the
+crossing beat meets the next word's read.
+
 1.1 Runs
 --------
 
