@@ -690,9 +690,13 @@ Repair after the first global route works on an estimate whose layer
 values are fitted to an extraction of a routed top: each layer's
 capacitance is 0.90 to 1.38 times the kit's value and the via resistance
 1.19 times, which reads the first route 114 ps slower than the kit's
-values do. Only the nets that repair and legalisation change are then
-routed again, and every other net keeps its first route, since a full
-route after repair drew untouched nets along new and longer paths.
+values do. Every net is then routed again on the legal placement. With
+the 256-bit read bus that full route drew untouched nets and the
+solver's clock round the congested cells over the macros, and the route
+of only the changed nets kept the timing but left the detailed route
+converging slowly. The two-beat bus leaves the band without congestion,
+so the full route keeps the timing within a few tens of picoseconds and
+its detailed route converges.
 
 8.3 Lane pin plan
 -----------------

@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # global_route_top.tcl
-# Repair of the top on its global route, and its changed nets routed
+# Repair of the top on its global route, and every net routed again
 # ------------------------------------------------------------------
 
 source flow/common.tcl
@@ -44,56 +44,27 @@ set cap_margin   10
 # between. With the incremental global route running under it, the maze
 # route of a buffered lane_xi net over a lane stopped on GRT-0183 (heap
 # underflow) before any buffer had been legalised (run K26).
-proc connections {} {
-  set result [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set pins [list [[$inst getMaster] getName]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL"} {
-        lappend pins [[$iterm getMTerm] getName] [$net getName]
-      }
-    }
-    dict set result [$inst getName] $pins
-  }
-  return $result
-}
-
-set before [connections]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 
 # ==================================================================
-# Route of the changed nets
+# Route of every net on the legal placement
 # ==================================================================
 
-# Only the nets that repair and legalisation changed are routed again,
-# on the legal placement, and every other net keeps the first route.
-# A full route from scratch after repair drew other nets long instead:
-# -138.3 ps after the first repair round (run K26) and -270.3 ps after a
-# second (run K28), against +2.1 ps with this route (run K30). The
-# router learns of a change through its callbacks, so every cell whose
-# master or connections repair changed is moved once and put back.
-# The router's report of this route covers only the rerouted nets, so
-# the congestion check stays with the first route (stage 6_0).
-global_route -start_incremental {*}[route_options 30 $report_dir/6_1_congestion.rpt]
+# Every net is routed again from scratch on the legal placement. With
+# the two-beat read bus the band has room, and a full route after repair
+# leaves no congested cell and -22.8 ps on the fitted estimate, which the
+# repair after routing takes up (run K47). Its detailed route converged
+# as fast as that of the old outline (3,166 markers after six
+# iterations), where the route of only the changed nets had 14,829 at
+# the same point (run K46) and had converged as slowly before (run K35).
 detailed_placement
 check_placement -verbose
-
-set touched 0
-dict for {name pins} [connections] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-  set inst [[ord::get_db_block] findInst $name]
-  if {[$inst isFixed]} continue
-  lassign [$inst getLocation] x y
-  $inst setLocation [expr {$x + 54}] $y
-  $inst setLocation $x $y
-  incr touched
-}
-puts "changed nets: $touched cells with a new master or new connections"
-
-global_route -end_incremental -verbose {*}[route_options 30 $report_dir/6_1_congestion.rpt]
+global_connect
+file delete $report_dir/6_1_congestion.rpt
+global_route {*}[route_options 30 $report_dir/6_1_congestion.rpt]
+check_congestion $report_dir/6_1_congestion.rpt $congested_limit
 global_connect
 write_global_route_segments $build_dir/6_1_routed.segments
 straighten_trunk_segments $build_dir/6_1_routed.segments $build_dir/6_1_global_route.segments
