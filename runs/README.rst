@@ -95,6 +95,9 @@ K42   --       top    global rte   -245.6    -59,080  -39.7  270       13,816 16
 K43   --       top    global rte   -11.2     -11      -5.0   270       22,973 16,743       top_k40.rst
 K44   --       top    placement    --        --       --     --        --     --           top_k40.rst
 K45   --       top    global rte   --        --       --     5,440     --     --           top_k40.rst
+K46   b251d94  top    global rte   -3.4      -3       +7.5   0         14,829 16,408       top_k46.rst
+K47   --       top    global rte   -22.8     -222     +7.1   0         35     16,408       top_k46.rst
+K48   --       top    detail rte   --        --       --     --        18     16,408       top_k46.rst
 B1    8c1773c  top    testbench    --        --       --     --        --     --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --     --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --     --           function.rst
@@ -204,6 +207,15 @@ first route; their DRC figure is the router's markers after the fifth
 iteration of a detailed route stopped there. K44 was stopped in its
 clock tree stage once its routability-driven placement had come out as
 before, and K45's first route stopped on the congestion limit.
+K46 is the committed flow of commit b251d94 from synthesis in the main
+build at eight threads, with the two-beat read bus; its overflow is that
+of its first route, and its DRC figure the router's markers after the
+sixth iteration of its detailed route, stopped there. K47 is K46's first
+route through the repair stage with a full route after repair (the stage
+as committed in 1ff295b) in a separate folder at six threads, and K48 its
+detailed route with a spacing rule on the trunk nets at eight threads; their
+DRC figures are the router's markers when this table was last updated,
+with the routes still running.
 K15c to K15e ran the sizing repair stage (6_4) on K15b's routed database
 in a separate folder at four threads; their DRC figure is the router's
 markers when the route ended or was stopped, and K15e's timing is not

@@ -29,25 +29,20 @@ L8.
 The **top level is not signed off**. Its flow builds the outline that the
 utilization targets and the die-area limit give, 473.9 x 190.1 um (90,080
 um2, 2.49:1), with rows between the macro pairs, the lanes' grid of M5 and
-M6 straps and repeaters on long nets. Run K26 (runs/top_k26.rst, commit
-53788df) took that outline through the global route with repair for the
-first time, but its full route after repair left setup at -138.3 ps, and
-its detailed route was stopped at 2,581 markers after 14 iterations. The
-repair stage now routes only the nets that repair changed and works on
-layer values fitted to an extraction (runs K28 to K35,
-runs/top_k28.rst, commit f44832f): on K26's first route it ends at setup
--4.5 ps on 2 endpoints, hold +5.8 ps and 4 slew misses, at 53.4% top
-utilization (53.2% with the 10% slew margin of run K36). Its detailed
-route (run K35) converged far more slowly than K26's, with 17,119 markers
-after eight iterations against K26's 6,206, and was stopped, so the
-outline at the targets still has no clean routed layout, no sign-off and
-no clock report. A full route after repair (run K40, runs/top_k40.rst,
-not committed) was routed in detail for nine iterations, left with 8,392
-markers and extracted: setup -293.5 ps against -281.4 ps on the fitted
-estimate, which confirms the fitted layer values on this outline, with
-its misses caused by 261 ps of spread in the solver's clock tree. Its
-markers lie where the band's horizontal wiring crosses the macros of
-lanes 2 to 4, as do the global route's congested cells.
+M6 straps and repeaters on long nets. With the 256-bit sweep read bus that
+outline's global route left up to 235 congested cells over the macros of
+lanes 2 to 4, and no detailed route converged (runs K26 to K45). Since
+commit 54082e4 the sweep issues a word every second cycle and the read bus
+carries it in two beats of 128 bits (solve time 2,302 of 4,096 cycles).
+The first route then ends with no overflow and no congested cell in under
+7 minutes (run K46), and the repair stage, again followed by a full route
+of every net (commit 1ff295b), ends at setup -22.8 ps on 30 endpoints,
+hold +7.1 ps, 26 slew misses and 52.6% top utilization on the fitted
+estimate (run K47, runs/top_k46.rst). K47's detailed route fell to
+35 markers after 46 iterations and K48's, with a spacing rule on the
+clock trunk, to 18 after 39, when the session's end stopped both
+(7 h 26 min and 5 h 29 min of detailed route), so the outline at the targets still has no routed
+layout, no extraction, no clock report and no sign-off.
 The latest routed
 top is still run K15b on the old outline (456.5 x 204.7 um), whose figures
 below stand: SIGNOFF FAIL with setup -35.6 ps on 25 endpoints, hold
@@ -76,10 +71,10 @@ measured so far. Each figure names its run, and the run table
 | Insertion delay from the corner pin | at most 600 ps | lanes 544.8 to 567.2 ps, macros 539.6 to 579.0 ps, top registers 538.4 to 584.9 ps (extracted); 686.4 ps at the latest with the trunk's coupling counted twice | K15, K15b |
 | Skew across a lane and its macros | at most 100 ps | 12.4 to 25.5 ps (extracted) | K15 |
 | Skew at the output port registers (sign-off) | 44.4 ps | 24.4 ps at SS | K15 |
-| Utilization | lanes 58%, top 52%, each within one point | lane 58.0% (final); top 53.2% after the global route's repair on the new outline, 45.4% on K15b's routed top | L13, K36, K15b |
+| Utilization | lanes 58%, top 52%, each within one point | lane 58.0% (final); top 52.6% after the global route's repair on the new outline, 45.4% on K15b's routed top | L13, K47, K15b |
 | Channels between lanes | at most 12 um | 3.9 um | K17 |
-| Outline | rectangle of about 2.5:1 | 473.9 x 190.1 um, 2.49:1 (global route, not routed in detail); routed top 456.5 x 204.7 um, 2.23:1 | K35, K15b |
-| Die area | at most 90,300 um2 | 90,080 um2 (global route, not routed in detail); routed top 93,430 um2 | K35, K15b |
+| Outline | rectangle of about 2.5:1 | 473.9 x 190.1 um, 2.49:1 (global route, not routed in detail); routed top 456.5 x 204.7 um, 2.23:1 | K47, K15b |
+| Die area | at most 90,300 um2 | 90,080 um2 (global route, not routed in detail); routed top 93,430 um2 | K47, K15b |
 | SLVT share | at most 28% of cells | lane 2.7%, top 1.7% | L13, K15 |
 | Routing layers | lanes M1 to M6, top to M7 | lane within M6, top within M7 | L3, K15 |
 | Static IR drop | 1.0% lane, 2.0% top | lane 0.40% VDD, 0.34% VSS; top 0.73% VDD, 0.80% VSS | L13, K15 |
@@ -185,61 +180,60 @@ measured so far. Each figure names its run, and the run table
   K26's first route the stage ends at setup -4.5 ps, hold +5.8 ps and 4
   slew misses, against -138.3 ps, -13.0 ps and 156 with the full route.
 
+- The sweep read bus in two beats of 128 bits a half, with its review
+  (R9) and two planted faults that the bench catches; the first route of
+  the outline at the targets then ends with no overflow and no congested
+  cell, and the repair stage routes every net again after repair (runs
+  K46 and K47).
+
 ### Open
 
-- The top on the outline of the targets has not been routed in detail.
-  K26's detailed route was stopped with 2,581 markers after 14
-  iterations, that of the committed repair stage (run K35) with 17,119
-  after eight, and K40's full route after repair with 8,392 after nine,
-  so the timing, slew, clock report and sign-off of that outline are not
-  known, and `make signoff` on the committed flow reaches the top's
-  detailed route without a record of its outcome. K40's markers (7,317 of
-  8,392) lie in the slab between x = 150 and 230 um, under the amplitude
-  macros of lanes 2 to 4 and their channels, where the global route's
-  congested cells also are. The macros block M1 to M4, so over them M6 is
-  the only horizontal layer (about 470 tracks over a macro's 33.6 um with
-  the reserve), and the band's horizontal buses, about 450 wires with the
-  sweep read bus's 256 a half, share it with the slab's 27 um. The slab's cell density at those spots is the
-  same as where no marker lies (63 to 75%), and routability-driven
-  placement inflated no cell (run K44). A narrower sweep read bus, which
-  the solve time allows, is the change that the evidence points to; since
-  each lane's sweep reads and clears its word in one cycle, it has not
-  been designed yet (runs/top_k40.rst, section 8).
-- The solver's gated clock `clk_sol` (4,234 registers) spreads from 556.6
-  to 817.3 ps on the routed estimate after a full route, because its upper
-  nets, kept to M6 and M7, were drawn in steps round the congested cells
-  (`clknet_1_0_0_clk_sol` 328.3 um long over a 169.3 um span), and repair
-  does not move a clock. With the upper clock nets on M4 to M7 the spread
-  halves (run K42); with the committed route of the changed nets it is
-  560.0 to 660.5 ps (run K43). The tree is balanced only on the placement
-  estimate.
-- Repair on the route of the changed nets keeps the timing, but whether
-  that route sees the first route's congestion, which it reads from the
-  segments, is not known, since the router's report covers only the
-  rerouted nets. Making the first route in the same session stops repair
-  on GRT-0183 (runs K34 and K41), whose cause was not found, unless the
-  nets of the lanes and macros are held out of repair (run K38b), and the
-  detailed route of that result started as slowly as K35's.
+- The top on the outline of the targets has not been routed in detail to
+  the end. With the two-beat read bus, K47's full route after repair
+  converged like the route of the old outline in its first iterations
+  (3,166 markers after six against K15b's 1,756), but its later
+  iterations took up to 56 minutes each, with one region holding a
+  worker for most of each, and it stood at 35 markers after 46
+  iterations (7 h 26 min) when the session's end stopped it; K48, the
+  same route with a spacing rule on the clock trunk, stood at 18 after
+  39 (runs/top_k46.rst). Neither saved a database. Its remaining markers are spread over
+  M2 to M6 (shorts, end-of-line keep-out and spacing), and where they
+  lie was not mapped, since the router writes its report only at the
+  end. The timing, slew, clock report and sign-off of the outline are
+  therefore not known. The route of only the changed nets (run K46)
+  converged as slowly as with the 256-bit bus (14,829 markers after six
+  iterations) and is no longer used.
+- The solver's gated clock `clk_sol` is balanced on the placement
+  estimate only. On K47's routed estimate it spans 566.8 to 602.4 ps, so
+  its latest sinks stand at the 600 ps insertion limit before extraction
+  (a probe session that is not committed). With the 256-bit bus the full
+  route had drawn its upper nets round the congestion and spread it from
+  556.6 to 817.3 ps (run K40).
 - The layer values were fitted on run K15b's route on the old outline.
   On K40's route on the outline at the targets the estimate reads the
   worst path 12.2 ps short of the extraction, and a refit gives factors
   within a few percent (runs/top_k40.rst, section 4), so they stand; that
   route still had markers. The top's utilization after repair, 53.2%, is
   0.2 points over the specification's 52% plus one point.
-- The read-bus chain's select register fans out across its half of the
-  band (`u_read_bus.west_q`, worst in K26 at -138.3 ps); a copy per lane
-  has not been tried.
+- Each lane's beat select in the read bus (`u_read_bus.select_amplitude`
+  and `select_crossing`) drives that lane's 128 links from one register,
+  which placement puts near the solver; K46's worst path reaches lane 1's
+  links through four buffers and an inverter of fanout 43 (-3.4 ps on the
+  estimate). A register copy at each lane has not been tried.
 - The trunk and the H-tree route at the plain rule, since the global
   route could not keep the wide, spaced rule over the macros (review R6-1
-  and R7-2, open). Now that the flow draws their routes and guides itself,
-  the rule could be given to the detailed route alone; that has not been
-  tried.
+  and R7-2, open). The flow draws their global routes and guides itself,
+  so a spacing rule of 96 nm on M6 and M7 was given to the detailed route
+  alone in run K48, on K47's global route; that route had not ended when
+  this record was made.
 - The top's M6 wires over a lane couple into the lane's own nets, which
   neither the lane's sign-off nor the top's timing by the lane's Liberty
   views sees; the flat timing would need an extraction of the merged
   layout (review R8-1, open).
 - The global route may end with up to 300 congested cells, a limit that
-  does not bound what the detailed route can clear (review R8-4).
+  does not bound what the detailed route can clear (review R8-4). With
+  the two-beat bus the first route and K47's route after repair end with
+  none.
 - Until then the routed top is run K15b on the old outline: setup -35.6 ps
   on 25 endpoints and hold -9.1 ps on 43 after the swap stage, slew on 255
   pins, flat timing -216.3 ps, die area 93,430 um2 against 90,300 um2,
