@@ -336,7 +336,7 @@ $(TOP)/6_1_global_route.odb: $(TOP)/stamps/6_1_global_route $(TOP)/6_0_global_ro
 	$(call openroad_stage,top,flow/global_route_top.tcl,$(TOP)/logs/6_1_global_route.log)
 
 $(TOP)/6_2_detail_route.odb: $(TOP)/stamps/6_2_detail_route $(TOP)/6_1_global_route.odb
-	$(call openroad_stage,top,flow/detail_route.tcl,$(TOP)/logs/6_2_detail_route.log)
+	$(call openroad_stage,top,flow/detail_route_top.tcl,$(TOP)/logs/6_2_detail_route.log)
 
 $(TOP)/6_3_eco.odb: $(TOP)/stamps/6_3_eco $(TOP)/6_2_detail_route.odb
 	$(call openroad_stage,top,flow/eco_top.tcl,$(TOP)/logs/6_3_eco.log)
@@ -358,7 +358,7 @@ $(TOP)/stamps/6_1_global_route: $(TOP)/stamps/6_0_global_route FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/global_route_top.tcl flow/global_route_common.tcl flow/trunk_route.tcl flow/top_layer_rc.tcl $(TOP_TREE))
 
 $(TOP)/stamps/6_2_detail_route: $(TOP)/stamps/6_1_global_route FORCE
-	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/detail_route.tcl $(TOP_TREE))
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/detail_route_top.tcl $(TOP_TREE))
 
 $(TOP)/stamps/6_3_eco: $(TOP)/stamps/6_2_detail_route FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/eco_top.tcl $(TOP_TREE))

@@ -587,7 +587,12 @@ table.
        run K26 the flow draws the trunk's and H-tree's global routes and
        guides itself, straight along their row, so the rule could be
        given to those nets after the global route, for the detailed route
-       alone. That has not been tried.
+       alone. Run K48 tried that: the 12 nets took the rule of 32 nm
+       wires 96 nm apart on M6 and M7 in the detailed route, which
+       converged faster than without it (18 markers after 39 iterations
+       against 30), and the top's detailed route stage now gives it
+       (commit of run K49). The clock report with the allowance, on an
+       extraction of a route with the rule, is still to come.
      - --
    * - R8-4
      - A limit of 300 congested cells bounds nothing that the detailed
