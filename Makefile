@@ -293,7 +293,7 @@ TOP_TREE     := $(TOP_PR) flow/tree_checkpoint.tcl
 TOP_FINISH_FROM ?= 6_3_eco
 LANE_LATENCY := $(TOP)/reports/lane_latency.txt
 
-.PHONY: scan-top cts-top repair-top shift-hold-top first-route-top global-route-top detail-route-top eco-top eco-sizing-top finish-top gds-top route-top \
+.PHONY: scan-top cts-top repair-top shift-hold-top first-route-top global-route-top detail-route-top marker-route-top eco-top eco-sizing-top finish-top gds-top route-top \
         clock-report clock-report-fault
 
 scan-top:         $(TOP)/4_2_scan.odb
@@ -303,6 +303,7 @@ shift-hold-top:   $(TOP)/5_3_shift_hold.odb
 first-route-top:  $(TOP)/6_0_global_route.odb
 global-route-top: $(TOP)/6_1_global_route.odb
 detail-route-top: $(TOP)/6_2_detail_route.odb
+marker-route-top: $(TOP)/6_2_markers.odb
 eco-top:          $(TOP)/6_3_eco.odb
 eco-sizing-top:   $(TOP)/6_4_eco.odb
 finish-top:       $(TOP)/6_final.odb
@@ -338,7 +339,10 @@ $(TOP)/6_1_global_route.odb: $(TOP)/stamps/6_1_global_route $(TOP)/6_0_global_ro
 $(TOP)/6_2_detail_route.odb: $(TOP)/stamps/6_2_detail_route $(TOP)/6_1_global_route.odb
 	$(call openroad_stage,top,flow/detail_route_top.tcl,$(TOP)/logs/6_2_detail_route.log)
 
-$(TOP)/6_3_eco.odb: $(TOP)/stamps/6_3_eco $(TOP)/6_2_detail_route.odb
+$(TOP)/6_2_markers.odb: $(TOP)/stamps/6_2_markers $(TOP)/6_2_detail_route.odb
+	$(call openroad_stage,top,flow/marker_route_top.tcl,$(TOP)/logs/6_2_markers.log)
+
+$(TOP)/6_3_eco.odb: $(TOP)/stamps/6_3_eco $(TOP)/6_2_markers.odb
 	$(call openroad_stage,top,flow/eco_top.tcl,$(TOP)/logs/6_3_eco.log)
 
 $(TOP)/6_final.odb: $(TOP)/stamps/6_final $(TOP)/$(TOP_FINISH_FROM).odb
@@ -360,7 +364,10 @@ $(TOP)/stamps/6_1_global_route: $(TOP)/stamps/6_0_global_route FORCE
 $(TOP)/stamps/6_2_detail_route: $(TOP)/stamps/6_1_global_route FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/detail_route_top.tcl $(TOP_TREE))
 
-$(TOP)/stamps/6_3_eco: $(TOP)/stamps/6_2_detail_route FORCE
+$(TOP)/stamps/6_2_markers: $(TOP)/stamps/6_2_detail_route FORCE
+	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/marker_route_top.tcl flow/eco_route_top.tcl flow/wire_geometry.tcl $(TOP_TREE))
+
+$(TOP)/stamps/6_3_eco: $(TOP)/stamps/6_2_markers FORCE
 	+@$(call stamp,$@,$(OPENROAD_RELEASE),$< flow/eco_top.tcl $(TOP_TREE))
 
 # Repair after routing that sizes cells and adds buffers, and routes
@@ -663,7 +670,7 @@ check-eco-open-top-fault: $(TOP)/6_4_eco.odb
 # that the check starts no stage of the flow, and a missing one fails
 # it. The fault run reads the global route as the routed database,
 # which has no wires and must fail.
-CORR_DB       ?= $(if $(filter 6_3_eco,$(TOP_FINISH_FROM)),$(TOP)/6_2_detail_route.odb,$(TOP)/6_final.odb)
+CORR_DB       ?= $(if $(filter 6_3_eco,$(TOP_FINISH_FROM)),$(TOP)/6_2_markers.odb,$(TOP)/6_final.odb)
 CORR_SPEF     ?= $(if $(filter 6_3_eco,$(TOP_FINISH_FROM)),$(TOP)/6_3_eco_input.spef,$(TOP)/6_final.spef)
 CORR_LAYER_RC ?=
 CORR_REPORTS  := $(TOP)/reports/correlation

@@ -3,23 +3,29 @@
 # Incremental detailed route of the nets that repair changed
 # ------------------------------------------------------------------
 
+# The stage's files are named by ECO_ROUTE_NAME: 6_4_eco for the repair
+# after routing, 6_2_markers for the nets at the markers that the main
+# detailed route left. It reads NAME_place.odb, NAME_nets.txt and
+# NAME_cells.txt and writes NAME.odb and its reports.
+
 source flow/platform.tcl
 source flow/top_settings.tcl
 source flow/wire_geometry.tcl
 set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
+set eco_name [expr {[info exists ::env(ECO_ROUTE_NAME)] ? $::env(ECO_ROUTE_NAME) : "6_4_eco"}]
 set report_dir $build_dir/reports
-read_db $build_dir/6_4_eco_place.odb
+read_db $build_dir/${eco_name}_place.odb
 set block [ord::get_db_block]
 
 set changed [dict create]
-set channel [open $build_dir/6_4_eco_nets.txt]
+set channel [open $build_dir/${eco_name}_nets.txt]
 foreach name [split [string trim [read $channel]] \n] {
   dict set changed $name 1
 }
 close $channel
 if {[dict size $changed] == 0} {
-  error "no changed nets in $build_dir/6_4_eco_nets.txt"
+  error "no changed nets in $build_dir/${eco_name}_nets.txt"
 }
 
 # ==================================================================
@@ -287,7 +293,7 @@ puts [format "ECO: %d unchanged nets routed again for the worker edges" [dict si
 set access_margin 40
 
 set cell_names [dict create]
-set channel [open $build_dir/6_4_eco_cells.txt]
+set channel [open $build_dir/${eco_name}_cells.txt]
 foreach line [split [string trim [read $channel]] \n] {
   lassign $line name kind
   if {$kind eq "added"} {
@@ -400,9 +406,9 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 # make a new wire go round an old one rather than through it.
 # Arguments: size, offset, maze passes, shape, marker and fixed costs,
 # marker decay, ripup mode, follow guides.
-file delete $report_dir/6_4_eco_route_drc.rpt
+file delete $report_dir/${eco_name}_route_drc.rpt
 detailed_route \
-  -output_drc $report_dir/6_4_eco_route_drc.rpt \
+  -output_drc $report_dir/${eco_name}_route_drc.rpt \
   -single_step_dr \
   -verbose    1
 
@@ -437,12 +443,12 @@ for {set pass 1} {$pass <= $route_passes && $markers > 0} {incr pass} {
 drt::step_end
 puts [format "ECO: %d nets routed again, %d markers" $rerouted $markers]
 
-check_antennas -report_file $report_dir/6_4_eco_antenna.rpt
-file delete $build_dir/6_4_eco.odb
-write_db $build_dir/6_4_eco.odb
+check_antennas -report_file $report_dir/${eco_name}_antenna.rpt
+file delete $build_dir/${eco_name}.odb
+write_db $build_dir/${eco_name}.odb
 
 # The stage judges the markers once its figures are written
-set channel [open $report_dir/6_4_eco_route.summary w]
+set channel [open $report_dir/${eco_name}_route.summary w]
 puts $channel [format "%-20s %12d" nets_changed [dict size $changed]]
 puts $channel [format "%-20s %12d" nets_edge [dict size $edge_nets]]
 puts $channel [format "%-20s %12d" nets_cover [dict size $cover_nets]]

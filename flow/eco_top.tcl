@@ -9,7 +9,7 @@ source flow/tree_checkpoint.tcl
 # As open_tree_checkpoint, without the placement estimate. Setup
 # repair stops on EST-0104 once that estimate has been made, even with
 # every net's parasitics read from a SPEF after it.
-read_db $build_dir/6_2_detail_route.odb
+read_db $build_dir/6_2_markers.odb
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
 set_wire_models
@@ -152,7 +152,7 @@ report_stage 6_3_eco
 # them (run K15's first sign-off found end-of-line and area markers
 # where they had gone)
 set fresh [odb::dbDatabase_create]
-odb::read_db $fresh $build_dir/6_2_detail_route.odb
+odb::read_db $fresh $build_dir/6_2_markers.odb
 set fresh_block [[$fresh getChip] getBlock]
 foreach name [lsort -unique $swapped] {
   set inst   [$fresh_block findInst $name]
