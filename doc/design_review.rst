@@ -591,7 +591,7 @@ table.
        wires 96 nm apart on M6 and M7 in the detailed route, which
        converged faster than without it (18 markers after 39 iterations
        against 30), and the top's detailed route stage now gives it
-       (commit of run K49). The clock report with the allowance, on an
+       (commit c2533b8, run K49). The clock report with the allowance, on an
        extraction of a route with the rule, is still to come.
      - --
    * - R8-4

@@ -98,6 +98,7 @@ K45   --       top    global rte   --        --       --     5,440     --     --
 K46   b251d94  top    global rte   -3.4      -3       +7.5   0         14,829 16,408       top_k46.rst
 K47   --       top    global rte   -22.8     -222     +7.1   0         35     16,408       top_k46.rst
 K48   --       top    detail rte   --        --       --     --        18     16,408       top_k46.rst
+K49   c2533b8  top    detail rte   --        --       --     --        18     16,408       top_k49.rst
 B1    8c1773c  top    testbench    --        --       --     --        --     --           function.rst
 C1    848787f  top    coverage     --        --       --     --        --     --           function.rst
 M1    848787f  top    mutants      --        --       --     --        --     --           function.rst
@@ -214,8 +215,11 @@ sixth iteration of its detailed route, stopped there. K47 is K46's first
 route through the repair stage with a full route after repair (the stage
 as committed in 1ff295b) in a separate folder at six threads, and K48 its
 detailed route with a spacing rule on the trunk nets at eight threads; their
-DRC figures are the router's markers when this table was last updated,
-with the routes still running.
+DRC figures are the router's markers when the session's end stopped
+them. K49 is the committed detailed route stage of commit c2533b8 (K48's
+route with the trunk rule) in the main build at 12 threads on K47's
+global route; its DRC figure is the router's markers when this table
+was last updated.
 K15c to K15e ran the sizing repair stage (6_4) on K15b's routed database
 in a separate folder at four threads; their DRC figure is the router's
 markers when the route ended or was stopped, and K15e's timing is not

@@ -41,8 +41,14 @@ hold +7.1 ps, 26 slew misses and 52.6% top utilization on the fitted
 estimate (run K47, runs/top_k46.rst). K47's detailed route fell to
 35 markers after 46 iterations and K48's, with a spacing rule on the
 clock trunk, to 18 after 39, when the session's end stopped both
-(7 h 26 min and 5 h 29 min of detailed route), so the outline at the targets still has no routed
-layout, no extraction, no clock report and no sign-off.
+(7 h 26 min and 5 h 29 min of detailed route). Run K49, the committed
+stage with the trunk rule at 12 threads, repeated K48 marker for marker
+and stood at 18 markers after its 45th iteration, about 5 h after its start when this record was made, its remaining
+markers over the macros of lanes 2 and 3 beside the M6 pads of the
+macros' supply stacks (runs/top_k49.rst). A stage after the route now
+routes the nets at any remaining marker again (commit d91add0). The
+outline at the targets therefore still has no finished route, no
+extraction, no clock report and no sign-off.
 The latest routed
 top is still run K15b on the old outline (456.5 x 204.7 um), whose figures
 below stand: SIGNOFF FAIL with setup -35.6 ps on 25 endpoints, hold
@@ -196,10 +202,15 @@ measured so far. Each figure names its run, and the run table
   worker for most of each, and it stood at 35 markers after 46
   iterations (7 h 26 min) when the session's end stopped it; K48, the
   same route with a spacing rule on the clock trunk, stood at 18 after
-  39 (runs/top_k46.rst). Neither saved a database. Its remaining markers are spread over
-  M2 to M6 (shorts, end-of-line keep-out and spacing), and where they
-  lie was not mapped, since the router writes its report only at the
-  end. The timing, slew, clock report and sign-off of the outline are
+  39 (runs/top_k46.rst). Neither saved a database. Run K49 repeated
+  K48 exactly at 12 threads and stood at 18 markers after its 45th iteration, about 5 h after its start when this
+  record was made (runs/top_k49.rst); 13 of its 18 markers at the 40th
+  iteration were M6 spacing to the supply stacks' pads over the macros
+  of lanes 2 and 3, and the rest lay in the slab between x = 150 and
+  230 um. A second detailed route on a routed database stops on
+  DRT-1231, so the route cannot be resumed after a session ends. The
+  marker route stage after it (commit d91add0) ran on a trial with
+  planted markers but left five markers of its own on the trunk. The timing, slew, clock report and sign-off of the outline are
   therefore not known. The route of only the changed nets (run K46)
   converged as slowly as with the 256-bit bus (14,829 markers after six
   iterations) and is no longer used.
@@ -224,8 +235,10 @@ measured so far. Each figure names its run, and the run table
   route could not keep the wide, spaced rule over the macros (review R6-1
   and R7-2, open). The flow draws their global routes and guides itself,
   so a spacing rule of 96 nm on M6 and M7 was given to the detailed route
-  alone in run K48, on K47's global route; that route had not ended when
-  this record was made.
+  alone in run K48, on K47's global route, and the top's detailed route
+  stage gives it since commit c2533b8 (run K49). The global route still
+  plans the trunk at the plain rule, and the clock report with the
+  trunk's coupling counted twice waits for an extraction of that route.
 - The top's M6 wires over a lane couple into the lane's own nets, which
   neither the lane's sign-off nor the top's timing by the lane's Liberty
   views sees; the flat timing would need an extraction of the merged
