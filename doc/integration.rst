@@ -25,7 +25,8 @@ registers are defined in the Craterellus-TIC Interface Specification.
 --------------
 
 The block needs the clocks of the following table. ``clk_smp`` and ``hclk``
-must run while either reset is asserted.
+must run while either reset is asserted. Outside reset, ``hclk`` may stop,
+also during a transfer, which completes when it runs again.
 
 ============  =========  ======================================  ===================================
 Pin           Frequency  Source                                  Relation
@@ -105,14 +106,16 @@ At power-up the chip should follow this sequence.
 1. Start ``clk_smp`` and ``hclk`` with ``test_mode`` and ``scan_en`` low.
 2. Assert ``rst_n`` and ``hresetn`` and hold each for at least its minimum
    length. The order of release is free.
-3. Poll ``STATUS.READY`` until it reads 1. The clear pass after the release
-   of ``rst_n`` takes 128 ``clk_smp`` cycles, and an access that reaches the
-   sample domain while it is still in reset gets an ERROR response.
+3. Poll ``STATUS.READY`` until it reads 1, which it does from 155 ``clk_smp``
+   cycles after ``rst_n`` rises (Craterellus-TIC Interface Specification,
+   section 3.2). An access that reaches the sample domain while it is still
+   in reset gets an ERROR response.
 4. Write the settings and set ``CTRL.EN``.
 
-``ddc_data`` carries undefined values for 17 cycles after ``rst_n`` is
-released. Either reset may also be asserted alone at any time. ``hresetn``
-alone leaves calibration running, while ``rst_n`` alone returns every register
+``ddc_data`` is undefined from the fall of ``rst_n`` until 17 cycles after
+its release, then carries corrected samples with the reset coefficients.
+Either reset may also be asserted alone at any time. ``hresetn`` alone
+leaves calibration running, while ``rst_n`` alone returns every register
 except ``ID`` to its reset value.
 
 4 Pins and port timing

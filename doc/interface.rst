@@ -85,9 +85,9 @@ The lane partition ``lane`` is hardened once and placed eight times as
 window (section 4.3). Every port is registered inside the lane, with no
 logic between the pin and the register.
 
-==================  =====  ==========  ======================================
+==================  =====  ==========  ======================================================
 Port                Dir    Width       Function
-==================  =====  ==========  ======================================
+==================  =====  ==========  ======================================================
 ``clk_dp``          in     1           ungated branch of ``clk_smp``
 ``clk_acc``         in     1           gated branch of ``clk_smp`` for binning
 ``rst_n``           in     1           synchronous reset, active low, timed on ``clk_dp``
@@ -95,7 +95,8 @@ Port                Dir    Width       Function
 ``adc``             in     24          the lane's two converter samples
 ``gain``            in     14          gain, unsigned, 2^13 is 1.0
 ``offset``          in     12          offset, signed, in quarter LSB
-``mu``              in     10          fractional delay, signed, 2^10 is one sample
+``mu``              in     10          sampling-time shift, signed, 2^10 is one sample,
+                                       positive takes each sample later (section 4.3)
 ``xo``              out    24          the lane's gain-corrected samples for the other lanes
 ``xi``              in     24(T-1)     the other lanes' ``xo`` in window order
 ``cor``             out    24          corrected samples
@@ -107,7 +108,7 @@ Port                Dir    Width       Function
 ``scan_en``         in     1           scan shift enable
 ``scan_in``         in     2           chain inputs, ``clk_dp`` chain and ``clk_acc`` chain
 ``scan_out``        out    2           chain outputs, tied low in the RTL
-==================  =====  ==========  ======================================
+==================  =====  ==========  ======================================================
 
 The memory ports of each group are ``raddr``, ``ren``, ``waddr``, ``wen``,
 ``wdata`` (32 bits), ``wmask`` (2 bits) as outputs and ``rdata`` (64 bits)
@@ -127,8 +128,9 @@ offsets are -2, -1, 1, 2 and 3, so ``xi[23:0]`` is lane l-2 and
 ----------
 
 ``clk_smp`` runs at 1.125 GHz (888.9 ps) and ``hclk`` at 250 MHz. They are
-asynchronous. Every clock runs during reset. With ``test_mode`` high, both
-are replaced by ``scan_clk``.
+asynchronous. Every clock runs during reset. Outside reset, ``hclk`` may
+stop, also during a transfer, which completes when it runs again. With
+``test_mode`` high, both are replaced by ``scan_clk``.
 
 3.2 Sample-domain reset
 -----------------------
@@ -144,19 +146,22 @@ A reset of the sample domain alone does the following.
 * Every setting, coefficient and result of the sample domain returns to its
   reset value (section 5). A read after the reset shows those values.
 * The window in progress is discarded without an apply.
-* After release, a clear pass writes zero to every word of all 32 memories
-  (128 cycles). ``STATUS.READY`` is 0 until the clear pass has ended, and no
-  window starts before it. Register writes are taken during the clear pass,
-  and a window that a write of ``CTRL.EN`` enables starts when the pass ends.
-  A new ``rst_n`` during the clear pass starts it again after release.
+* After release, a clear pass writes zero to every word of all 32 memories.
+  ``STATUS.READY`` is 1 from 155 ``clk_smp`` cycles after ``rst_n`` rises:
+  3 to leave reset, 8 for the lanes, 128 words and a flush of 16. Until then
+  ``STATUS.PHASE`` and ``STATUS.READY`` read 0 and no window starts.
+  Register writes are taken during the clear pass, and a window starts when
+  the pass ends if ``CTRL.EN`` is 1 then. A new ``rst_n`` during the clear
+  pass starts it again after release.
 * An AHB access that needs the sample domain while it is in reset ends with
   an ERROR response and has no effect. The sample domain leaves reset 3
   ``clk_smp`` cycles after ``rst_n`` rises, and the AHB side sees this
   within 3 ``hclk`` cycles more (16 ns in all). An access whose address
   phase starts later is served normally, and one that starts earlier may
-  still get ERROR.
-* The corrected stream carries undefined values for 17 cycles after
-  release, then corrected samples with the reset coefficients.
+  still get ERROR. An access already waiting when ``rst_n`` falls ends as
+  section 7 gives.
+* ``ddc_data`` is undefined from the fall of ``rst_n`` until 17 cycles after
+  its release, then carries corrected samples with the reset coefficients.
 
 3.3 AHB reset
 -------------
@@ -166,9 +171,9 @@ for at least 2 ``hclk`` cycles. It resets only the AHB slave and both ends of
 the handshake to the sample domain. Settings, coefficients, results and the
 window in progress are kept, and calibration runs on. An access that was in
 progress when ``hresetn`` fell may or may not have taken effect. A transfer
-whose address phase is in the first ``hclk`` cycle after ``hresetn`` rises
-is served normally. A transfer whose address phase falls while ``hresetn``
-is low is ignored and answered OKAY with no wait state.
+whose address phase is sampled at the first ``hclk`` edge that samples
+``hresetn`` high is served normally. A transfer whose address phase falls
+while ``hresetn`` is low is ignored and answered OKAY with no wait state.
 
 4 Data path
 ===========
@@ -196,18 +201,38 @@ sat12 limits to -2048 .. 2047. With g = 8192 and o = 0, z = x.
 
 z[n] is the gain-corrected full-rate sequence. The Farrow window has T taps,
 at offsets i from LO = -floor((T-1)/2) to HI = LO + T - 1. The weights
-W(k, p) (order k = 0 to 3, position p = i - LO) are integers scaled by 2^12,
-tabulated by the generated package ``lane_farrow_pkg`` from the model's
-``farrow_coefficients.py``. For T = 6 they are:
+W(k, p) (order k = 0 to 3, position p = i - LO) are integers scaled by 2^12.
+Each tap's weights are the coefficients of the cubic least-squares fit, over
+fractions of a sample from -0.5 to 0.5, to the Lagrange basis polynomial of
+that tap over the window, with the constant term held at the polynomial's
+value at 0, scaled and rounded. The following table gives them for every T
+by offset i, as the model's ``farrow_coefficients.py`` prints them and as
+its generated package ``lane_farrow_pkg`` holds them.
 
-=====  ======  ======  ======  ======  ======  ======
-Order  i = -2  i = -1  i = 0   i = 1   i = 2   i = 3
-=====  ======  ======  ======  ======  ======  ======
-0      0       0       4096    0       0       0
-1      205     -2051   -1360   4091    -1021   136
-2      -140    2609    -4937   2609    -140    0
-3      -180    -123    1612    -2294   1147    -161
-=====  ======  ======  ======  ======  ======  ======
+===  =====  ======  ======  ======  ======  ======  ======  ======  ======
+T    Order  i = -3  i = -2  i = -1  i = 0   i = 1   i = 2   i = 3   i = 4
+===  =====  ======  ======  ======  ======  ======  ======  ======  ======
+4    0                      0       4096    0       0
+4    1                      -1365   -2048   4096    -683
+4    2                      2048    -4096   2048    0
+4    3                      -683    2048    -2048   683
+5    0              0       0       4096    0       0
+5    1              341     -2731   0       2731    -341
+5    2              -140    2609    -4937   2609    -140
+5    3              -341    683     0       -683    341
+6    0              0       0       4096    0       0       0
+6    1              205     -2051   -1360   4091    -1021   136
+6    2              -140    2609    -4937   2609    -140    0
+6    3              -180    -123    1612    -2294   1147    -161
+7    0      0       0       0       4096    0       0       0
+7    1      -68     613     -3071   0       3071    -613    68
+7    2      18      -247    2877    -5294   2877    -247    18
+7    3      81      -664    1086    0       -1086   664     -81
+8    0      0       0       0       4096    0       0       0       0
+8    1      -39     410     -2460   -1018   4089    -1224   272     -29
+8    2      18      -247    2877    -5294   2877    -247    18      0
+8    3      44      -407    315     1285    -2371   1435    -338    37
+===  =====  ======  ======  ======  ======  ======  ======  ======  ======
 
 With m the lane's ``mu`` (signed 10 bits)::
 
@@ -220,9 +245,10 @@ With m the lane's ``mu`` (signed 10 bits)::
 
 Every shift is arithmetic (floor). Every c_k and p_k fits in 15-bit two's
 complement for every T from 4 to 8, so no other limiting is done. With m = 0,
-y[n] = z[n]. The sample z[n + i] belongs to the lane and slot that own
-position n + i, in the cycle that holds it, so the windows of lanes 0, 1 and
-5 to 7 reach into the previous and the next cycle.
+y[n] = z[n]. y[n] approximates z at n + m/1024, so a positive mu takes each
+sample later in time. The sample z[n + i] belongs to the lane and slot that
+own position n + i, in the cycle that holds it, so the windows of lanes 0, 1
+and 5 to 7 reach into the previous and the next cycle.
 
 4.4 Histograms
 --------------
@@ -261,10 +287,11 @@ solve       per-lane sums, ensemble comparison and steps
 apply       results load in the first apply cycle, coefficients in the second
 ==========  =============================================================
 
-Accumulate starts no earlier than 32 cycles after the previous apply, and
-STATUS.PHASE shows apply (6) through those cycles, so
-every sample counted in a window, and every neighbour that its Farrow window
-or its crossing uses, was corrected with the coefficients of that apply.
+Accumulate cycle c counts the block that was on ``adc_data`` in cycle
+c - 17. Accumulate starts no earlier than 32 cycles after the previous apply,
+and STATUS.PHASE shows apply (6) through those cycles, so every sample
+counted in a window, and every neighbour that its Farrow window or its
+crossing uses, was corrected with the coefficients of that apply.
 Coefficients loaded by an AHB write during accumulate apply to the samples
 that follow.
 
@@ -342,10 +369,11 @@ accumulator (value << 3) when it lands in the sample domain. With bit 31
 value until a later write with HOLD clear, which loads that write's value and
 lets the solver go on from it. A value outside the range is loaded as it is;
 the next step saturates it. P is formed from the HOLD bits at the start of
-solve, and a lane that is held at the apply gets no step. The apply takes
-two cycles, the first for the sums and limits and the second to load them.
-When an AHB write lands on a coefficient in either cycle, the AHB write wins
-and that lane's step is dropped.
+solve, and a quantity that is held at the apply gets no step in that lane.
+The apply takes two cycles, the first for the sums and limits and the second
+to load them. When an AHB write lands on a coefficient in either cycle, the
+write wins and the lane's step of that quantity is dropped. Its other
+quantities step.
 
 A new coefficient reaches the lane 3 cycles after it is loaded. The lane
 uses offset and gain in the first stages of its pipeline and mu in the
@@ -368,16 +396,24 @@ to a read-only register is ignored with OKAY.
 ``ID`` is held in the AHB domain and answers with no wait state. Every other
 register lives in the sample domain. An access to it is passed over by a
 request and acknowledge handshake with held address and data, and the slave
-inserts wait states (``ahb_hreadyout`` low) until the acknowledge returns,
-about 4 ``hclk`` cycles. A write takes one cycle more than a read. While the
-sample domain is in reset, such an access gets ERROR.
+inserts wait states (``ahb_hreadyout`` low) until the acknowledge returns.
+While the sample domain is in reset, such an access gets ERROR.
 
-Register transfers never overlap. A transfer that follows another register
-access directly waits about 2 ``hclk`` cycles more, until the acknowledge of
-the previous access has fallen. A write has landed in the sample domain
-when its transfer ends, so a read that follows it returns the written value
-unless an apply in between has stepped or limited it. No register has a side
-effect on read.
+Register transfers never overlap. An access that directly follows another
+register access also waits until the acknowledge of the previous one has
+fallen. At the rated clocks the slave inserts the wait states of the
+following table. A synchronizer that resolves late can add one more.
+
+==========================================  ====  =====
+Register access                             Read  Write
+==========================================  ====  =====
+not directly after another register access  4     5
+directly after another register access      6     6
+==========================================  ====  =====
+
+A write has landed in the sample domain when its transfer ends, so a read
+that follows it returns the written value unless an apply in between has
+stepped or limited it. No register has a side effect on read.
 
 Reads of result registers during an apply may return the old or the new
 value, register by register. ``STATUS.WINDOWS`` tells the two apart. A read
@@ -404,7 +440,7 @@ Offset     Name             Type  Fields                                        
 0x01C      XMIN             RW    [31:0]                                             64
 0x100+40l  GAIN             RW    [31] HOLD, [13:0] gain                             8192
 0x104+40l  OFFSET           RW    [31] HOLD, [11:0] offset                           0
-0x108+40l  MU               RW    [31] HOLD, [9:0] mu                                0
+0x108+40l  MU               RW    [31] HOLD, [9:0] mu, signed, positive is later     0
 0x10C+40l  LANE_STATUS      RO    [0] QUALIFIED                                      0
 0x110+40l  ACOUNT_LO        RO    ACOUNT[31:0]                                       0
 0x114+40l  ACOUNT_HI        RO    ACOUNT[32]                                         0
@@ -446,7 +482,8 @@ Case                                                   Outcome
 One bin hit in consecutive cycles                      each hit counts
 The two bins of one word hit at any distance           each bin counts its own hits
 Last counts of a window and the sweep of their word    counted first, then read and cleared
-AHB write to a coefficient during an apply             the write wins, the lane's step is dropped
+AHB write to a coefficient during an apply             the write wins and the lane's step of that
+                                                       quantity is dropped. Its other quantities step.
 Coefficient read during an apply                       value before or after the step
 AHB write to K, a step or XMIN during a window         takes effect at the next window start
 Read of CTRL, a step or XMIN during a window           the value last written
@@ -456,10 +493,9 @@ Register access directly after another                 waits for the previous ac
 Read after a write to the same RW register             the written value, unless an apply changed it
 AHB access to ``ID`` while the sample domain is reset  OKAY with no wait state
 Other AHB access while the sample domain is in reset   ERROR, no effect
-AHB access waiting when ``rst_n`` falls                ERROR, no effect, unless its request reached
-                                                       the register file before the internal reset
-                                                       (3 ``clk_smp`` cycles after the pin): then OKAY,
-                                                       a read with the value from before the reset
+AHB access waiting when ``rst_n`` falls                ERROR or OKAY. A read answered OKAY returns
+                                                       the value from before the reset, and the reset
+                                                       clears whatever a write set.
 AHB write during the clear pass after ``rst_n``        taken, windows wait for the clear pass
 ``rst_n`` during the clear pass                        the clear pass starts again after release
 ``hresetn`` during an access                           the access may or may not take effect

@@ -310,9 +310,9 @@ one cycle before they must take effect.
 Phase       PHASE  Clocks enabled                 Cycles                Work
 ==========  =====  =============================  ====================  ====================================
 reset       --     every ``clk_acc``,             while ``rst_n`` is    every register sees its reset
-                   ``clk_sol``                    low
-clear       0      every ``clk_acc``,             128                   every word of the 32 macros zeroed
-                   ``clk_sol``
+                   ``clk_sol``                    low, and 3 after
+clear       0      every ``clk_acc``,             8, 128 and a flush    the lanes leave reset, then every
+                   ``clk_sol``                    of 16                 word of the 32 macros is zeroed
 idle        1      none                           until ``CTRL.EN``
 accumulate  2      every ``clk_acc``              2^K                   every sample and crossing counted
 drain       3      every ``clk_acc``              8                     last counts written
@@ -389,21 +389,21 @@ are sampled at ``solve_start``, and the deltas and results stay stable from
 ``solve_done`` to the next solve.
 
 At the apply ``crt_calib_regs`` adds each delta to its accumulator with
-saturation. A lane whose HOLD bit is set at the load, or whose coefficient
-receives a remote write in either apply cycle, gets no step, and the write
-wins.
+saturation. A coefficient whose HOLD bit is set at the load gets no step.
+Nor does one that receives a remote write in either apply cycle, and the
+write wins. The lane's other coefficients step.
 
 6 Registers and AHB slave
 =========================
 
 The AHB-Lite slave ``crt_ahb_slave`` (32-bit, without HBURST or HPROT) sits at
 the east end over lane 7 on ``hclk``. ``hresetn`` is its synchronous reset and
-is timed as an ordinary ``hclk`` input, so a transfer in the first ``hclk``
-cycle after release is captured. Only ``ID`` is held in the AHB domain. Every
-other register, settings included, lives in ``crt_calib_regs`` in the sample
-domain and is reached through a four-phase request and acknowledge handshake
-with held address and data. The crossing signals are listed in the following
-table.
+is timed as an ordinary ``hclk`` input, so a transfer whose address phase is
+sampled at the first ``hclk`` edge that samples ``hresetn`` high is captured.
+Only ``ID`` is held in the AHB domain. Every other register, settings
+included, lives in ``crt_calib_regs`` in the sample domain and is reached
+through a four-phase request and acknowledge handshake with held address and
+data. The crossing signals are listed in the following table.
 
 =================  ==================  ====================  ======================================
 Signal             From, to            Synchronized in       Use
@@ -437,9 +437,9 @@ window runs through its full sweep to its apply. A window thus ends only by
 its full sweep or by ``rst_n``, and a clear pass always follows ``rst_n``.
 
 Note that the bridge leaves reset within three ``clk_smp`` cycles of the rise
-of ``hresetn``. A request from a transfer in the first ``hclk`` cycle after
-release needs at least one ``hclk`` cycle and the bridge's synchronizer to
-arrive, so it always finds the bridge out of reset.
+of ``hresetn``. A request from that first transfer needs at least one
+``hclk`` cycle and the bridge's synchronizer to arrive, so it always finds
+the bridge out of reset.
 
 K, the step sizes and ``XMIN`` are latched at the start of accumulate, K by the
 sequencer and the others by ``crt_calib_regs``, so the sequencer and the solver
@@ -582,7 +582,8 @@ synchronous reset of the ``hclk`` domain, and its synchronized copy
 
 The lanes leave reset three cycles after the sequencer, so the sequencer
 waits eight cycles in phase 0 before the clear pass issues its first word,
-and no clear command reaches a lane that is still held.
+and no clear command reaches a lane that is still held. Phase 0 then lasts
+for the 128 words and a flush of 16 cycles (section 5.1).
 
 8 Floorplan
 ===========

@@ -533,3 +533,29 @@ clock crossing and their constraints, clock ratios other than 4.5, the full
 top in simulation for these cases, ``test_mode`` and scan, the data path
 arithmetic and the gate-level netlist. The testbench was not rerun, since
 only documents changed.
+
+Item 1 above was incomplete. Measured outside the repository over many
+phases of the two clocks, a read waiting when ``rst_n`` falls ends with
+ERROR for a fall 0 to 5 ``clk_smp`` cycles after its address phase and OKAY
+from 6 on, and a write ends with ERROR up to 9 cycles and OKAY from 10 or 11
+on, although the register file may already have performed it. The internal
+reset returns the bridge's end of the handshake and the register file's
+acknowledge to idle at the edge at which ``smp_ready`` falls, so an
+acknowledge raised less than about one ``hclk`` cycle before that edge never
+reaches the slave, which answers ERROR. The write's effect is cleared by the
+same reset before any read can see it, so the RTL was kept and section 7 now
+gives ERROR or OKAY for such an access.
+
+A later reading found ten more places where the documents were silent, vague
+or wrong, and they were corrected to the RTL: ``ddc_data`` while ``rst_n``
+is low, READY from 155 ``clk_smp`` cycles after ``rst_n`` rises (the phase
+table and the power-up sequence had 128), the sign of ``mu``, the Farrow
+weights for T = 4, 5, 7 and 8, the first transfer after ``hresetn``,
+``hclk`` stopped outside reset, ``CTRL.EN`` tested as a level at the end of
+the clear pass, the block that an accumulate cycle counts, the wait states
+(4 for a read, 5 for a write, 6 directly after another register access), and
+a coefficient write in an apply cycle, which drops only that quantity's
+step. The weight table was printed by the model's generator, whose
+SystemVerilog output was compared with the RTL package and is identical. The
+measurement of item 1 was not repeated for this record, and the testbench
+was not rerun, since only documents changed.

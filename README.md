@@ -164,8 +164,8 @@ measured so far. Each figure names its run, and the run table
   8,460 (runs/top_k23.rst).
 - The interface specification was read against the RTL for every case
   where requests meet on one address or resource; four places where it
-  disagreed with the RTL were corrected to the RTL (runs/function.rst,
-  section 6).
+  disagreed with the RTL were corrected to the RTL, and a second reading
+  corrected eleven more in the documents (runs/function.rst, section 6).
 - A review of the band's routing changes (design review, R8) found two
   serious open items, listed below.
 - The top's Liberty views carry the clock arrival at the port registers
