@@ -202,12 +202,12 @@ sat12 limits to -2048 .. 2047. With g = 8192 and o = 0, z = x.
 z[n] is the gain-corrected full-rate sequence. The Farrow window has T taps,
 at offsets i from LO = -floor((T-1)/2) to HI = LO + T - 1. The weights
 W(k, p) (order k = 0 to 3, position p = i - LO) are integers scaled by 2^12.
-Each tap's weights are the coefficients of the cubic least-squares fit, over
-fractions of a sample from -0.5 to 0.5, to the Lagrange basis polynomial of
-that tap over the window, with the constant term held at the polynomial's
-value at 0, scaled and rounded. The following table gives them for every T
-by offset i, as the model's ``farrow_coefficients.py`` prints them and as
-its generated package ``lane_farrow_pkg`` holds them.
+Each tap's weights are the coefficients of the cubic least-squares fit, at
+2,001 equally spaced fractions of a sample from -0.5 to 0.5, to the Lagrange
+basis polynomial of that tap over the window, with the constant term held at
+the polynomial's value at 0, scaled and rounded. The following table gives
+them for every T by offset i, as the model's ``farrow_coefficients.py``
+prints them and as its generated package ``lane_farrow_pkg`` holds them.
 
 ===  =====  ======  ======  ======  ======  ======  ======  ======  ======
 T    Order  i = -3  i = -2  i = -1  i = 0   i = 1   i = 2   i = 3   i = 4
@@ -399,17 +399,19 @@ request and acknowledge handshake with held address and data, and the slave
 inserts wait states (``ahb_hreadyout`` low) until the acknowledge returns.
 While the sample domain is in reset, such an access gets ERROR.
 
-Register transfers never overlap. An access that directly follows another
-register access also waits until the acknowledge of the previous one has
-fallen. At the rated clocks the slave inserts the wait states of the
+Register transfers never overlap. An access to a sample-domain register
+also waits until the acknowledge of the previous such access has fallen. An
+``ID`` access, another slave's transfer and a decode ERROR raise no
+acknowledge. At the rated clocks the slave inserts the wait states of the
 following table. A synchronizer that resolves late can add one more.
 
-==========================================  ====  =====
-Register access                             Read  Write
-==========================================  ====  =====
-not directly after another register access  4     5
-directly after another register access      6     6
-==========================================  ====  =====
+==========================================================  ====  =====
+Access to a sample-domain register                          Read  Write
+==========================================================  ====  =====
+directly after another access to a sample-domain register   6     6
+one idle cycle after such an access                         5     5
+otherwise                                                   4     5
+==========================================================  ====  =====
 
 A write has landed in the sample domain when its transfer ends, so a read
 that follows it returns the written value unless an apply in between has
@@ -489,7 +491,7 @@ AHB write to K, a step or XMIN during a window         takes effect at the next 
 Read of CTRL, a step or XMIN during a window           the value last written
 Write of CTRL.EN = 0 during a window                   the window runs to its apply, then idle
 Write of CTRL.EN = 1 while a window runs               no effect on it, windows go on
-Register access directly after another                 waits for the previous acknowledge to fall
+Sample-domain register access directly after another   waits for the previous acknowledge to fall
 Read after a write to the same RW register             the written value, unless an apply changed it
 AHB access to ``ID`` while the sample domain is reset  OKAY with no wait state
 Other AHB access while the sample domain is in reset   ERROR, no effect

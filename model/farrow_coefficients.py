@@ -6,10 +6,10 @@
 """Cubic Farrow coefficients, fitted to Lagrange interpolation.
 
 For a window of T taps at offsets LO..HI, each tap weight h(i, mu) is the
-Lagrange basis polynomial over those offsets. Its cubic least-squares fit on
-mu in [-0.5, 0.5] is taken with the constant term held at h(i, 0), so that
-mu = 0 passes the centre sample unchanged. Weights are scaled by 2**12 and
-rounded to integers.
+Lagrange basis polynomial over those offsets. Its cubic least-squares fit at
+2,001 equally spaced mu from -0.5 to 0.5 is taken with the constant term held
+at h(i, 0), so that mu = 0 passes the centre sample unchanged. Weights are
+scaled by 2**12 and rounded to integers.
 
 Run with --sv to print the SystemVerilog package rtl/lane/lane_farrow_pkg.sv.
 """

@@ -559,3 +559,19 @@ step. The weight table was printed by the model's generator, whose
 SystemVerilog output was compared with the RTL package and is identical. The
 measurement of item 1 was not repeated for this record, and the testbench
 was not rerun, since only documents changed.
+
+Two of those corrections were not true in every case, and section 4.3 and
+section 6.1 of the Interface Specification were corrected again. The weights'
+sentence said the fit was taken over the interval from -0.5 to 0.5. The
+exact fit over the interval, worked here with rational arithmetic, rounds
+differently from the table in three entries (T = 6, order 3, i = 1; T = 7
+and 8, order 2, i = 0), while the generator fits at 2,001 equally spaced
+fractions, which is what the sentence now says; the table is unchanged. The
+wait-state table gave 4 for a read one idle cycle after a sample-domain
+register access, where the slave's state machine, as read, waits one cycle
+in its ACK_LOW state and gives 5, and it could be read as giving 6 after an
+``ID`` access, which raises no acknowledge. The table now names the previous
+access: 6 and 6 directly after a sample-domain register access, 5 and 5 one
+idle cycle after one, 4 and 5 otherwise. These figures come from reading
+the RTL and were not measured in simulation; the testbench was not rerun,
+since only documents and a model comment changed.

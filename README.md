@@ -165,7 +165,10 @@ measured so far. Each figure names its run, and the run table
 - The interface specification was read against the RTL for every case
   where requests meet on one address or resource; four places where it
   disagreed with the RTL were corrected to the RTL, and a second reading
-  corrected eleven more in the documents (runs/function.rst, section 6).
+  corrected eleven more in the documents, and a third reading made two of
+  those true in every case: where the Farrow weights are fitted, and the
+  wait states one idle cycle after a register access (runs/function.rst,
+  section 6).
 - A review of the band's routing changes (design review, R8) found two
   serious open items, listed below.
 - The top's Liberty views carry the clock arrival at the port registers
