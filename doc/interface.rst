@@ -405,13 +405,17 @@ also waits until the acknowledge of the previous such access has fallen. An
 acknowledge. At the rated clocks the slave inserts the wait states of the
 following table. A synchronizer that resolves late can add one more.
 
-==========================================================  ====  =====
-Access to a sample-domain register                          Read  Write
-==========================================================  ====  =====
-directly after another access to a sample-domain register   6     6
-one idle cycle after such an access                         5     5
-otherwise                                                   4     5
-==========================================================  ====  =====
++------------------------------------------------------------+------+-------+
+| Access to a sample-domain register                         | Read | Write |
++============================================================+======+=======+
+| directly after another access to a sample-domain register  | 6    | 6     |
++------------------------------------------------------------+------+-------+
+| one hclk cycle after such an access ends (an idle cycle,   | 5    | 5     |
+| an ``ID`` access or another slave's transfer without wait  |      |       |
+| states in between)                                         |      |       |
++------------------------------------------------------------+------+-------+
+| otherwise                                                  | 4    | 5     |
++------------------------------------------------------------+------+-------+
 
 A write has landed in the sample domain when its transfer ends, so a read
 that follows it returns the written value unless an apply in between has

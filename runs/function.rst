@@ -575,3 +575,18 @@ access: 6 and 6 directly after a sample-domain register access, 5 and 5 one
 idle cycle after one, 4 and 5 otherwise. These figures come from reading
 the RTL and were not measured in simulation; the testbench was not rerun,
 since only documents and a model comment changed.
+
+The middle row of that table was then widened. The wait depends on how long
+ago the previous sample-domain register access ended, not on what the bus
+did in between: one hclk cycle after it ends, its acknowledge has not yet
+fallen (the slave's ACK_LOW state), whether that cycle is idle, an ``ID``
+read or another slave's transfer without wait states, so a read there gets
+5 wait states, not the 4 of the row "otherwise". A transfer of two cycles or
+more in between (a decode ERROR, another slave's transfer with wait states)
+leaves 4 for a read, as the table gives. The row now reads "one hclk cycle
+after such an access ends (an idle cycle, an ``ID`` access or another
+slave's transfer without wait states in between)": 5 and 5. This comes from
+reading crt_ahb_slave's state machine (the acknowledge synchronizer still
+high in the cycle after DONE) together with the sequence of the report
+behind the correction; the sequence was not simulated for this record and
+the testbench was not rerun, since only documents changed.

@@ -167,8 +167,8 @@ measured so far. Each figure names its run, and the run table
   disagreed with the RTL were corrected to the RTL, and a second reading
   corrected eleven more in the documents, and a third reading made two of
   those true in every case: where the Farrow weights are fitted, and the
-  wait states one idle cycle after a register access (runs/function.rst,
-  section 6).
+  wait states one hclk cycle after a register access ends, whatever that
+  cycle holds (runs/function.rst, section 6).
 - A review of the band's routing changes (design review, R8) found two
   serious open items, listed below.
 - The top's Liberty views carry the clock arrival at the port registers
